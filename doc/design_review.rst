@@ -1,0 +1,244 @@
+========================
+Carmel-DEM design review
+========================
+
+1 Method
+========
+
+The architecture plan was reviewed before any design work by reading it
+against the requirements. Concrete cases were worked through it step by
+step: area and pin counts against the floorplan, timing budgets across the
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Only faults that could be shown with a failing case were reported,
+and the plan was then fixed. Table 1 lists these findings.
+
+The detailed rules that settle the plan's open points (number formats, the
+randomizer's bit allocation, the crossing and reset behaviour) were reviewed
+the same way before the RTL was written. Table 2 lists those cases. Every
+fix is part of the Carmel-DEM specification and the Carmel-DEM interface
+document.
+
+In the cases, D = 16, cycle 0 is the cycle in which a captured sample is in
+the top's input register, and R is the round trip from ``sel_capture``
+leaving to ``fb_valid`` arriving. Bench runs are named by their ``+test``
+argument, and runs of the flow by their stage.
+
+
+2 Review of the plan
+====================
+
+Table 1 gives the findings of the review of the plan.
+
+.. list-table:: Table 1. Findings of the plan review
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Tag retired before its feedback can arrive. At P = 40 and R = 510,
+       inside the tolerated 512, the retire timer started at the capture and
+       expired at 512, but the feedback reached the feedback register at
+       517 and was dropped. At P = 32 the index had already been reissued,
+       and the feedback was paired with the next capture's code and
+       selection.
+     - serious
+     - The retire timer counts from ``sel_capture`` at the port to
+       ``fb_valid`` at the port, and tag bit 5 is a generation bit.
+     - roundtrip_max (R = D x 32, every feedback accepted and paired right
+       against the model), roundtrip_late (R = D x 32 + 1, every feedback
+       dropped and counted)
+   * - 2
+     - Index reused before the tiles read it. At P = 32 and R = 504 with all
+       tags busy, a feedback freed tag 0 at 511 and capture B took it at
+       512. B overwrote queue entry 0 at 518, but the shared multiplier
+       delivered ``res_valid`` at 519 or later, so every tile correlated A's
+       residual with B's selection.
+     - serious
+     - A tag stays busy until the code store and every tile have read its
+       entry. At R = D x 32 captures then space slightly over 32 cycles.
+     - roundtrip_max with the queue full, checked bit for bit against the
+       model, printing the capture interval reached
+   * - 3
+     - Feedback from before a reset matched to a tag issued after it. At
+       P = 32 and R = 300, ``dac_rst_n`` was low for 4 cycles at 1000 with
+       ten captures in flight. Tags restarted at 1006, and a capture taken
+       at 960 returned at 1266 while its index was outstanding again. The
+       generation bit is reset too and cannot tell them apart.
+     - serious
+     - No capture for D x 32 + 16 cycles after the release. The top's input
+       registers and scheduler leave reset in the same cycle as the tiles.
+     - reset_dac (``dac_rst_n`` alone in mid-traffic, feedback of pre-reset
+       captures returning after it, all dropped and counted)
+   * - 4
+     - Stale acknowledge completes the next access after an AHB reset. A
+       window read waited in the dac_clk half behind a drain. A one-cycle
+       ``hresetn`` cleared the request, and the first access after it, a
+       ``GAIN`` write, raised it again. The dac_clk half then finished the
+       old read and acknowledged, so the write ended OKAY but was never
+       performed. Read data was also held only until the acknowledge, before
+       the hclk half had sampled it.
+     - serious
+     - The dac_clk half drops an access whose request falls before it
+       acknowledges. The hclk half raises a request only while it sees the
+       acknowledge low. Read data holds until the request falls.
+     - reset_ahb (``hresetn`` alone during a pending window read, then a
+       write in the first cycle after release, read back)
+   * - 5
+     - SRAM sums never initialised. The engines only add, the window is
+       read-only and ``dac_rst_n`` keeps the SRAMs, so every sum was its
+       power-up value plus the partial sums (X in a four-state simulation),
+       and an estimate could never be restarted.
+     - serious
+     - A restart flag, set by ``dac_rst_n`` and by software, makes the next
+       drain write instead of add. Unused words read as zero.
+     - workload (every sum checked against the model from the first drain),
+       regs (restart in mid-run), four-state reset simulation
+   * - 6
+     - The platform's SRAM model cannot pass March C-. Its write ORs the data
+       into the word, so w0 after w1 leaves ones and the next r0 fails, and
+       a drain would compute old | (old + psum).
+     - serious
+     - The project has its own ``fakeram7_256x32`` model, in which a write
+       replaces the word. Sign-off names it as the macro's model.
+     - mbist (through the TAP, on the RTL and in the final-netlist
+       simulation), mbist_fault (a planted fault in the model is caught)
+   * - 7
+     - No lockup latch from hclk to dac_clk. In shift mode both clocks come
+       from one tester clock, and the top's dac_clk flops are delayed to
+       match the tile pins and the tiles' insertion, about 120 ps after the
+       hclk flops at FF. With about 50 ps of data path, an hclk flop feeding
+       a dac_clk flop failed hold by about 80 ps at FF and 160 ps at SS.
+     - serious
+     - A lockup latch at every change of clock group in either direction,
+       and at the end of every tile chain.
+     - sign-off shift mode hold at SS and FF, chain check script (a latch at
+       every domain change), scan shift simulation through every chain
+   * - 8
+     - Scan chains could not be balanced at the planned counts. 4,100 tile
+       flops in 17 chains are 241 or 242 long, which holds the top's chains
+       to 238 to 245, but 3,000 top flops give 250 in 12 chains or 231 in
+       13.
+     - serious
+     - Both chain counts are set together once D is fixed and before the
+       tile is hardened. At the estimates 18 tile and 16 top chains come
+       within one flop of the 4-flop balance, and the final counts follow
+       the measured flop counts.
+     - chain check script on the final netlists of both levels
+   * - 9
+     - Reset asserted asynchronously into synchronous-reset flops. A
+       synchronizer with an asynchronous clear changes its output between
+       edges, so in one cycle some flops take the reset and others do not,
+       for example a write enable that misses it while its address clears.
+       Such flops also have no scan twin in ASAP7.
+     - minor
+     - The dac_clk reset synchronizer is made of plain flops, asserts and
+       releases on a clock edge, needs a running clock and a pulse of at
+       least three cycles, and is scanned behind the ``test_mode`` bypass.
+       ``hresetn`` is a timed synchronous input.
+     - reset_dac, reset_ahb, reset_tap, four-state reset simulation
+   * - 10
+     - Cell ceiling read as the planned size. At 54,000 cells the tile would
+       not fit its outline.
+     - minor
+     - The ``cells`` limit is a ceiling at twice the estimate, and the
+       planned sizes stay 27,000 for the tile and 15,000 for the top.
+     - cell counts of the first synthesis in the run table
+
+
+3 Review of the detailed rules
+==============================
+
+Table 2 gives the cases found in the review of the detailed rules.
+
+.. list-table:: Table 2. Cases of the review of the detailed rules
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Unscrambled lone cells of unequal tree splits. A node of capacity 3
+       (children of 2 and 1) steered by one random bit only for odd counts
+       gives each child 1 when its count is 2, so the lone cell is selected
+       every time and its mismatch is never scrambled. At count 1 it is
+       selected half the time instead of a third. Every unequal node from
+       63 down is biased the same way.
+     - serious
+     - Unequal splits use proportional rounding with six random bits, so
+       each cell is selected with a probability within 1/128 of n/C per
+       split. The allocation of the 116 random bits of a cycle is fixed bit
+       for bit.
+     - workload (every selection bit checked against the reference model),
+       dem_off (popcount of each segment equals its code field)
+   * - 2
+     - AHB access lost after ``hresetn``. A one-cycle ``hresetn`` came while
+       the dac_clk half held the acknowledge of a finished read. The hclk
+       half left reset with its acknowledge synchronizer at 0 and raised the
+       request for a write in the first cycle, before the dac_clk half had
+       seen the request fall. The dac_clk half never started the write, and
+       the hclk half completed it OKAY on the old acknowledge.
+     - serious
+     - The acknowledge synchronizer resets to 1, so the hclk half waits
+       until it sees the acknowledge low before it raises a request. Only a
+       low request clears the acknowledge.
+     - reset_ahb
+   * - 3
+     - Capture on an invalid sample. A capture that fell due in a cycle with
+       ``sample_valid`` low stored that word's code, while the plan gave no
+       rule for the DAC output in an invalid cycle. The residual then paired
+       a code with an output that did not show it.
+     - serious
+     - A capture is issued only on a valid word and otherwise waits. An
+       invalid cycle repeats the last valid code with a fresh selection.
+     - dem_off (gaps of invalid samples, a due capture waiting for a valid
+       word)
+   * - 4
+     - Undefined number formats. The residual was written without formats.
+       Read as an unsigned code against a signed observation, an ideal
+       converter at midscale (code 8192, observation 0, gain 2.0) gives a
+       residual of -16384 instead of 0, and every sum then grows with its
+       cell's selection rate rather than its mismatch.
+     - serious
+     - Formats of code, observation, gain, residual, accumulator and SRAM
+       word are fixed, with the code made signed before the product, an
+       exact product, a floor shift and 16-bit saturation.
+     - dem_off (zero residual at midscale for an ideal converter), workload
+       (sums checked bit for bit)
+   * - 5
+     - dac_clk reset during an AHB read returns zero with OKAY. The dac_clk
+       half had set the acknowledge and the read data of a ``GAIN`` read,
+       and ``dac_rst_n`` cleared the data after the hclk half's synchronizer
+       had seen the acknowledge but before it took the data. The read
+       completed OKAY with 0.
+     - serious
+     - Acknowledge, read data and error flag of the dac_clk half are not
+       reset by ``dac_rst_n``, and only a low request clears the
+       acknowledge. While in reset the dac_clk half answers a new request at
+       once with ERROR.
+     - regs (``dac_rst_n`` during an AHB read at several phases, true value
+       or ERROR), reset_dac
+
+
+4 Points left to the runs
+=========================
+
+Three points could not be shown by reading and are left to the runs. They
+are listed below with the run that settles each.
+
+====================================================  ================================
+Point                                                 Settled by
+====================================================  ================================
+IR drop at the real power density and SRAM hot spots  sign-off IR drop of tile and top
+hold between tiles and top at FF                      flat timing script at FF
+tile clock pin counted as a port register at the top  sign-off port budgets of the top
+====================================================  ================================
+
+The last point is expected to be clear, because every dac_clk port register
+of the top is now a top flop.

@@ -1,0 +1,799 @@
+========================
+Carmel-DEM specification
+========================
+
+1 Design
+========
+
+Carmel-DEM is the dynamic-element-matching (DEM) scrambler and mismatch
+estimator of a 14-bit, 9.6 GS/s direct-RF DAC, built in ASAP7. It runs at
+1.2 GHz, one eighth of the sample rate, and handles the eight sample phases
+side by side in one tile each.
+
+A tile splits its 14-bit code into 63 MSB unary cells, 15 mid unary cells
+and four binary LSBs. A tree randomizer reselects the unary cells every
+cycle, and the tile drives an 82-bit selection word to the analog core. For
+a captured sample the tile keeps the 78 unary selection bits until the
+observation ADC returns that sample. The residual of the returned sample is
+then added into one accumulator per cell where the cell was selected, and
+subtracted where it was not. Over many captures the sums estimate the
+mismatch of each cell.
+
+The top distributes the samples, schedules the captures, forms the
+residuals and folds the tiles' partial sums into four 256 x 32 SRAMs, which
+software reads over AHB-Lite. Memory BIST is started and read through an
+IEEE 1149.1 TAP.
+
+The design has two levels. The tile (``dem_tile``) is hardened once and
+placed eight times from the same layout. The top (``dem_top``) holds the
+eight tiles (``u_tile_0`` to ``u_tile_7``), four ``fakeram7_256x32`` macros
+and its own logic. Tile t serves phase t, which is bits 14t+13..14t of the
+sample word, and sits in row t/2, in the west column for even t and in the
+east column for odd t.
+
+The ports and registers, and the outcome wherever requests meet, are given
+in the Carmel-DEM interface document. This document is the authority for
+the function and the implementation.
+
+The shared parameters are held in the package ``dem_pkg``. Every unit is
+written for any queue depth D from 8 to 24. The values below are the planned
+ones.
+
+======================  =======  ===========================================
+Parameter               Value    Meaning
+======================  =======  ===========================================
+``QUEUE_DEPTH``         16       D, snapshot entries and outstanding tags
+``TILE_SCAN_CHAINS``    18       scan chains of one tile
+``TOP_SCAN_CHAINS``     16       scan chains of the top's own logic
+``TOP_SCAN_PORTS``      160      8 x 18 + 16, width of the top's scan ports
+``ACC_BITS``            24       accumulator width
+======================  =======  ===========================================
+
+
+2 Clocks and modes
+==================
+
+2.1 Clocks
+----------
+
+The three clocks are mutually asynchronous. They are listed below.
+
+===========  =========  ==========  ==================================================
+Clock        Period     Frequency   Logic
+===========  =========  ==========  ==================================================
+``dac_clk``  0.833 ns   1.2 GHz     tiles, top data path, engines, SRAMs, MBIST, registers
+``hclk``     2.5 ns     400 MHz     AHB slave (``u_ahb``)
+``tck``      20 ns      50 MHz      TAP (``u_tap``)
+===========  =========  ==========  ==================================================
+
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF. Uncertainty
+is 25 ps for setup and 8 ps for hold on every clock, and cells and nets are
+derated by 5% early and late.
+
+The register file (``u_regs``) lives in the dac_clk domain, so the only wide
+crossing is the AHB request path. Every crossing is listed below.
+
+=========================================  ================  ==================================================
+Signals                                    Direction         Scheme
+=========================================  ================  ==================================================
+``xreq``                                   hclk to dac_clk   two-flop synchronizer (``dem_sync2``)
+``xaddr``, ``xwrite``, ``xwdata``          hclk to dac_clk   qualified by the synchronized request, held stable while it is high
+``xack``                                   dac_clk to hclk   two-flop synchronizer, reset value 1
+``xrdata``, ``xerr``                       dac_clk to hclk   qualified by the synchronized acknowledge, held until the request falls
+BIST run bit                               tck to dac_clk    two-flop synchronizer in ``u_mbist``
+BIST done and fail bits                    dac_clk to tck    two-flop synchronizers in ``u_tap``, each bit changes once a run
+``dac_rst_n``                              port to dac_clk   reset synchronizer (section 3.1)
+=========================================  ================  ==================================================
+
+2.2 Modes
+---------
+
+Sign-off uses four modes. The test ports ``test_mode`` and ``scan_en`` are
+held by case analysis in each mode, as the following table shows (periods in
+ns).
+
+===========  ========  =====  =====  ===========  =========  ==========================================
+Mode         dac_clk   hclk   tck    test_mode    scan_en    Purpose
+===========  ========  =====  =====  ===========  =========  ==========================================
+``func``     0.833     2.5    20     0            0          normal operation
+``shift``    5.0       5.0    off    1            1          scan shift, one tester clock drives both
+``capture``  0.833     2.5    off    1            0          at-speed capture, each domain alone
+``bist``     0.833     2.5    20     0            0          BIST owns the SRAM ports
+===========  ========  =====  =====  ===========  =========  ==========================================
+
+In ``shift`` both clocks come from the same tester clock and are timed
+together, so paths between them are real and are checked for hold. In
+``bist`` the BIST select register in ``u_mbist`` is held at 1 by case
+analysis, so the SRAMs are timed from the BIST side.
+
+
+3 Resets
+========
+
+3.1 Reset structure
+-------------------
+
+Every flop outside the TAP has a synchronous reset, because no ASAP7 scan
+flop has an asynchronous one. A reset is therefore asserted and released on
+a clock edge, and its clock must run while it is asserted.
+
+``dac_rst_n`` enters a two-flop synchronizer of plain flops
+(``dem_reset_sync`` in ``u_reset``). A low input loads 0 into both flops at
+the next edge, and a high input shifts in 1. In test mode the synchronizer
+is bypassed and its output equals the port. The synchronized reset then
+passes one register stage per destination (one copy per tile row and one
+for the top's logic) and a fourth register, which is ``rst_q`` inside each
+tile and a matching register for the top's dac_clk logic. Every dac_clk flop
+in tiles and top therefore enters and leaves reset at the same edge.
+
+If ``dac_rst_n`` is first sampled high at rising edge 0, the internal reset
+is released and every dac_clk flop takes its first functional value at
+edge 4. If it is first sampled low at edge a, flops take their reset values
+from edge a + 3 on. A pulse must last at least three dac_clk cycles.
+
+``hresetn`` is used directly as the synchronous reset of the hclk logic. It
+is a timed hclk input and must be released synchronously to hclk, as
+AHB-Lite requires. ``trst_n`` is the asynchronous reset of the TAP, whose
+flops have asynchronous resets as IEEE 1149.1 requires.
+
+3.2 Reset of one domain alone
+-----------------------------
+
+Each reset can be asserted while the other domains run. The table below
+gives what each one does.
+
+===============  ==============================================================  =============================================================
+Reset            Clears                                                          Seen from outside
+===============  ==============================================================  =============================================================
+``dac_rst_n``    tiles, LFSRs (reloaded from their seeds), snapshot queues,      ``sel_data`` is all zero, ``sel_capture`` is 0, samples and
+                 accumulators, engines, capture scheduler, residual unit,        feedback are ignored, every AHB access gets ERROR. The SRAM
+                 registers (back to their reset values), MBIST. Sets the         words are kept. No capture is issued for D x 32 + 16 cycles
+                 restart flag.                                                   after the release.
+``hresetn``      AHB slave and its half of the crossing                          the AHB port records no access, dac_clk logic runs on with its
+                                                                                 configuration, an access in flight is abandoned
+``trst_n``       TAP, instruction register, BIST run bit                         a running BIST is aborted and the SRAMs return to the function
+===============  ==============================================================  =============================================================
+
+The quiet period after a dac_clk reset exists because the tags and their
+generation bits restart from zero. Feedback of a capture made before the
+reset can return up to D x 32 cycles after its ``sel_capture``, and it must
+then find no outstanding tag to match. The extra 16 cycles cover the
+pipeline between the capture decision and ``sel_capture``.
+
+3.3 First cycle after a reset
+-----------------------------
+
+The first cycle after each reset is a normal cycle. The rules are as
+follows.
+
+* dac_clk: the sample word sampled at edge 4 is the first one processed, and
+  its selection leaves in the cycle that ends at edge 12. An AHB access that
+  reaches the crossing after edge 4 is performed normally.
+* hclk: an access whose address phase is in the first hclk cycle with
+  ``hresetn`` high is recorded and completed.
+* tck: after ``trst_n`` rises the TAP is in Test-Logic-Reset with BYPASS
+  selected, and the next TMS sequence is followed from the first tck edge.
+
+
+4 Number formats and the residual
+=================================
+
+The formats below are exact. The reference model and the RTL implement them
+bit for bit.
+
+=====================  =====================  ===================================================
+Quantity               Format                 Meaning
+=====================  =====================  ===================================================
+sample code c          14-bit unsigned        offset binary, 0 to 16383, midscale 8192
+signed code s          14-bit two's compl.    s = c - 8192 = {~c[13], c[12:0]}
+observation obs        16-bit two's compl.    0 at the DAC's midscale
+``GAIN``               16-bit unsigned        2 integer and 14 fraction bits (16384 is 1.0)
+residual r             16-bit two's compl.    sent to the tiles as ``res_data``
+accumulator            24-bit two's compl.    wraps around, no saturation
+SRAM word              32-bit two's compl.    saturating sum of partial sums
+=====================  =====================  ===================================================
+
+The analog weights of the selection are 256 for an MSB cell, 16 for a mid
+cell and 8, 4, 2 and 1 for the LSBs, so the output level is c.
+
+The residual of phase p is::
+
+    r_p = sat16( obs_p - ((GAIN * s_p) >>> 14) )
+
+GAIN is zero-extended and the product is the exact 31-bit signed value. The
+shift is arithmetic (it rounds toward minus infinity), the subtraction is
+exact in 18 bits, and sat16 clamps to -32768..32767. The reset value of
+GAIN is 2.0 (0x8000), because for an ideal converter one code LSB is two
+observation LSBs. Two examples: at midscale (c = 8192, obs = 0) r = 0, and
+at full scale (c = 16383, obs = 16382) r = 0 with the reset gain.
+
+An accumulator receives at most 128 residuals between drains at the largest
+drain count, plus the feedbacks that arrive during one drain (at most 10),
+and 138 x 32768 is below 2^23, so it cannot wrap in normal operation. A
+drain writes sat32(word + sext32(psum)) into the SRAM word, or sext32(psum)
+when the restart flag applies (section 6.5).
+
+
+5 Tile
+======
+
+5.1 Pipeline
+------------
+
+A sample takes six dac_clk cycles from the tile's pins to its selection
+register. A word at the tile pins in cycle k (captured at the edge that ends
+cycle k) is in T1 during cycle k + 1 and in T6, on ``sel_data``, during
+cycle k + 6. The stages are listed below.
+
+=======  ========================  =======================================================================
+Stage    Unit                      Work
+=======  ========================  =======================================================================
+T1       input register            ``sample_valid``, ``sample_code``, ``cap_valid``, ``cap_tag``, ``dem_enable`` (en_q)
+T2       encoder                   MSB count 0..63, mid count 0..15, LSBs, held code
+T3       randomizer                MSB tree levels 1 and 2, mid tree levels 1 and 2
+T4       randomizer                MSB tree levels 3 and 4, mid tree levels 3 and 4 (mid leaves)
+T5       randomizer                MSB tree levels 5 and 6 (MSB leaves), mid bits carried
+T6       selection register        ``sel_data[81:0]``, snapshot write when the carried capture marker is set
+=======  ========================  =======================================================================
+
+The capture marker (``cap_valid``, ``cap_tag``) travels with its sample
+through T1 to T5. The top sets ``cap_valid`` only together with
+``sample_valid``. All pipeline registers reset to zero.
+
+The selection word is laid out as follows: bits 62..0 are MSB cells 62..0,
+bit 63 + j is mid cell j for j = 0..14, and bits 81..78 are code bits 3..0
+(bit 78 is code[0]). Cell k, for k = 0..77, means selection bit k, and
+accumulator k belongs to cell k.
+
+5.2 Encoder
+-----------
+
+When T1 holds a valid word, the encoder takes its code and stores it in the
+held code register. Otherwise it uses the held code, whose reset value is
+8192 (midscale). An invalid cycle therefore repeats the last valid code with
+a fresh random selection, and the analog output stays defined. The encoder
+outputs msb_count = code[13:8], mid_count = code[7:4] and the LSBs code[3:0].
+
+5.3 Randomizer
+--------------
+
+The MSB tree spreads msb_count over cells 0..62 in six split levels
+(63, then 32 and 31, then 16, 16, 16 and 15, down to leaves). The mid tree
+spreads mid_count over cells 63..77 in four levels (15, then 8 and 7, then
+4, 4, 4 and 3, then seven nodes of 2 and one leaf). A node of capacity C has
+a left child of capacity Cl = ceil(C/2) over the lower cell indices and a
+right child of Cr = floor(C/2). A node of capacity 1 is a leaf, and its cell
+is selected when its count is 1.
+
+A node with count n (0 <= n <= C) gives its left child nl and its right
+child n - nl, by one of three rules.
+
+* DEM disabled (en_q = 0 in the stage's current cycle): thermometer order,
+  nl = min(n, Cl).
+* Equal children (Cl = Cr), with one random bit b:
+  nl = (n >> 1) + (n[0] & b).
+* Unequal children (Cl = Cr + 1), with six random bits r (0..63):
+  q = (n * Cl) / C and rem = (n * Cl) % C in integer arithmetic,
+  t = (rem * 64 + (C >> 1)) / C, and nl = q + (r < t ? 1 : 0).
+
+The third rule gives E[nl] = n * Cl / C to within 1/128, so every cell is
+selected with a probability close to n / C. A plain halving rule would
+select the lone cell of a node of capacity 3 whenever n = 2, which leaves
+that cell unscrambled. The pairs (q, t) are small constant tables, one per
+odd capacity.
+
+Note that en_q is one register read by T3, T4 and T5 in the same cycle, so
+a change of ``dem_enable`` reaches the three stages of different samples at
+once.
+
+Each cycle the LFSR bank (section 5.4) presents a 116-bit vector R, and all
+three stages use the R of the current cycle. One sample therefore takes its
+bits from three consecutive cycles. Bits are taken from R[0] upward in the
+following order:
+
+1. by stage, T3 first, then T4, then T5,
+2. within a stage, the MSB tree before the mid tree,
+3. within a tree, by level, shallower levels first,
+4. within a level, from left to right (lower cell indices first).
+
+An equal node takes one bit, an unequal node takes six (r = R[b+5:b], with
+R[b] the LSB), and a leaf takes none. The bits used by each stage are
+counted below.
+
+=======  =======================================  ========================================  ======
+Stage    MSB tree (capacities: bits)              Mid tree (capacities: bits)               Bits
+=======  =======================================  ========================================  ======
+T3       63: 6, then 32: 1 and 31: 6              15: 6, then 8: 1 and 7: 6                 26
+T4       3 x 16: 1 and 15: 6, then 7 x 8: 1       3 x 4: 1 and 3: 6, then 7 x 2: 1          38
+         and 7: 6
+T5       15 x 4: 1 and 3: 6, then 31 x 2: 1       none                                      52
+=======  =======================================  ========================================  ======
+
+With DEM disabled the LFSRs still advance and their bits are unused.
+
+5.4 LFSR bank
+-------------
+
+The bank holds four Fibonacci LFSRs m = 0..3 of 39 bits s[38:0] with the
+maximal-length polynomial x^39 + x^35 + 1. One step computes
+new = s[38] ^ s[34] and shifts, s = {s[37:0], new}. Each cycle every LFSR
+takes 29 steps, which is 116 bits for the bank.
+
+The 29 bits of one cycle are computed from the state held during that cycle:
+out_m[j] = s[38 - j] ^ s[34 - j] for j = 0..28, and R[29m + j] = out_m[j].
+At the end of the cycle the state becomes s_new[i] = out_m[28 - i] for
+i < 29 and s_new[i] = s[i - 29] for i >= 29.
+
+The seed of LFSR m in the tile with ``phase_id`` p is
+{p[2:0], m[1:0], 34'h1_2345_6789}, so the phases are decorrelated. The LFSRs
+hold their seeds while ``rst_q`` is active and step in every cycle after it.
+The vector R used by the registers loaded at the first functional edge is
+therefore computed from the seeds.
+
+5.5 Snapshot queue
+------------------
+
+The queue holds D entries of 78 bits (the unary part of the selection). At
+the edge that loads T6, entry ``cap_tag`` is written with sel[77:0] if the
+carried ``cap_valid`` is set. The entry named by ``res_tag`` is read for a
+residual. Each entry is clock gated through ``dem_clock_gate``. Entries
+reset to zero like every other flop.
+
+5.6 Correlation bank and drains
+-------------------------------
+
+The bank holds 78 accumulators of 24 bits. A residual and a drain follow the
+timing below, where cycle k is the cycle in which the request is at the
+tile pins.
+
+==========  ================================================  ================================================
+Edge        Residual (``res_valid``)                          Drain (``psum_req``)
+==========  ================================================  ================================================
+end of k    input register                                    input register
+k + 1       snapshot entry ``res_tag`` read into a register,  ``psum_data`` loads acc[``psum_index``], which
+            residual copied into replicated registers         is cleared
+k + 2       acc[i] += sel[i] ? res : -res for every i         ``psum_data`` valid in cycle k + 2, held until
+                                                              the next drain result
+==========  ================================================  ================================================
+
+The residual is replicated so that no net drives 78 x 24 loads. When a
+residual update and a drain clear fall on the same accumulator at the same
+edge, the accumulator loads 0 plus or minus the residual and the drain
+returns the old value, so nothing is lost. A drain of index 78 to 127
+returns 0. The bank is clock gated (enabled on an update or a drain). The
+randomizer is not gated, because it changes every cycle.
+
+
+6 Top
+=====
+
+6.1 Input and output registers
+------------------------------
+
+Every dac_clk port of the top is registered at the port, with no logic
+between pin and flop. The input registers (``u_in_regs``) sit at the west
+edge, and the output registers of ``sel_data``, ``sel_capture`` and
+``sel_capture_tag`` (``u_out_regs``) sit in the east strip. A sample word at
+the port in cycle n reaches the tile pins in cycle n + 1 and leaves as
+``sel_data`` in cycle n + 8, for every phase. The top delays its own copy of
+the capture marker so that ``sel_capture`` leaves with the selection of the
+captured sample.
+
+6.2 Capture scheduler
+---------------------
+
+The scheduler (``u_sched``) issues a capture when one is due, on a word
+whose ``sample_valid`` is 1 at the input register, while a tag is free,
+capture is enabled and the quiet period is over. A capture is due once
+max(P, 32) cycles have passed since the previous one, where P is the
+``CAPTURE_PERIOD`` register. If any condition fails the capture waits. It is
+never placed on an invalid word, because the code store would then hold a
+code that was never converted.
+
+A capture takes the lowest free index i in 0..D-1 and flips its generation
+bit g[i], which resets to 0. The tiles receive ``cap_tag`` = i (5 bits), and
+``sel_capture_tag`` is {g[i], i}. The 112-bit sample word is stored in the
+code store entry i.
+
+A tag is busy from its capture until one of two events:
+
+* its residual has been sent to the tiles and the tiles have read the
+  snapshot entry (two edges after ``res_valid`` at the tile pins), or
+* it retires.
+
+A tag retires when its feedback has not arrived D x 32 cycles after its
+``sel_capture`` left. The timer counts from ``sel_capture`` at the port to
+``fb_valid`` at the port, so the full round trip seen by the ADC is
+allowed. An index is never reissued before every tile has read its entry.
+
+At a round trip of exactly D x 32 cycles with all tags in use, a tag stays
+busy for D x 32 cycles plus the pipeline around it (about 20 cycles), so
+captures then space slightly more than 32 cycles apart. No feedback is lost
+or paired wrongly.
+
+6.3 Feedback acceptance
+-----------------------
+
+A feedback with ``fb_tag`` = {g, i} is accepted when i < D, tag i is
+outstanding (captured, not retired, no feedback accepted yet), g equals its
+current generation, and at least 32 cycles have passed since the previous
+accepted feedback. Any other feedback is dropped and counted. Only accepted
+feedback restarts the 32-cycle spacing.
+
+6.4 Residual unit
+-----------------
+
+The residual unit (``u_residual``) has one pipelined 16 x 14 multiplier
+shared by the eight phases. For an accepted feedback it reads the code store
+entry, computes r_0 to r_7 (section 4) one phase per cycle, and then drives
+``res_valid`` for one cycle with ``res_tag`` = i and each tile's
+``res_data`` to all eight tiles together. Its latency is the same for every
+feedback and is below 32 cycles, so two residuals never overlap.
+
+6.5 Accumulate engines and SRAMs
+--------------------------------
+
+Engine r (``u_engine_r``) drains tile 2r and then tile 2r + 1, cells 0 to 77,
+into SRAM r at address {phase bit, cell[6:0]}, where the phase bit is 0 for
+tile 2r. A word takes two cycles (read, then write), so a drain of 156 words
+takes 312 cycles, and pipelining is allowed. Words with a cell index of 78
+to 127 are never written.
+
+All four engines start a drain together when N accepted feedbacks have been
+counted since the previous drain start, where N is ``DRAIN_COUNT`` clamped
+to 16..128. A drain does not start while another runs or while the BIST owns
+the SRAMs. The count then goes on, and the drain starts as soon as it is
+allowed.
+
+The restart flag makes the next drain write sext32(psum) instead of adding.
+It is set by a dac_clk reset, by writing 1 to ``CONTROL.restart`` and when
+``bist_sel`` falls at the end of a BIST run, and it is cleared when a drain
+starts. The sums thus start from known values without a clearing pass, and
+the SRAM contents survive a dac_clk reset only until the next drain.
+
+An AHB read of the SRAM window is served by engine r between two drain
+words, never between the read and the write of one word. It returns the
+word as left by every drain word written before the SRAM read. Addresses
+with a cell index of 78 to 127 read as zero without an SRAM access.
+
+The platform's simulation model of ``fakeram7_256x32`` ORs each write into
+the old word. The project has its own model, in which a write replaces the
+word and read data is registered at the clock edge. It is used in the
+testbench and as the macro's model in sign-off.
+
+6.6 Register file and AHB slave
+-------------------------------
+
+The AHB slave (``u_ahb``, hclk) records an access and holds
+``ahb_hreadyout`` low until the crossing returns its result. Only one access
+crosses at a time. Its dac_clk half (``u_xing``) starts the access on the
+register file (``u_regs``) through a one-cycle ``acc_valid``, and the
+register file answers with one ``acc_done`` for each ``acc_valid``. The
+request and acknowledge follow a four-phase handshake.
+
+* The hclk half raises the request only while it sees the acknowledge low,
+  and holds address and data stable while the request is high.
+* The dac_clk half sets the acknowledge when the result is back and the
+  request is still high, and holds the read data until the request falls.
+  If the request falls first, the result is discarded and no acknowledge is
+  given.
+* No flop of the dac_clk half is reset by ``dac_rst_n``. Only a low request
+  clears the acknowledge. While the dac_clk logic is in reset, the dac_clk
+  half answers a new request at once with an error.
+* The acknowledge synchronizer of the hclk half resets to 1, so after
+  ``hresetn`` the slave waits until it sees the acknowledge low before it
+  raises a new request.
+
+The dac_clk half reaches a known state within three dac_clk cycles of a low
+request, which ``hresetn`` guarantees.
+
+6.7 Memory BIST
+---------------
+
+``u_mbist`` runs March C- with solid backgrounds on the four SRAMs in
+parallel at the full dac_clk rate:
+up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), over the
+256 words. That is 10 operations a word, or about 2,600 dac_clk cycles for a
+run. Each SRAM wrapper (``dem_sram``) gives its port to the BIST while
+``bist_sel`` is 1.
+
+A run starts when the synchronized run bit rises. ``bist_sel`` is 1 from the
+start until the run bit falls. The done bit sets at the end of the run and
+stays until the run bit falls. Each fail bit is sticky for its SRAM and is
+cleared at the start. A dac_clk reset aborts a run (``bist_sel`` and done
+return to 0). An SRAM passes when done is 1 and its fail bit is 0.
+
+6.8 TAP
+-------
+
+``u_tap`` is an IEEE 1149.1 TAP controller with a 4-bit instruction
+register, reset by ``trst_n`` and clocked by ``tck``. It holds BYPASS, a
+BIST control register and a BIST status register. It has no boundary
+register, because the block has no pads. The TAP is not scanned, since it
+holds the test configuration. Its instructions and data registers are given
+in the Carmel-DEM interface document.
+
+
+7 Scan
+======
+
+The design uses full scan with clock gating. Every flop outside the TAP is
+swapped to a scan flop in layout, and the clock gates take ``scan_en`` as
+test enable. The reset synchronizer is bypassed by ``test_mode``. In the RTL
+``scan_out`` is tied to 0, and chains are stitched after the first global
+placement, in placement order.
+
+A chain holds at most 256 flops, and all chains of both levels are balanced
+within 4 flops of each other, because a tile chain is a chain of the top.
+Both chain counts are therefore set together, once D is fixed and before the
+tile is hardened, since the tile's count is frozen in its views. At the
+estimates of about 4,100 flops a tile and 3,700 flops in the top's own logic,
+18 tile chains hold 227 or 228 flops and 16 top chains 231 or 232. The
+spread of 5 misses the balance by one flop at these estimates, so the counts
+and, if needed, the split of the top's flops are fixed from the flop counts
+of the first synthesis.
+
+A lockup latch (``DLLx1``, transparent while its launching clock is low)
+sits at every change of clock group in either direction and at the end of
+every tile chain, where the chain leaves the tile's clock tree. In shift
+mode the top's dac_clk flops are clocked late to match the tiles, well after
+the flops of the short hclk tree, so a chain step from hclk to dac_clk would
+fail hold without a latch.
+
+
+8 Floorplan
+===========
+
+8.1 Tile
+--------
+
+The tile estimate is about 27,000 cells at D = 16: about 14,000 in the
+correlation bank, 3,000 in the queue, 3,500 in the randomizer and LFSRs, and
+the rest in the encoder, registers and buffers. At an average of about
+0.15 um2 per cell, including the scan flops, the cells take about 4,000 um2.
+At 54% utilization the tile needs about 7,400 um2, which as a 1:2 rectangle
+gives 61.02 um (226 rows of 0.27 um) by 122.04 um (2,260 sites of
+0.054 um). The long side runs east to west. The outline is set at the first
+synthesis from the measured cell area.
+
+D is set at the first synthesis within 8 to 24 so that the tile comes
+nearest 27,000 cells. One queue entry costs about 190 cells.
+
+The sample pipeline runs west to east along the south half, and the
+correlation bank along the north half, next to the partial-sum pins. The
+tile routes on M1 to M6. The middle third of its height (20.34 um, about
+317 M6 tracks at a pitch of 0.064 um) carries no tile wiring on M6 and is
+left to the top as the M6 band.
+
+The tile pins follow the data flow, as the table below shows.
+
+=========  ====================================================  =========  =====  ===========================
+Side       Ports                                                 Pins       Layer  Placement
+=========  ====================================================  =========  =====  ===========================
+west       ``sample_*``, ``cap_*``, ``res_*``, ``dem_enable``,   47         M4     within the band height
+           ``phase_id``
+east       ``sel_data``                                          82         M4     within the band height
+north      ``psum_req``, ``psum_index``, ``psum_data``           32         M5     spread along the edge
+south      ``dac_clk``, ``rst_n``, ``test_mode``, ``scan_en``,   40         M5     spread along the edge
+           ``scan_in``, ``scan_out``
+=========  ====================================================  =========  =====  ===========================
+
+The east pins take 82 of the 423 M4 tracks of the band height. The pins are
+on M4 so that the tile puts no wire on M6 in the band.
+
+8.2 Top
+-------
+
+The top places the tiles in two columns of four between a west strip for
+its own logic and an east strip for the output registers. Row r holds tile
+2r in the west column and tile 2r + 1 in the east column. Channels are 8 um
+wide. The vertical channel between the columns is for routing only. The
+horizontal channels, between the rows and below and above the array, hold
+rows for clock and repeater buffers only.
+
+SRAM r stands at the west edge of the west strip at the height of row r,
+mirrored so that its pins face east, with engine r between it and the tile.
+The residual unit and the capture scheduler sit at the strip's mid height,
+and the AHB slave, TAP and MBIST controller at its south end. With every
+dac_clk port register a top flop, the top's tree can hold them near their
+mean arrival, and the tiles' clock pins need not be.
+
+The die follows from the tile and the strips. The planned values are given
+below.
+
+=======================  ============  =====================================================
+Dimension                Value (um)    Derivation
+=======================  ============  =====================================================
+height                   290           4 rows of 61.02, 5 channels of 8 and 3 at each edge
+west strip               26            about 14,300 cells (2,150 um2) and 4 SRAMs of
+                                       8.36 x 42 with halos, at about 40% utilization
+tile columns             252           2 x 122.04 and one channel of 8
+east strip               12            663 output flops and the fan-out of each row's
+                                       164 selection wires from the band to the edge pins
+width                    290           26 + 252 + 12
+=======================  ============  =====================================================
+
+The west strip is held near 40% because it also carries the 240 sample and
+feedback bits to eight tiles. The outline is set at RTL freeze from the
+measured areas.
+
+The routes between the top and the tiles are planned as follows.
+
+==================================  ================================================================
+Route                               Path
+==================================  ================================================================
+west tile selection                 east pins, M6 across the band of the east tile, east strip registers
+east tile samples and residuals     west strip, M6 across the band of the west tile, vertical channel, west pins
+partial sums and drain requests     north pins, channel above the row, west to the engine
+clock, reset and scan               channel below the row, south pins
+==================================  ================================================================
+
+Over an east tile the band carries the 82 selection bits of its west
+neighbour, 26% of its M6 tracks. Over a west tile it carries the 47 input
+bits of its east neighbour, 15% of its tracks.
+
+The top pins are placed on the edges below.
+
+=======  ==================================================================================
+Side     Ports
+=======  ==================================================================================
+west     ``sample_*``, ``fb_*``, ``dac_clk``, ``dac_rst_n``
+east     ``sel_data``, ``sel_capture``, ``sel_capture_tag`` (663 pins, about 0.44 um apart)
+south    ``ahb_*``, ``jtag_*``, ``hclk``, ``hresetn``, ``tck``, ``trst_n``, ``test_mode``, ``scan_en``
+north    scan ports, each chain on the edge nearer its row (the rest on the south edge)
+=======  ==================================================================================
+
+The top routes on M1 to M7. M8 and M9 carry power only.
+
+
+9 Power
+=======
+
+Bumps at a pitch of 50 um cover the die in a checkerboard of VDD and VSS.
+On a 290 um die that is 6 x 6 bumps, the first 20 um from each edge, so 18
+of each supply. Each bump is a source on the M9 straps under its pad. A tile
+covers about three bump cells of 2,500 um2.
+
+The top's grid runs M9, M8 and M7, and the M7 straps land on the tiles' M6
+straps and on the strips' own grid. The tile grid has M1 and M2 rails, M5
+straps and M6 straps outside the band, and its supply pins are those M6
+straps. The cells in the band are fed through the M5 straps from the M6
+straps above and below it. The bump column at 20 um from the west edge runs
+over the SRAMs.
+
+Peak load is a full-scale multitone with captures at the maximum rate. Its
+power is taken from the activity of the workload run, and each SRAM is taken
+at 3 mW. An SRAM in its 351 um2 is a local hot spot of the grid.
+
+The limit on static IR drop is 3% per rail at 1.25 times peak power. Static
+drop is linear in current, so the limit is 3 / 1.25 = 2.4% at peak power.
+The drops of the two levels add, so the tile is allowed 0.5% and the top
+1.9%, both at peak power. The tile's share is small because its grid is
+dense and its straps are short.
+
+
+10 Clock tree
+=============
+
+The dac_clk tree starts at the west edge, drives the strip's registers and
+the SRAMs, and reaches each tile's clock pin from the channel below its row.
+The tile's own insertion delay comes from its timing view, and the top's
+tree delivers the tile pins that much earlier, so tile flops and top flops
+are clocked together. The SRAM clock pins hang on the register tree.
+
+The skew limit is 100 ps per domain across both levels, measured flat. It
+is shared as below.
+
+============================================================  ======
+Part                                                          Budget
+============================================================  ======
+tile's own tree, between the sinks of one tile                40 ps
+top's tree, top flops and tile pins less tile insertion       40 ps
+tile timing view against flat extraction, and between tiles   20 ps
+total                                                         100 ps
+============================================================  ======
+
+The hclk and tck trees lie in the top's south and west strip and hold a few
+hundred flops each.
+
+
+11 Timing budgets
+=================
+
+11.1 Ports of the top
+---------------------
+
+Port budgets count from the mean clock arrival at the port registers. The
+top's budgets are listed below.
+
+=============================  ===========  ============  =========================
+Ports                          Input delay  Output delay  Modes
+=============================  ===========  ============  =========================
+``sample_*``                   375 ps                     func, capture, bist
+``fb_*``                       455 ps                     func, capture, bist
+``sel_*``                                   330 ps        func, capture, bist
+``ahb_*``, ``hresetn``         1250 ps      1250 ps       func, capture, bist
+``jtag_*``                     8000 ps      8000 ps       func, bist
+``scan_in``, ``scan_out``      1000 ps      1000 ps       shift
+=============================  ===========  ============  =========================
+
+``dac_rst_n`` and ``trst_n`` are asynchronous. ``jtag_tdo`` changes on the
+falling edge of tck.
+
+11.2 Ports of the tile
+----------------------
+
+Every functional input of the tile is driven by a top register across the
+die, and every output goes to a top register in the east strip or an
+engine. A top path and the tile path it continues therefore share one
+period of 833 ps, less 25 ps of uncertainty. Both parts are counted from
+the mean clock arrival at the port registers.
+
+The top's part is estimated at SS from the following figures:
+
+* clock to output of a top register, 60 ps,
+* setup of a top register, 30 ps,
+* repeated wire on M6 and M7, 1 ps per um of the longest route,
+* skew between the top register and the tile, 100 ps.
+
+The sum is rounded up to leave the top room for its repair, and the rest of
+the period is left to the tile. The routes are the longest of the two
+columns. The west pins of an east tile lie past the band of the west tile,
+the east pins of a west tile lie past the band of the east tile, and the
+north and south pins of an east tile are reached through the channels from
+the west strip. The budgets are listed below.
+
+================================================================  ===================  ======  ========  ==========  ==========
+Tile ports                                                        Top end              Route   Top part  Budget      Tile part
+================================================================  ===================  ======  ========  ==========  ==========
+``sample_*``, ``cap_*``, ``res_*``, ``dem_enable``, ``phase_id``  west strip           150 um  310 ps    500 ps in   308 ps
+``rst_n``                                                         stage 3, west strip  270 um  430 ps    550 ps in   258 ps
+``psum_req``, ``psum_index``                                      engine, west strip   270 um  430 ps    550 ps in   258 ps
+``sel_data``                                                      east strip           150 um  280 ps    450 ps out  358 ps
+``psum_data``                                                     engine, west strip   270 um  400 ps    550 ps out  258 ps
+``scan_in``, ``scan_out``                                         top scan ports                         1500 ps     shift only
+================================================================  ===================  ======  ========  ==========  ==========
+
+The tile part covers one buffer and the input or output register, which is
+ample because each tile port meets a register directly. In shift mode the
+top passes on its own scan budget with 500 ps for its scan wiring.
+``test_mode`` and ``scan_en`` are held by case analysis in each mode.
+
+
+11.3 Latency
+------------
+
+Sample in to selection out takes 8 cycles, equal for all phases, against a
+limit of 9. The cycles are counted below.
+
+===================================  ======
+Stage                                Cycles
+===================================  ======
+top input register                   1
+tile T1 to T6                        6
+top output register                  1
+total                                8
+===================================  ======
+
+The spare cycle is kept for closure. A stage added then is added to every
+phase, so the phases stay equal.
+
+
+12 Planned sizes
+================
+
+The planned sizes are 27,000 cells for the tile and 15,000 for the top's own
+logic, with at most 35% SLVT cells at each level. The ``cells`` limit of
+each level (54,000 and 30,000) is a ceiling at twice the estimate, because
+synthesis settings alone move the count by half. The values set at the first
+synthesis are listed below.
+
+==================  ================  ===================================================
+Value               Planned           Set from
+==================  ================  ===================================================
+D                   16                tile cell count nearest 27,000 (8 to 24)
+tile scan chains    18                flop counts of both levels (section 7)
+top scan chains     16                flop counts of both levels (section 7)
+tile outline        122.04 x 61.02    measured cell area at 54%
+die                 290 x 290         measured areas at RTL freeze
+==================  ================  ===================================================

@@ -1,0 +1,39 @@
+// ----------------------------------------------------------------------------
+// dem_sram.sv  SRAM wrapper with BIST port mux
+// ----------------------------------------------------------------------------
+
+module dem_sram (
+  input  logic        clk,
+  input  logic        bist_sel,
+  input  logic        func_ce,
+  input  logic        func_we,
+  input  logic [7:0]  func_addr,
+  input  logic [31:0] func_wdata,
+  input  logic        bist_ce,
+  input  logic        bist_we,
+  input  logic [7:0]  bist_addr,
+  input  logic [31:0] bist_wdata,
+  output logic [31:0] rdata
+);
+
+  logic        ram_ce;
+  logic        ram_we;
+  logic [7:0]  ram_addr;
+  logic [31:0] ram_wdata;
+
+  // Port select
+  assign ram_ce    = bist_sel ? bist_ce    : func_ce;
+  assign ram_we    = bist_sel ? bist_we    : func_we;
+  assign ram_addr  = bist_sel ? bist_addr  : func_addr;
+  assign ram_wdata = bist_sel ? bist_wdata : func_wdata;
+
+  fakeram7_256x32 u_ram (
+    .rd_out  (rdata),
+    .addr_in (ram_addr),
+    .we_in   (ram_we),
+    .wd_in   (ram_wdata),
+    .clk     (clk),
+    .ce_in   (ram_ce)
+  );
+
+endmodule

@@ -1,0 +1,149 @@
+# ----------------------------------------------------------------------------
+# Makefile  Build entry points of Carmel-DEM
+# ----------------------------------------------------------------------------
+
+LEVEL      ?= dem_tile
+PLATFORM    = asap7
+NUM_CORES  ?= 4
+FLOW_HOME  ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+-include flow/$(LEVEL)/sources.mk
+-include flow/dem_top/top.mk
+
+# ----------------------------------------------------------------------------
+# Paths of the level
+# ----------------------------------------------------------------------------
+BUILD_DIR     = build/$(LEVEL)
+RESULTS       = $(BUILD_DIR)/results/$(PLATFORM)/$(LEVEL)/base
+REPORTS       = $(BUILD_DIR)/reports/$(PLATFORM)/$(LEVEL)/base
+SYNTH_DIR     = $(BUILD_DIR)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(LEVEL).v
+VIEWS_DIR     = $(BUILD_DIR)/views
+SDC          ?= constraints/$(LEVEL).sdc
+VIEWS_SDC    ?= constraints/$(LEVEL)_views.sdc
+
+# ----------------------------------------------------------------------------
+# Stock flow
+# ----------------------------------------------------------------------------
+# The netlist of synthesis enters the flow as 1_2_yosys.v. make -o keeps the
+# flow from running its own synthesis. The synth rule compares the netlist,
+# the constraints and the layout scripts with those of the last layout and
+# removes 1_synth.odb when they differ, so that every later stage is redone
+# then and only then.
+#
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. It adds the scan flops, clock gates and latches that the scripts place
+# by hand, and DFFHQx4, which has no scan twin.
+FLOW_CELLS_OFF = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DLL* DHL* DFFHQx4_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk \
+       WORK_HOME=$(CURDIR)/$(BUILD_DIR) \
+       PROJECT_DIR=$(CURDIR) \
+       FLOW_SDC=$(CURDIR)/$(SDC) \
+       NUM_CORES=$(NUM_CORES) \
+       DONT_USE_CELLS='$(FLOW_CELLS_OFF)' \
+       $(FLOW_TOOLS) \
+       -o $(CURDIR)/$(RESULTS)/1_2_yosys.v \
+       -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
+
+.PHONY: all synth floorplan global-place place views check clean ci
+all: place views
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_INPUTS = $(RTL_FILES) $(wildcard $(RTL_LIBRARY)/*.sv) \
+               $(SDC) $(wildcard constraints/$(LEVEL)_common.sdc) tools/synth.tcl
+
+$(SYNTH_NETLIST): $(SYNTH_INPUTS)
+	mkdir -p $(SYNTH_DIR)
+	$(RUN_SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+synth: $(SYNTH_NETLIST)
+	mkdir -p $(RESULTS)
+	cat $(SYNTH_NETLIST) $(SDC) $(wildcard constraints/$(LEVEL)_common.sdc) \
+	  flow/$(LEVEL)/* flow/common/*.tcl > $(SYNTH_DIR)/layout_inputs
+	if ! cmp -s $(SYNTH_DIR)/layout_inputs $(RESULTS)/1_synth.inputs; then \
+	  cp $(SYNTH_NETLIST) $(RESULTS)/1_synth.v; \
+	  cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v; \
+	  echo 'source $(CURDIR)/$(SDC)' > $(RESULTS)/1_2_yosys.sdc; \
+	  cp $(SYNTH_DIR)/layout_inputs $(RESULTS)/1_synth.inputs; \
+	  rm -f $(RESULTS)/1_synth.odb; \
+	fi
+	grep -E 'FLOW-040|FLOW-042' $(SYNTH_DIR)/synth.log || true
+	python3 flow/common/cell_mix.py --limit-slvt 35 $(RESULTS)/1_synth.v > $(SYNTH_DIR)/cell_mix.rpt; \
+	  status=$$?; cat $(SYNTH_DIR)/cell_mix.rpt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+floorplan: synth
+	$(ORFS) floorplan
+	$(MAKE) --no-print-directory $(RESULTS)/2_floorplan.def
+
+global-place: floorplan
+	$(ORFS) $(CURDIR)/$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory $(RESULTS)/3_3_place_gp.def
+
+place: global-place
+	$(ORFS) place
+	$(MAKE) --no-print-directory $(RESULTS)/3_place.def
+	python3 flow/common/cell_mix.py --limit-slvt 35 $(RESULTS)/3_place.def > $(REPORTS)/3_place_cell_mix.rpt; \
+	  status=$$?; cat $(REPORTS)/3_place_cell_mix.rpt; exit $$status
+	cat $(REPORTS)/3_place_timing.rpt | sed -n '1,5p'
+
+$(RESULTS)/%.def: $(RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(PNR_CMD) flow/common/write_def.tcl
+
+# ----------------------------------------------------------------------------
+# Views for the level above
+# ----------------------------------------------------------------------------
+views: place
+	mkdir -p $(VIEWS_DIR)
+	VIEWS_DB=$(RESULTS)/3_place.odb VIEWS_SDC=$(VIEWS_SDC) \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=slow \
+	  $(PNR_CMD) flow/common/write_views.tcl
+	VIEWS_DB=$(RESULTS)/3_place.odb VIEWS_SDC=$(VIEWS_SDC) \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=fast \
+	  $(PNR_CMD) flow/common/write_views.tcl
+
+# ----------------------------------------------------------------------------
+# Checks of a placed stage
+# ----------------------------------------------------------------------------
+# Fails on constraints that match nothing, unconstrained endpoints, open
+# supply pins, misplaced macros and broken scan chains.
+CHECK_STAGE ?= 3_3_place_gp
+LEF_DIR      = $(FLOW_HOME)/platforms/$(PLATFORM)/lef
+
+check:
+	mkdir -p $(REPORTS)
+	CHECK_DB=$(RESULTS)/$(CHECK_STAGE).odb CHECK_SDC=$(SDC) \
+	  SCAN_CHAIN_FILE=$(RESULTS)/$(LEVEL).chains \
+	  $(PNR_CMD) flow/common/check_layout.tcl > $(REPORTS)/$(CHECK_STAGE)_check.log 2>&1; \
+	  status=$$?; grep -v '^read' $(REPORTS)/$(CHECK_STAGE)_check.log | tail -8; \
+	  if grep -E 'WARNING STA.*(not found|does nothing)|unconstrained endpoints' \
+	       $(REPORTS)/$(CHECK_STAGE)_check.log; then exit 1; fi; exit $$status
+	python3 tests/check_floorplan.py $(subst dem_,,$(LEVEL)) $(RESULTS)/$(CHECK_STAGE).def \
+	  flow/$(LEVEL)/config.mk $(wildcard $(LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) \
+	  --chains $(RESULTS)/$(LEVEL).chains
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci:
+	$(MAKE) --no-print-directory LEVEL=dem_tile global-place check
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+# ----------------------------------------------------------------------------
+# Level aliases
+# ----------------------------------------------------------------------------
+%-tile:
+	$(MAKE) --no-print-directory LEVEL=dem_tile $*
+
+%-top:
+	$(MAKE) --no-print-directory LEVEL=dem_top $*

@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------------
+# write_views.tcl  Abstract and timing view of a placed block
+# ----------------------------------------------------------------------------
+
+# One corner a session: with several corners loaded, the fast view would get
+# the slow clock-to-output. The views SDC has no port drivers, since a driver
+# on the clock port would be counted into every arc.
+
+set corner $::env(VIEWS_CORNER)
+set views  $::env(VIEWS_DIR)
+
+# ----------------------------------------------------------------------------
+# Libraries and design
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/asap7_libs.tcl
+read_asap7_libraries $corner
+read_db $::env(VIEWS_DB)
+read_sdc $::env(VIEWS_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+set block  [ord::get_db_block]
+set design [$block getName]
+
+# ----------------------------------------------------------------------------
+# Timing view
+# ----------------------------------------------------------------------------
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+# Every routing layer is blocked over the whole block, but for the M6 band
+# that the floorplan kept out: the top routes across the tile there.
+if {$corner eq "slow"} {
+  set full_lef $views/${design}_full_obs.lef
+  write_abstract_lef -bloat_occupied_layers $full_lef
+
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set band {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M6"} {
+      set band [list [$box yMin] [$box yMax]]
+    }
+  }
+
+  set file [open $full_lef]
+  set text [read $file]
+  close $file
+  if {$band ne ""} {
+    set width  [expr {[$die xMax] / double($dbu)}]
+    set height [expr {[$die yMax] / double($dbu)}]
+    set low    [expr {[lindex $band 0] / double($dbu)}]
+    set high   [expr {[lindex $band 1] / double($dbu)}]
+    set split [format "    LAYER M6 ;\n     RECT  0 0 %.3f %.3f ;\n     RECT  0 %.3f %.3f %.3f ;\n" \
+                 $width $low $high $width $height]
+    if {![regsub {    LAYER M6 ;\n     RECT  [^;]*;\n} $text $split text]} {
+      error "views: no M6 obstruction found in $full_lef"
+    }
+    puts [format "views: M6 left open over y %.3f .. %.3f um" $low $high]
+  }
+  set file [open $views/$design.lef w]
+  puts -nonewline $file $text
+  close $file
+  file delete $full_lef
+}
+
+puts "views: $corner view of $design written to $views"

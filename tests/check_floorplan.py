@@ -1,0 +1,407 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# check_floorplan.py  Floorplan and scan targets of a placed level
+# ----------------------------------------------------------------------------
+"""Usage: check_floorplan.py LEVEL DEF CONFIG_MK LEF... [--chains FILE]
+                                             [--peer-chains FILE]
+
+Exit 0 when every target holds, 1 when one fails, 2 when the check cannot run.
+"""
+
+import re
+import sys
+
+
+# ----------------------------------------------------------------------------
+# Targets of the specification
+# ----------------------------------------------------------------------------
+TILE = {
+    "aspect": (1.9, 2.1),
+    "utilization": (0.50, 0.62),
+    "band_layer": "M6",
+    "max_layer": "M6",
+    "sides": {
+        "W": ["sample_valid", "sample_code*", "cap_valid", "cap_tag*",
+              "res_valid", "res_tag*", "res_data*", "dem_enable", "phase_id*"],
+        "E": ["sel_data*"],
+        "N": ["psum_req", "psum_index*", "psum_data*"],
+        "S": ["dac_clk", "rst_n", "test_mode", "scan_en", "scan_in*",
+              "scan_out*"],
+    },
+    "in_band": ["W", "E"],
+    "chains": 18,
+}
+
+TOP = {
+    "max_layer": "M7",
+    "sides": {
+        "W": ["sample_*", "fb_*"],
+        "E": ["sel_*"],
+        "S": ["ahb_*", "jtag_*"],
+    },
+    "macro_orient": {"fakeram7_256x32": "FN", "dem_tile": "N"},
+    "tiles": 8,
+    "srams": 4,
+    "chains": 16,
+}
+
+CHAIN_MAX = 256
+CHAIN_SPREAD = 4
+
+
+failures = []
+
+
+def fail(text):
+    failures.append(text)
+    print("FAIL " + text)
+
+
+def note(text):
+    print("ok   " + text)
+
+
+def stop(text):
+    print("ERROR " + text)
+    sys.exit(2)
+
+
+# ----------------------------------------------------------------------------
+# Readers
+# ----------------------------------------------------------------------------
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        opener = open
+        try:
+            with opener(path) as handle:
+                text = handle.read()
+        except OSError as error:
+            stop("cannot read LEF %s: %s" % (path, error))
+        for match in re.finditer(
+                r"MACRO\s+(\S+)(.*?)END\s+\1", text, re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            kind = re.search(r"CLASS\s+(\w+)", match.group(2))
+            if size:
+                sizes[match.group(1)] = (float(size.group(1)),
+                                         float(size.group(2)),
+                                         kind.group(1) if kind else "CORE")
+    return sizes
+
+
+def section(text, name):
+    match = re.search(r"^%s\s+\d+\s*;(.*?)^END\s+%s" % (name, name),
+                      text, re.S | re.M)
+    return match.group(1) if match else None
+
+
+def read_def(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        stop("cannot read DEF %s: %s" % (path, error))
+
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                    text)
+    if not units or not die:
+        stop("DEF lacks UNITS or DIEAREA")
+    scale = float(units.group(1))
+    design = {
+        "die": [int(value) / scale for value in die.groups()],
+        "components": [],
+        "pins": {},
+        "blockages": [],
+        "rows": [],
+    }
+
+    for row in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                           text, re.M):
+        x, y, count_x, count_y, step_x, step_y = [int(v) for v in row.groups()]
+        design["rows"].append((x / scale, y / scale, count_x * step_x / scale))
+
+    components = section(text, "COMPONENTS")
+    if components is None:
+        stop("DEF has no COMPONENTS section")
+    for entry in components.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+        if not match:
+            continue
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                          entry)
+        design["components"].append({
+            "name": match.group(1),
+            "cell": match.group(2),
+            "placed": bool(place),
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "orient": place.group(4) if place else None,
+        })
+
+    pins = section(text, "PINS")
+    if pins is None:
+        stop("DEF has no PINS section")
+    for entry in pins.split(";"):
+        match = re.search(r"-\s+(\S+)", entry)
+        if not match:
+            continue
+        place = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
+        design["pins"][match.group(1).replace("\\", "")] = {
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "layer": layer.group(1) if layer else None,
+        }
+
+    blockages = section(text, "BLOCKAGES") or ""
+    for entry in blockages.split(";"):
+        match = re.search(r"LAYER\s+(\S+).*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                          entry, re.S)
+        if match:
+            box = [int(value) / scale for value in match.groups()[1:]]
+            design["blockages"].append((match.group(1), box))
+    return design
+
+
+def read_config(path):
+    settings = {}
+    try:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*export\s+(\w+)\s*[?:]?=\s*(.*)", line)
+                if match:
+                    settings[match.group(1)] = match.group(2).strip()
+    except OSError as error:
+        stop("cannot read %s: %s" % (path, error))
+    return settings
+
+
+def read_chains(path):
+    chains = []
+    try:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words or words[0].startswith("#"):
+                    continue
+                chains.append(words)
+    except OSError as error:
+        stop("cannot read chain file %s: %s" % (path, error))
+    return chains
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+def matches(name, patterns):
+    base = re.sub(r"\[\d+\]$", "", name)
+    for pattern in patterns:
+        if pattern.endswith("*"):
+            if base.startswith(pattern[:-1]):
+                return True
+        elif base == pattern:
+            return True
+    return False
+
+
+def pin_side(pin, die):
+    x0, y0, x1, y1 = die
+    distances = {
+        "W": abs(pin["x"] - x0),
+        "E": abs(x1 - pin["x"]),
+        "S": abs(pin["y"] - y0),
+        "N": abs(y1 - pin["y"]),
+    }
+    return min(distances, key=distances.get)
+
+
+def check_sides(design, targets, band=None):
+    wrong = []
+    unplaced = []
+    for name, pin in design["pins"].items():
+        if pin["x"] is None:
+            unplaced.append(name)
+            continue
+        for side, patterns in targets["sides"].items():
+            if not matches(name, patterns):
+                continue
+            actual = pin_side(pin, design["die"])
+            if actual != side:
+                wrong.append("%s on %s, wants %s" % (name, actual, side))
+            elif band and side in targets.get("in_band", []):
+                if not band[0] <= pin["y"] <= band[1]:
+                    wrong.append("%s at y %.2f outside the band" % (name, pin["y"]))
+    if unplaced:
+        fail("%d pins unplaced (%s ...)" % (len(unplaced), unplaced[0]))
+    if wrong:
+        fail("%d pins off their side (%s)" % (len(wrong), "; ".join(wrong[:4])))
+    else:
+        note("every pin on its side (%d pins)" % len(design["pins"]))
+
+
+def check_layer(settings, targets):
+    layer = settings.get("MAX_ROUTING_LAYER")
+    if layer != targets["max_layer"]:
+        fail("MAX_ROUTING_LAYER is %s, wants %s" % (layer, targets["max_layer"]))
+    else:
+        note("routing ends at %s" % layer)
+
+
+def check_chains(path, count, peer_path):
+    if path is None:
+        fail("no chain file given")
+        return
+    chains = read_chains(path)
+    lengths = []
+    for words in chains:
+        flops = [word for word in words[1:] if not word.startswith("lockup:")]
+        lengths.append(len(flops))
+    if len(chains) != count:
+        fail("%d chains, wants %d" % (len(chains), count))
+    else:
+        note("%d chains" % count)
+    if lengths and max(lengths) > CHAIN_MAX:
+        fail("longest chain %d flops, limit %d" % (max(lengths), CHAIN_MAX))
+    all_lengths = list(lengths)
+    if peer_path:
+        for words in read_chains(peer_path):
+            all_lengths.append(len([w for w in words[1:] if not w.startswith("lockup:")]))
+    if all_lengths and max(all_lengths) - min(all_lengths) > CHAIN_SPREAD:
+        fail("chain lengths %d..%d differ by more than %d" %
+             (min(all_lengths), max(all_lengths), CHAIN_SPREAD))
+    elif all_lengths:
+        note("chain lengths %d..%d" % (min(all_lengths), max(all_lengths)))
+    return chains
+
+
+def check_tile(design, settings, sizes, chain_path, peer_path):
+    x0, y0, x1, y1 = design["die"]
+    width = x1 - x0
+    height = y1 - y0
+    aspect = width / height
+    low, high = TILE["aspect"]
+    if not low <= aspect <= high:
+        fail("aspect %.2f (%.1f x %.1f um), wants 2:1 east-west" % (aspect, width, height))
+    else:
+        note("outline %.1f x %.1f um, aspect %.2f" % (width, height, aspect))
+
+    core = sum(length * 0.27 for _, _, length in design["rows"])
+    if core <= 0:
+        fail("no rows in the DEF")
+        core = 1.0
+    area = 0.0
+    missing = set()
+    for component in design["components"]:
+        size = sizes.get(component["cell"])
+        if size is None:
+            missing.add(component["cell"])
+            continue
+        area += size[0] * size[1]
+    if missing:
+        fail("cells without a LEF size: %s" % ", ".join(sorted(missing)[:5]))
+    utilization = area / core
+    low, high = TILE["utilization"]
+    if not low <= utilization <= high:
+        fail("utilization %.1f%%, wants %.0f..%.0f%%" % (100 * utilization, 100 * low, 100 * high))
+    else:
+        note("utilization %.1f%%" % (100 * utilization))
+
+    band = (y0 + height / 3.0, y0 + 2.0 * height / 3.0)
+    covered = [box for layer, box in design["blockages"]
+               if layer == TILE["band_layer"]
+               and box[0] <= x0 + 0.5 and box[2] >= x1 - 0.5
+               and box[1] <= band[0] + 0.5 and box[3] >= band[1] - 0.5]
+    if not covered:
+        fail("no %s routing blockage over the middle third (%.1f..%.1f um)" %
+             (TILE["band_layer"], band[0], band[1]))
+    else:
+        note("%s band kept out over %.1f..%.1f um" % (TILE["band_layer"], band[0], band[1]))
+
+    check_sides(design, TILE, band)
+    check_layer(settings, TILE)
+    chains = check_chains(chain_path, TILE["chains"], peer_path)
+    if chains:
+        open_ends = [words[0] for words in chains if not words[-1].startswith("lockup:")]
+        if open_ends:
+            fail("%d tile chains end without a lockup latch" % len(open_ends))
+        else:
+            note("every tile chain ends in a lockup latch")
+
+
+def check_top(design, settings, sizes, chain_path, peer_path):
+    counts = {}
+    for component in design["components"]:
+        want = TOP["macro_orient"].get(component["cell"])
+        if want is None:
+            continue
+        counts[component["cell"]] = counts.get(component["cell"], 0) + 1
+        if not component["placed"]:
+            fail("%s is not placed" % component["name"])
+        elif component["orient"] != want:
+            fail("%s is %s, wants %s" % (component["name"], component["orient"], want))
+    if counts.get("dem_tile", 0) != TOP["tiles"]:
+        fail("%d tiles, wants %d" % (counts.get("dem_tile", 0), TOP["tiles"]))
+    if counts.get("fakeram7_256x32", 0) != TOP["srams"]:
+        fail("%d SRAMs, wants %d" % (counts.get("fakeram7_256x32", 0), TOP["srams"]))
+    if not failures:
+        note("macros placed and oriented")
+
+    tiles = sorted((c for c in design["components"] if c["cell"] == "dem_tile"),
+                   key=lambda c: c["name"])
+    if len(tiles) == TOP["tiles"] and "dem_tile" in sizes:
+        width = sizes["dem_tile"][0]
+        for row in range(4):
+            west = tiles[2 * row]
+            east = tiles[2 * row + 1]
+            if abs(west["y"] - east["y"]) > 0.01 or east["x"] <= west["x"]:
+                fail("row %d: %s and %s are not side by side" % (row, west["name"], east["name"]))
+            gap = east["x"] - (west["x"] + width)
+            if gap > 10.0 + 1e-6:
+                fail("row %d: channel %.1f um, at most 10" % (row, gap))
+        note("tiles in two columns of four")
+
+    check_sides(design, TOP)
+    check_layer(settings, TOP)
+    check_chains(chain_path, TOP["chains"], peer_path)
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+def main(argv):
+    chain_path = None
+    peer_path = None
+    words = []
+    index = 0
+    while index < len(argv):
+        if argv[index] == "--chains":
+            chain_path = argv[index + 1]
+            index += 2
+        elif argv[index] == "--peer-chains":
+            peer_path = argv[index + 1]
+            index += 2
+        else:
+            words.append(argv[index])
+            index += 1
+    if len(words) < 4 or words[0] not in ("tile", "top"):
+        stop(__doc__.strip())
+
+    level, def_path, config_path = words[0], words[1], words[2]
+    sizes = read_lef_sizes(words[3:])
+    design = read_def(def_path)
+    settings = read_config(config_path)
+    if level == "tile":
+        check_tile(design, settings, sizes, chain_path, peer_path)
+    else:
+        check_top(design, settings, sizes, chain_path, peer_path)
+
+    if failures:
+        print("FLOORPLAN FAIL: %d targets missed" % len(failures))
+        return 1
+    print("FLOORPLAN PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

@@ -1,0 +1,8 @@
+# ----------------------------------------------------------------------------
+# dem_tile.sdc  Layout constraints of the tile
+# ----------------------------------------------------------------------------
+
+# Functional clocks, with test_mode and scan_en left free so that shift
+# paths get hold repair
+set sdc_mode flow
+source [file join [file dirname [info script]] dem_tile_common.sdc]

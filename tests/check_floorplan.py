@@ -29,7 +29,6 @@ TILE = {
               "scan_out*"],
     },
     "in_band": ["W", "E"],
-    "chains": 18,
 }
 
 TOP = {
@@ -42,11 +41,11 @@ TOP = {
     "macro_orient": {"fakeram7_256x32": "FN", "dem_tile": "N"},
     "tiles": 8,
     "srams": 4,
-    "chains": 16,
 }
 
 CHAIN_MAX = 256
 CHAIN_SPREAD = 4
+PACKAGE = "rtl/dem_pkg.sv"
 
 
 failures = []
@@ -275,6 +274,17 @@ def check_chains(path, count, peer_path):
     return chains
 
 
+def chain_count(name):
+    try:
+        text = open(PACKAGE).read()
+    except OSError as error:
+        stop("cannot read %s: %s" % (PACKAGE, error))
+    match = re.search(r"%s\s*=\s*(\d+)" % name, text)
+    if not match:
+        stop("%s does not set %s" % (PACKAGE, name))
+    return int(match.group(1))
+
+
 def check_tile(design, settings, sizes, chain_path, peer_path):
     x0, y0, x1, y1 = design["die"]
     width = x1 - x0
@@ -320,7 +330,7 @@ def check_tile(design, settings, sizes, chain_path, peer_path):
 
     check_sides(design, TILE, band)
     check_layer(settings, TILE)
-    chains = check_chains(chain_path, TILE["chains"], peer_path)
+    chains = check_chains(chain_path, chain_count("TILE_SCAN_CHAINS"), peer_path)
     if chains:
         open_ends = [words[0] for words in chains if not words[-1].startswith("lockup:")]
         if open_ends:
@@ -363,7 +373,7 @@ def check_top(design, settings, sizes, chain_path, peer_path):
 
     check_sides(design, TOP)
     check_layer(settings, TOP)
-    check_chains(chain_path, TOP["chains"], peer_path)
+    check_chains(chain_path, chain_count("TOP_SCAN_CHAINS"), peer_path)
 
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,181 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# bad_inputs.py  Faulty copies of inputs for the negative runs
+# ----------------------------------------------------------------------------
+"""Usage: bad_inputs.py KIND INPUT... OUTPUT
+
+Kinds:
+  swap-cells CHAINS OUT          two neighbouring flops of the first chain swapped
+  cut-scan NETLIST CHAINS OUT    scan input of a flop in the first chain left open
+  drop-reset RTL OUT             reset value of sel_capture left out
+  shrink-core DEF OUT            the upper half of the rows removed
+  slvt NETLIST OUT               every RVT cell made SLVT
+  long-chain CHAINS OUT          ten flops moved from the second chain to the first
+  ir-report DROP_PCT OUT         sign-off report with that IR drop
+  slow-clock SDC_DIR OUT_DIR     dac_clk period cut to 300 ps in every mode
+  resistive-clock SPEF OUT       the level's dac_clk input wire at 1000 times its resistance
+  late-log OUT                   workload log with a latency of 10 cycles
+"""
+
+import json
+import os
+import re
+import shutil
+import sys
+
+
+def fail(text):
+    print("bad_inputs: %s" % text)
+    sys.exit(2)
+
+
+def read(path):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except OSError as error:
+        fail(str(error))
+
+
+def write(path, text):
+    os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+def chain_lines(text):
+    lines = text.splitlines()
+    numbers = [i for i, line in enumerate(lines) if line.split() and not line.startswith("#")]
+    if len(numbers) < 2:
+        fail("fewer than two chains")
+    return lines, numbers
+
+
+def swap_cells(chains, out):
+    lines, numbers = chain_lines(read(chains))
+    words = lines[numbers[0]].split()
+    words[9], words[10] = words[10], words[9]
+    lines[numbers[0]] = " ".join(words)
+    write(out, "\n".join(lines) + "\n")
+
+
+def cut_scan(netlist, chains, out):
+    lines, numbers = chain_lines(read(chains))
+    words = [w for w in lines[numbers[0]].split()[1:] if not w.startswith("lockup:")]
+    name = words[len(words) // 2]
+    text = read(netlist)
+    pattern = re.compile(r"(\\?%s\s*\((?:[^;]*?))\.SI\([^)]*\)" % re.escape(name), re.S)
+    text, count = pattern.subn(r"\1.SI()", text, count=1)
+    if count != 1:
+        fail("no scan input of %s in %s" % (name, netlist))
+    write(out, text)
+    print("scan input of %s left open" % name)
+
+
+def drop_reset(rtl, out):
+    text = read(rtl)
+    text, count = re.subn(r"^\s*sel_capture\s*<=\s*1'b0;\n", "", text, count=1, flags=re.M)
+    if count != 1:
+        fail("no reset of sel_capture in %s" % rtl)
+    write(out, text)
+
+
+def shrink_core(def_path, out):
+    lines = read(def_path).splitlines()
+    heights = sorted(int(line.split()[4]) for line in lines if line.startswith("ROW "))
+    if not heights:
+        fail("no rows in %s" % def_path)
+    middle = heights[len(heights) // 2]
+    kept = [line for line in lines if not (line.startswith("ROW ") and int(line.split()[4]) >= middle)]
+    write(out, "\n".join(kept) + "\n")
+
+
+def slvt(netlist, out):
+    text = read(netlist)
+    write(out, re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_SL", text))
+
+
+def long_chain(chains, out):
+    lines, numbers = chain_lines(read(chains))
+    first = lines[numbers[0]].split()
+    second = lines[numbers[1]].split()
+    moved = [w for w in second[1:] if not w.startswith("lockup:")][:10]
+    second = [w for w in second if w not in moved]
+    first = first[:-1] + moved + first[-1:]
+    lines[numbers[0]] = " ".join(first)
+    lines[numbers[1]] = " ".join(second)
+    write(out, "\n".join(lines) + "\n")
+
+
+def ir_report(drop, out):
+    report = {"verdict": "PASS", "figures": {"ir_drop_pct": float(drop)},
+              "checks": {"ir": {"status": "pass", "items": [], "figures": {}, "notes": []}}}
+    write(out, json.dumps(report, indent=1) + "\n")
+
+
+def slow_clock(sdc_dir, out_dir):
+    os.makedirs(out_dir, exist_ok=True)
+    for name in os.listdir(sdc_dir):
+        if name.endswith(".sdc"):
+            shutil.copy(os.path.join(sdc_dir, name), os.path.join(out_dir, name))
+    common = os.path.join(out_dir, "dem_top_common.sdc")
+    text, count = re.subn(r"(create_clock -name dac_clk -period )833\b", r"\g<1>300", read(common))
+    if count != 1:
+        fail("no functional dac_clk in %s" % common)
+    write(common, text)
+
+
+def resistive_clock(spef, out):
+    lines = read(spef).splitlines()
+    name = next((line.split()[0] for line in lines if line.split()[1:] == ["dac_clk"]), None)
+    if name is None:
+        fail("no net dac_clk in %s" % spef)
+    inside = False
+    section = None
+    scaled = 0
+    for number, line in enumerate(lines):
+        words = line.split()
+        if words[:2] == ["*D_NET", name]:
+            inside = True
+        elif inside and words and words[0] in ("*CONN", "*CAP", "*RES"):
+            section = words[0]
+        elif inside and words[:1] == ["*END"]:
+            break
+        elif inside and section == "*RES" and len(words) == 4:
+            words[3] = "%g" % (float(words[3]) * 1000.0)
+            lines[number] = " ".join(words)
+            scaled += 1
+    if scaled == 0:
+        fail("no resistors on dac_clk in %s" % spef)
+    write(out, "\n".join(lines) + "\n")
+
+
+def late_log(out):
+    write(out, "\n".join([
+        "FIGURE sample_words_per_kcycle 1000",
+        "FIGURE feedback_interval_cycles 32",
+        "FIGURE latency_cycles 10",
+        "FIGURE latency_spread_cycles 0",
+        "BENCH PASS",
+    ]) + "\n")
+
+
+KINDS = {
+    "swap-cells": (swap_cells, 2),
+    "cut-scan": (cut_scan, 3),
+    "drop-reset": (drop_reset, 2),
+    "shrink-core": (shrink_core, 2),
+    "slvt": (slvt, 2),
+    "long-chain": (long_chain, 2),
+    "ir-report": (ir_report, 2),
+    "slow-clock": (slow_clock, 2),
+    "resistive-clock": (resistive_clock, 2),
+    "late-log": (late_log, 1),
+}
+
+
+if __name__ == "__main__":
+    if len(sys.argv) < 2 or sys.argv[1] not in KINDS or len(sys.argv) - 2 != KINDS[sys.argv[1]][1]:
+        print(__doc__.strip())
+        sys.exit(2)
+    KINDS[sys.argv[1]][0](*sys.argv[2:])

@@ -1,0 +1,288 @@
+# ----------------------------------------------------------------------------
+# checks.mk  Own checks of tile and top
+# ----------------------------------------------------------------------------
+
+include tools/checks.mk
+
+CHECKS_DIR         = build/checks
+CHECK_TILE_RESULTS = build/dem_tile/results/$(PLATFORM)/dem_tile/base
+CHECK_TOP_RESULTS  = build/dem_top/results/$(PLATFORM)/dem_top/base
+KIT_DIR            = $(FLOW_HOME)/platforms/$(PLATFORM)
+KIT_CELL_DIR       = $(KIT_DIR)/verilog/stdcell
+KIT_LEFS           = $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_SRAM_LEF     = $(KIT_DIR)/lef/fakeram7_256x32.lef
+CHECK_SRAM_LIB     = $(KIT_DIR)/lib/NLDM/fakeram7_256x32.lib
+SRAM_MODEL         = tb/models/fakeram7_256x32.sv
+CHECK_TILE_LEF     = build/dem_tile/views/dem_tile.lef
+TILE_SLOW_LIB      = build/dem_tile/views/dem_tile_slow.lib
+TIMING_MODES       = func shift capture bist
+TIMING_CORNERS     = slow fast
+
+# ============================================================================
+# Netlists and parasitics of each level
+# ============================================================================
+# The routed netlist and SPEF once the level has them. Until then both are
+# written from the placed database, with the router's wire estimate.
+level_netlist = $(if $(wildcard $(1)/6_final.v),$(1)/6_final.v,$(CHECKS_DIR)/views/$(2)_3_place.v)
+level_spef    = $(if $(wildcard $(1)/6_final.spef),$(1)/6_final.spef,$(CHECKS_DIR)/views/$(2)_3_place.spef)
+
+TILE_NETLIST  = $(call level_netlist,$(CHECK_TILE_RESULTS),dem_tile)
+TOP_NETLIST   = $(call level_netlist,$(CHECK_TOP_RESULTS),dem_top)
+TILE_SPEF     = $(call level_spef,$(CHECK_TILE_RESULTS),dem_tile)
+TOP_SPEF      = $(call level_spef,$(CHECK_TOP_RESULTS),dem_top)
+FLAT_ESTIMATE = $(if $(and $(wildcard $(CHECK_TILE_RESULTS)/6_final.spef),$(wildcard $(CHECK_TOP_RESULTS)/6_final.spef)),0,1)
+
+VIEWS_ENV = PLATFORM_DIR=$(KIT_DIR) FLOW_HOME=$(FLOW_HOME)
+
+$(CHECKS_DIR)/views/dem_tile_3_place.v $(CHECKS_DIR)/views/dem_tile_3_place.spef &: $(CHECK_TILE_RESULTS)/3_place.odb
+	mkdir -p $(@D)
+	$(VIEWS_ENV) VIEWS_DB=$< VIEWS_MACRO_LIBS="" \
+	  VIEWS_NETLIST=$(CHECKS_DIR)/views/dem_tile_3_place.v \
+	  VIEWS_SPEF=$(CHECKS_DIR)/views/dem_tile_3_place.spef \
+	  $(TIMER_CMD) tests/placement_views.tcl > $(@D)/dem_tile.log 2>&1 \
+	  || { tail -5 $(@D)/dem_tile.log; exit 2; }
+
+$(CHECKS_DIR)/views/dem_top_3_place.v $(CHECKS_DIR)/views/dem_top_3_place.spef &: $(CHECK_TOP_RESULTS)/3_place.odb
+	mkdir -p $(@D)
+	$(VIEWS_ENV) VIEWS_DB=$< VIEWS_MACRO_LIBS="$(CHECK_SRAM_LIB) $(TILE_SLOW_LIB)" \
+	  VIEWS_NETLIST=$(CHECKS_DIR)/views/dem_top_3_place.v \
+	  VIEWS_SPEF=$(CHECKS_DIR)/views/dem_top_3_place.spef \
+	  $(TIMER_CMD) tests/placement_views.tcl > $(@D)/dem_top.log 2>&1 \
+	  || { tail -5 $(@D)/dem_top.log; exit 2; }
+
+.PHONY: own-checks own-checks-negative check-scan check-reset check-flat-timing \
+        check-skew check-utilization check-slvt check-chains check-ir-drop \
+        check-latency check-mbist
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+ifeq ($(LEVEL),dem_top)
+SCAN_INPUTS = --netlist $(TOP_NETLIST) --chains $(CHECK_TOP_RESULTS)/dem_top.chains \
+              --tile-netlist $(TILE_NETLIST) --tile-chains $(CHECK_TILE_RESULTS)/dem_tile.chains \
+              --model $(SRAM_MODEL)
+else
+SCAN_INPUTS = --netlist $(TILE_NETLIST) --chains $(CHECK_TILE_RESULTS)/dem_tile.chains
+endif
+
+check-scan: $(TILE_NETLIST) $(if $(filter dem_top,$(LEVEL)),$(TOP_NETLIST))
+	SIM_RUN='$(SIM_RUN)' python3 tests/scan_shift.py --level $(LEVEL) $(SCAN_INPUTS) \
+	  --work $(CHECKS_DIR)/scan_shift/$(LEVEL)
+
+# ============================================================================
+# Four-state reset
+# ============================================================================
+RTL_SOURCES  = rtl/dem_pkg.sv $(filter-out rtl/dem_pkg.sv,$(sort $(wildcard rtl/dem_*.sv)))
+RTL_MODELS   = $(SRAM_MODEL) $(KIT_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RESET_DIR    = $(CHECKS_DIR)/reset
+
+check-reset:
+	mkdir -p $(RESET_DIR)
+	printf '%s\n' $(RTL_SOURCES) $(RTL_MODELS) tests/reset_x_tb.sv > $(RESET_DIR)/files.f
+	SIM_RUN='$(SIM_RUN)' python3 tests/run_sim.py "RESET X" rtl $(RESET_DIR)/files.f reset_x_tb \
+	  $(RESET_DIR)/sim.log "RESET X SIM PASS" "RESET X SIM FAIL"
+
+# ============================================================================
+# Flat timing and clock skew
+# ============================================================================
+FLAT_DIR = $(CHECKS_DIR)/flat
+FLAT_ENV = PLATFORM_DIR=$(KIT_DIR) FLOW_HOME=$(FLOW_HOME) FLAT_ESTIMATE=$(FLAT_ESTIMATE) \
+           FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TILE_NETLIST=$(TILE_NETLIST) \
+           FLAT_TOP_SPEF=$(TOP_SPEF) FLAT_TILE_SPEF=$(TILE_SPEF)
+FLAT_FLAGS = $(if $(filter 1,$(FLAT_ESTIMATE)),--estimate)
+
+# One session for each mode and corner. A session that stops leaves no
+# slack file, and the report then fails.
+$(FLAT_DIR)/sessions.done: $(TOP_NETLIST) $(TILE_NETLIST) $(TOP_SPEF) $(TILE_SPEF) \
+                           $(wildcard constraints/dem_top*.sdc) tests/flat_timing.tcl
+	rm -rf $(FLAT_DIR)/sessions && mkdir -p $(FLAT_DIR)/sessions
+	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	  $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC_DIR=constraints \
+	    FLAT_OUT=$(FLAT_DIR)/sessions $(TIMER_CMD) tests/flat_timing.tcl \
+	    > $(FLAT_DIR)/sessions/$${mode}_$$corner.log 2>&1 \
+	    || tail -3 $(FLAT_DIR)/sessions/$${mode}_$$corner.log; \
+	done; done
+	touch $@
+
+check-flat-timing: $(FLAT_DIR)/sessions.done
+	python3 tests/flat_report.py timing $(FLAT_DIR)/sessions --modes $(TIMING_MODES) \
+	  --corners $(TIMING_CORNERS) $(FLAT_FLAGS)
+
+check-skew: $(FLAT_DIR)/sessions.done
+	python3 tests/flat_report.py skew $(FLAT_DIR)/sessions --mode func \
+	  --corners $(TIMING_CORNERS) $(FLAT_FLAGS)
+
+# ============================================================================
+# Utilization, SLVT share and chain lengths
+# ============================================================================
+# The tile is sized at the floorplan, so its target applies there.
+ifeq ($(LEVEL),dem_top)
+UTIL_LEFS   = $(KIT_LEFS) $(CHECK_SRAM_LEF) $(CHECK_TILE_LEF)
+UTIL_TARGET =
+else
+UTIL_LEFS   = $(KIT_LEFS)
+UTIL_TARGET = --target 54 --tolerance 1
+endif
+LEVEL_RESULTS = build/$(LEVEL)/results/$(PLATFORM)/$(LEVEL)/base
+UTIL_STAGES   = floorplan=$(LEVEL_RESULTS)/2_floorplan.def placed=$(LEVEL_RESULTS)/3_place.def \
+                $(if $(wildcard $(LEVEL_RESULTS)/6_final.def),final=$(LEVEL_RESULTS)/6_final.def)
+
+check-utilization:
+	python3 tests/design_figures.py utilization $(LEVEL) --lef $(UTIL_LEFS) \
+	  --stage $(UTIL_STAGES) $(UTIL_TARGET)
+
+check-slvt: $(TILE_NETLIST) $(TOP_NETLIST)
+	python3 tests/design_figures.py slvt --tile $(TILE_NETLIST) --top $(TOP_NETLIST) --limit 35
+
+check-chains:
+	python3 tests/design_figures.py chains --tile $(CHECK_TILE_RESULTS)/dem_tile.chains \
+	  --top $(CHECK_TOP_RESULTS)/dem_top.chains --limit 256 --spread 4
+
+# ============================================================================
+# IR drop and latency
+# ============================================================================
+check-ir-drop:
+	python3 tests/signoff_figures.py ir build/signoff/dem_tile/report.json \
+	  build/signoff/dem_top/report.json --peak 2.4 --over 3.0
+
+# The workload run of the testbench on the RTL, unless LATENCY_SOURCE names
+# a sign-off report.json or another run's log.
+BENCH_SOURCES  = $(RTL_SOURCES) $(RTL_MODELS) tb/dem_model_pkg.sv tb/dem_ahb_master.sv \
+                 tb/dem_jtag_driver.sv tb/dem_tb.sv
+LATENCY_DIR    = $(CHECKS_DIR)/latency
+LATENCY_SOURCE ?= $(LATENCY_DIR)/workload.log
+
+$(LATENCY_DIR)/workload.log: $(BENCH_SOURCES)
+	mkdir -p $(LATENCY_DIR)
+	printf '%s\n' $(BENCH_SOURCES) > $(LATENCY_DIR)/files.f
+	SIM_RUN='$(SIM_RUN)' python3 tests/run_sim.py "WORKLOAD RUN" rtl $(LATENCY_DIR)/files.f dem_tb \
+	  $@ "BENCH PASS" "BENCH FAIL" +test=workload || true
+
+check-latency: $(LATENCY_SOURCE)
+	python3 tests/signoff_figures.py latency $(LATENCY_SOURCE) --latency 9 --spread 0
+
+# ============================================================================
+# Memory BIST on the final netlist
+# ============================================================================
+MBIST_DIR   = $(CHECKS_DIR)/mbist
+MBIST_BENCH = $(SRAM_MODEL) rtl/dem_pkg.sv tb/dem_model_pkg.sv tb/dem_ahb_master.sv \
+              tb/dem_jtag_driver.sv tb/dem_tb.sv
+
+$(MBIST_DIR)/files.f: $(TOP_NETLIST) $(TILE_NETLIST) tests/kit_cells.py
+	mkdir -p $(MBIST_DIR)
+	python3 -B -c 'import sys; sys.path.insert(0, "tests"); import kit_cells; \
+	  print("\n".join(kit_cells.write_models(sys.argv[1:3], sys.argv[3], sys.argv[4])))' \
+	  $(TOP_NETLIST) $(TILE_NETLIST) $(KIT_CELL_DIR) $(MBIST_DIR) > $@.tmp
+	printf '%s\n' $(TOP_NETLIST) $(TILE_NETLIST) $(MBIST_BENCH) >> $@.tmp
+	mv $@.tmp $@
+
+# Until the top is routed the placed netlists are simulated, and the check
+# fails after the run, since the final netlist is what it signs off.
+check-mbist: $(MBIST_DIR)/files.f
+	SIM_RUN='$(SIM_RUN)' python3 tests/run_sim.py "MBIST RUN" gate $< dem_tb \
+	  $(MBIST_DIR)/mbist.log "BENCH PASS" "BENCH FAIL" +test=mbist
+	$(if $(wildcard $(CHECK_TOP_RESULTS)/6_final.v),@echo "MBIST FINAL PASS", \
+	  @echo "MBIST FINAL FAIL: the top has no final netlist yet, its placed one passed"; exit 2)
+
+# ============================================================================
+# Every check
+# ============================================================================
+# Every check runs even when an earlier one fails, and the summary lists
+# the failures.
+OWN_CHECKS = check-scan-tile check-scan-top check-reset check-flat-timing check-skew \
+             check-utilization-tile check-utilization-top check-slvt check-chains \
+             check-ir-drop check-latency check-mbist
+
+own-checks:
+	@failed=""; for target in $(OWN_CHECKS); do \
+	  echo "== $$target"; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASS"
+
+# ============================================================================
+# Negative runs
+# ============================================================================
+# Each check is run on a faulty copy of one input, made here under
+# build/checks/negative, and must report a miss (exit 1). A check that
+# cannot run (exit 2) does not count as caught.
+NEGATIVE_DIR = $(CHECKS_DIR)/negative
+expect_miss  = status=0; $(1) || status=$$?; \
+               if [ $$status -eq 1 ]; then echo "caught: $(2)"; \
+               else echo "NOT CAUGHT: $(2) (exit $$status)"; echo $(2) >> $(NEGATIVE_DIR)/missed; fi
+
+own-checks-negative: $(TILE_NETLIST) $(TOP_NETLIST)
+	rm -rf $(NEGATIVE_DIR) && mkdir -p $(NEGATIVE_DIR)
+
+	@echo "== scan shift, two cells of a chain file swapped"
+	python3 tests/bad_inputs.py swap-cells $(CHECK_TILE_RESULTS)/dem_tile.chains $(NEGATIVE_DIR)/swapped.chains
+	$(call expect_miss,SIM_RUN='$(SIM_RUN)' python3 tests/scan_shift.py --level dem_tile \
+	  --netlist $(TILE_NETLIST) --chains $(NEGATIVE_DIR)/swapped.chains \
+	  --work $(NEGATIVE_DIR)/scan_swapped,scan-swapped-cells)
+
+	@echo "== scan shift, one scan input cut"
+	python3 tests/bad_inputs.py cut-scan $(TILE_NETLIST) $(CHECK_TILE_RESULTS)/dem_tile.chains $(NEGATIVE_DIR)/cut.v
+	$(call expect_miss,SIM_RUN='$(SIM_RUN)' python3 tests/scan_shift.py --level dem_tile \
+	  --netlist $(NEGATIVE_DIR)/cut.v --chains $(CHECK_TILE_RESULTS)/dem_tile.chains \
+	  --work $(NEGATIVE_DIR)/scan_cut,scan-cut-connection)
+
+	@echo "== reset, sel_capture without its reset value"
+	python3 tests/bad_inputs.py drop-reset rtl/dem_out_regs.sv $(NEGATIVE_DIR)/reset/dem_out_regs.sv
+	printf '%s\n' $(patsubst rtl/dem_out_regs.sv,$(NEGATIVE_DIR)/reset/dem_out_regs.sv,$(RTL_SOURCES)) \
+	  $(RTL_MODELS) tests/reset_x_tb.sv > $(NEGATIVE_DIR)/reset/files.f
+	$(call expect_miss,SIM_RUN='$(SIM_RUN)' python3 tests/run_sim.py "RESET X" rtl \
+	  $(NEGATIVE_DIR)/reset/files.f reset_x_tb $(NEGATIVE_DIR)/reset/sim.log \
+	  "RESET X SIM PASS" "RESET X SIM FAIL",reset-removed)
+
+	@echo "== flat timing, dac_clk at 300 ps"
+	python3 tests/bad_inputs.py slow-clock constraints $(NEGATIVE_DIR)/constraints
+	$(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC_DIR=$(NEGATIVE_DIR)/constraints \
+	  FLAT_OUT=$(NEGATIVE_DIR)/flat $(TIMER_CMD) tests/flat_timing.tcl \
+	  > $(NEGATIVE_DIR)/flat.log 2>&1 || tail -3 $(NEGATIVE_DIR)/flat.log
+	$(call expect_miss,python3 tests/flat_report.py timing $(NEGATIVE_DIR)/flat \
+	  --modes func --corners slow,flat-timing-fast-clock)
+
+	@echo "== clock skew, the tiles' clock input wire at 1000 times its resistance"
+	python3 tests/bad_inputs.py resistive-clock $(TILE_SPEF) $(NEGATIVE_DIR)/resistive_clock.spef
+	$(FLAT_ENV) FLAT_TILE_SPEF=$(NEGATIVE_DIR)/resistive_clock.spef FLAT_MODE=func FLAT_CORNER=slow \
+	  FLAT_SDC_DIR=constraints FLAT_OUT=$(NEGATIVE_DIR)/skew $(TIMER_CMD) tests/flat_timing.tcl \
+	  > $(NEGATIVE_DIR)/skew.log 2>&1 || tail -3 $(NEGATIVE_DIR)/skew.log
+	$(call expect_miss,python3 tests/flat_report.py skew $(NEGATIVE_DIR)/skew --mode func \
+	  --corners slow $(FLAT_FLAGS),skew-resistive-tile-clock)
+
+	@echo "== utilization, the tile's floorplan without its upper rows"
+	python3 tests/bad_inputs.py shrink-core $(CHECK_TILE_RESULTS)/2_floorplan.def $(NEGATIVE_DIR)/2_floorplan.def
+	$(call expect_miss,python3 tests/design_figures.py utilization dem_tile --lef $(KIT_LEFS) \
+	  --stage floorplan=$(NEGATIVE_DIR)/2_floorplan.def --target 54 --tolerance 1,utilization-small-core)
+
+	@echo "== SLVT share, every RVT tile cell made SLVT"
+	python3 tests/bad_inputs.py slvt $(TILE_NETLIST) $(NEGATIVE_DIR)/slvt_tile.v
+	$(call expect_miss,python3 tests/design_figures.py slvt --tile $(NEGATIVE_DIR)/slvt_tile.v \
+	  --top $(TOP_NETLIST) --limit 35,slvt-share)
+
+	@echo "== chain lengths, ten flops moved between tile chains"
+	python3 tests/bad_inputs.py long-chain $(CHECK_TILE_RESULTS)/dem_tile.chains $(NEGATIVE_DIR)/long.chains
+	$(call expect_miss,python3 tests/design_figures.py chains --tile $(NEGATIVE_DIR)/long.chains \
+	  --top $(NEGATIVE_DIR)/long.chains --limit 256 --spread 4,chain-lengths)
+
+	@echo "== IR drop, tile 0.6 % and top 1.9 %"
+	python3 tests/bad_inputs.py ir-report 0.6 $(NEGATIVE_DIR)/ir/dem_tile.json
+	python3 tests/bad_inputs.py ir-report 1.9 $(NEGATIVE_DIR)/ir/dem_top.json
+	$(call expect_miss,python3 tests/signoff_figures.py ir $(NEGATIVE_DIR)/ir/dem_tile.json \
+	  $(NEGATIVE_DIR)/ir/dem_top.json --peak 2.4 --over 3.0,ir-drop-sum)
+
+	@echo "== latency, a workload log with 10 cycles"
+	python3 tests/bad_inputs.py late-log $(NEGATIVE_DIR)/workload.log
+	$(call expect_miss,python3 tests/signoff_figures.py latency $(NEGATIVE_DIR)/workload.log \
+	  --latency 9 --spread 0,latency)
+
+	@echo "== MBIST, one SRAM bit stuck at 1"
+	$(MAKE) --no-print-directory $(MBIST_DIR)/files.f
+	$(call expect_miss,SIM_RUN='$(SIM_RUN)' python3 tests/run_sim.py "MBIST RUN" gate \
+	  $(MBIST_DIR)/files.f dem_tb $(NEGATIVE_DIR)/mbist.log "BENCH PASS" "BENCH FAIL" \
+	  +test=mbist +sram_stuck_bit=5,mbist-stuck-bit)
+
+	@if [ -s $(NEGATIVE_DIR)/missed ]; then \
+	  echo "OWN CHECKS NEGATIVE FAIL: not caught: $$(tr '\n' ' ' < $(NEGATIVE_DIR)/missed)"; exit 1; fi
+	@echo "OWN CHECKS NEGATIVE PASS: every check failed on its bad input"

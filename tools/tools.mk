@@ -33,3 +33,8 @@ RUN_SYNTH      = SYNTH_TOP='$(LEVEL)' \
 # are not readable by openroad, so each stage is also written as DEF.
 FLOW_TOOLS     = OPENROAD_EXE=$(PNR_EXE)
 PNR_CMD        = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+RUN_EQUIV      = FLOW_HOME=$(FLOW_HOME) bash tools/equiv.sh

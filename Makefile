@@ -11,13 +11,15 @@ export FLOW_HOME
 include tools/tools.mk
 -include flow/$(LEVEL)/sources.mk
 -include flow/dem_top/top.mk
+-include tests/checks.mk
 
 # ----------------------------------------------------------------------------
 # Paths of the level
 # ----------------------------------------------------------------------------
+FLOW_VARIANT ?= base
 BUILD_DIR     = build/$(LEVEL)
-RESULTS       = $(BUILD_DIR)/results/$(PLATFORM)/$(LEVEL)/base
-REPORTS       = $(BUILD_DIR)/reports/$(PLATFORM)/$(LEVEL)/base
+RESULTS       = $(BUILD_DIR)/results/$(PLATFORM)/$(LEVEL)/$(FLOW_VARIANT)
+REPORTS       = $(BUILD_DIR)/reports/$(PLATFORM)/$(LEVEL)/$(FLOW_VARIANT)
 SYNTH_DIR     = $(BUILD_DIR)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(LEVEL).v
 VIEWS_DIR     = $(BUILD_DIR)/views
@@ -49,8 +51,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        -o $(CURDIR)/$(RESULTS)/1_2_yosys.v \
        -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all synth floorplan global-place place views check clean ci
-all: place views
+.PHONY: all synth floorplan global-place place cts global-route route final \
+        eco views picture check clean ci
+all: final views
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -62,10 +65,14 @@ $(SYNTH_NETLIST): $(SYNTH_INPUTS)
 	mkdir -p $(SYNTH_DIR)
 	$(RUN_SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 
+# Scripts that only read a finished layout are no layout inputs.
+LAYOUT_SCRIPTS = $(filter-out %/eco.tcl %/write_views.tcl %/picture_route.tcl, \
+                   $(wildcard flow/$(LEVEL)/*) $(wildcard flow/common/*.tcl))
+
 synth: $(SYNTH_NETLIST)
 	mkdir -p $(RESULTS)
 	cat $(SYNTH_NETLIST) $(SDC) $(wildcard constraints/$(LEVEL)_common.sdc) \
-	  flow/$(LEVEL)/* flow/common/*.tcl > $(SYNTH_DIR)/layout_inputs
+	  $(LAYOUT_SCRIPTS) > $(SYNTH_DIR)/layout_inputs
 	if ! cmp -s $(SYNTH_DIR)/layout_inputs $(RESULTS)/1_synth.inputs; then \
 	  cp $(SYNTH_NETLIST) $(RESULTS)/1_synth.v; \
 	  cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v; \
@@ -95,20 +102,79 @@ place: global-place
 	  status=$$?; cat $(REPORTS)/3_place_cell_mix.rpt; exit $$status
 	cat $(REPORTS)/3_place_timing.rpt | sed -n '1,5p'
 
+cts: place
+	$(ORFS) cts
+	$(MAKE) --no-print-directory $(RESULTS)/4_cts.def
+	sed -n '1,12p' $(REPORTS)/4_cts_timing.rpt
+
+global-route: cts
+	$(ORFS) $(CURDIR)/$(RESULTS)/5_1_grt.odb
+	$(MAKE) --no-print-directory $(RESULTS)/5_1_grt.def
+	sed -n '1,12p' $(REPORTS)/5_1_grt_timing.rpt
+
+route: global-route
+	$(ORFS) route
+	$(MAKE) --no-print-directory $(RESULTS)/5_route.def
+
+# The final report writes 6_final.def itself, without the routing
+# obstructions, and the GDS is streamed from it.
+final: route
+	$(ORFS) finish
+	sed -n '1,12p' $(REPORTS)/6_final_timing.rpt
+
 $(RESULTS)/%.def: $(RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR_CMD) flow/common/write_def.tcl
+
+$(RESULTS)/%.net.v: $(RESULTS)/%.odb
+	ODB_FILE=$< NETLIST_FILE=$@ $(PNR_CMD) flow/common/write_netlist.tcl
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+# Repairs what timing and design rules still miss on extracted wires,
+# routes the changes and writes 6_final again, then streams the GDS anew.
+eco:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(LEVEL)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  > $(BUILD_DIR)/eco.log 2>&1 || { tail -20 $(BUILD_DIR)/eco.log; exit 1; }
+	grep -q '^eco: done' $(BUILD_DIR)/eco.log || { tail -20 $(BUILD_DIR)/eco.log; exit 1; }
+	$(ORFS) do-gds
+	sed -n '1,12p' $(REPORTS)/6_eco_timing.rpt
 
 # ----------------------------------------------------------------------------
 # Views for the level above
 # ----------------------------------------------------------------------------
-views: place
+# Views come from the routed database unless VIEWS_STAGE names an earlier
+# one (3_place for a first look). Each corner is written in its own session.
+VIEWS_STAGE   ?= 6_final
+VIEWS_CORNERS  = slow typical fast
+
+views: $(if $(filter 6_final,$(VIEWS_STAGE)),final,place)
 	mkdir -p $(VIEWS_DIR)
-	VIEWS_DB=$(RESULTS)/3_place.odb VIEWS_SDC=$(VIEWS_SDC) \
-	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=slow \
-	  $(PNR_CMD) flow/common/write_views.tcl
-	VIEWS_DB=$(RESULTS)/3_place.odb VIEWS_SDC=$(VIEWS_SDC) \
-	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=fast \
-	  $(PNR_CMD) flow/common/write_views.tcl
+	for corner in $(VIEWS_CORNERS); do \
+	  VIEWS_DB=$(RESULTS)/$(VIEWS_STAGE).odb VIEWS_SDC=$(VIEWS_SDC) \
+	    VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
+	    $(PNR_CMD) flow/common/write_views.tcl > $(VIEWS_DIR)/$(LEVEL)_$$corner.log 2>&1 || \
+	    { tail -20 $(VIEWS_DIR)/$(LEVEL)_$$corner.log; exit 1; }; \
+	  tail -1 $(VIEWS_DIR)/$(LEVEL)_$$corner.log; \
+	done
+	if [ $(VIEWS_STAGE) = 6_final ]; then \
+	  cp $(RESULTS)/6_final.v $(VIEWS_DIR)/$(LEVEL).v; \
+	  cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/$(LEVEL).gds; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Picture of the routed level
+# ----------------------------------------------------------------------------
+PICTURE_LEFS = $(wildcard $(LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef)
+
+picture:
+	TECH_LEF=$(LEF_DIR)/asap7_tech_1x_201209.lef LEF_FILES="$(PICTURE_LEFS)" \
+	  DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$(BUILD_DIR)/$(LEVEL)_route.png \
+	  QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/common/picture_route.tcl > $(BUILD_DIR)/picture.log 2>&1 || \
+	  { tail -20 $(BUILD_DIR)/picture.log; exit 1; }
+	ls -l $(BUILD_DIR)/$(LEVEL)_route.png
 
 # ----------------------------------------------------------------------------
 # Checks of a placed stage
@@ -133,8 +199,17 @@ check:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
+# The steps and their order are in tests/ci.sh, which counts what passed.
 ci:
-	$(MAKE) --no-print-directory LEVEL=dem_tile global-place check
+	bash tests/ci.sh
+
+# Equivalence of a stage's netlist with the RTL, scan held off
+EQUIV_STAGE ?= 3_3_place_gp
+
+equiv: $(RESULTS)/$(EQUIV_STAGE).net.v
+	$(RUN_EQUIV) $(LEVEL) $< $(BUILD_DIR)/equiv/$(EQUIV_STAGE) \
+	  "$(RTL_FILES) $(filter-out $(RTL_FILES),$(wildcard $(RTL_LIBRARY)/*.sv))" \
+	  "$(SYNTH_BLACKBOXES)" "$(SYNTH_MACRO_LIBS)"
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -10,6 +10,15 @@ def   = "build/dem_tile/results/asap7/dem_tile/base/6_final.def"
 gds   = "build/dem_tile/results/asap7/dem_tile/base/6_final.gds"
 
 # ============================================================================
+# Power
+# ============================================================================
+# The tile is fed over its M6 supply pins, so no feed points are given.
+
+[power]
+mode     = "func"
+workload = "test=workload"
+
+# ============================================================================
 # Timing modes
 # ============================================================================
 
@@ -105,6 +114,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched in layout; the RTL ties scan_out low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the tile has no reset synchronizer, so test_mode acts only at the top; the port keeps both levels alike"
 
 [[allow]]
 what   = "latch"

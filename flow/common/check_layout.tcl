@@ -7,6 +7,11 @@
 
 source [file dirname [info script]]/asap7_libs.tcl
 read_asap7_libraries slow
+if {[info exists ::env(CHECK_LIBS)]} {
+  foreach lib $::env(CHECK_LIBS) {
+    read_liberty $lib
+  }
+}
 read_db $::env(CHECK_DB)
 read_sdc $::env(CHECK_SDC)
 
@@ -67,6 +72,24 @@ check_result "misplaced macros" $bad_macros
 # every cell must take its SI (or D, for a latch) from the cell before it,
 # and the last one must drive the scan output.
 if {[info exists ::env(SCAN_CHAIN_FILE)] && $::env(SCAN_CHAIN_FILE) ne ""} {
+  # Hold repair puts buffers into the chains: a net is followed back
+  # through them to the output of the cell before.
+  proc scan_source {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+  }
+
   set chain_faults 0
   set listed 0
   set file [open $::env(SCAN_CHAIN_FILE)]
@@ -91,7 +114,7 @@ if {[info exists ::env(SCAN_CHAIN_FILE)] && $::env(SCAN_CHAIN_FILE) ne ""} {
       if {$input eq "NULL"} {
         set input [$inst findITerm D]
       }
-      if {[$input getNet] ne $net} {
+      if {[scan_source [$input getNet]] ne $net} {
         puts "      chain $port: $name does not follow the cell before it"
         incr chain_faults
         break
@@ -103,7 +126,15 @@ if {[info exists ::env(SCAN_CHAIN_FILE)] && $::env(SCAN_CHAIN_FILE) ne ""} {
       set net [$output getNet]
       incr listed
     }
-    if {$net ne [[$block findBTerm "scan_out\[$port\]"] getNet]} {
+    # A buffer of the port's own may stand after the last cell
+    set port_net [[$block findBTerm "scan_out\[$port\]"] getNet]
+    foreach iterm [$port_net getITerms] {
+      set buffer_input [[$iterm getInst] findITerm A]
+      if {[$iterm isOutputSignal] && $buffer_input ne "NULL" && [$buffer_input getNet] eq $net} {
+        set net $port_net
+      }
+    }
+    if {$net ne $port_net} {
       puts "      chain $port: last cell does not drive scan_out\[$port\]"
       incr chain_faults
     }

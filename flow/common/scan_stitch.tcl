@@ -63,28 +63,8 @@ if {$flop_count == 0} {
 # The die is cut into as many vertical strips as chains, each with the same
 # number of flops (within one). A chain runs north up the west half of its
 # strip and back south down the east half, so both ends lie near the south
-# edge, where the scan ports go. Domains follow each other in x order.
-set flops [lsort -index 1 -integer $flops]
-set domains [lsort -unique [lmap flop $flops {lindex $flop 0}]]
-set ordered {}
-foreach domain $domains {
-  foreach flop $flops {
-    if {[lindex $flop 0] eq $domain} {
-      lappend ordered $flop
-    }
-  }
-}
-
-set chains {}
-set start 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set length [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count ? 1 : 0)}]
-  if {$length > $::env(SCAN_MAX_LENGTH)} {
-    error "scan stitch: chain of $length flops, limit $::env(SCAN_MAX_LENGTH)"
-  }
-  set strip [lrange $ordered $start [expr {$start + $length - 1}]]
-  incr start $length
-
+# edge, where the scan ports go.
+proc scan_serpentine {strip} {
   set middle [expr {([lindex $strip 0 1] + [lindex $strip end 1]) / 2}]
   set up {}
   set down {}
@@ -95,8 +75,158 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       lappend down $flop
     }
   }
-  lappend chains [concat [lsort -index 2 -integer $up] \
-    [lsort -index 2 -integer -decreasing $down]]
+  return [concat [lsort -index 2 -integer $up] [lsort -index 2 -integer -decreasing $down]]
+}
+
+proc scan_length {chain flop_count chain_count} {
+  set length [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count ? 1 : 0)}]
+  if {$length > $::env(SCAN_MAX_LENGTH)} {
+    error "scan stitch: chain of $length flops, limit $::env(SCAN_MAX_LENGTH)"
+  }
+  return $length
+}
+
+proc scan_domain_flops {flops domain} {
+  set members {}
+  foreach flop $flops {
+    if {[lindex $flop 0] eq $domain} {
+      lappend members $flop
+    }
+  }
+  return $members
+}
+
+proc scan_distance {first second} {
+  expr {abs([lindex $first 1] - [lindex $second 1]) + abs([lindex $first 2] - [lindex $second 2])}
+}
+
+set flops [lsort -index 1 -integer $flops]
+set domains [lsort -unique [lmap flop $flops {lindex $flop 0}]]
+set port_clock ""
+if {[info exists ::env(SCAN_PORT_CLOCK)]} {
+  set port_clock $::env(SCAN_PORT_CLOCK)
+}
+
+set chains {}
+if {$port_clock eq ""} {
+  # Domains follow each other in x order
+  set ordered {}
+  foreach domain $domains {
+    lappend ordered {*}[scan_domain_flops $flops $domain]
+  }
+  set start 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set length [scan_length $chain $flop_count $chain_count]
+    lappend chains [scan_serpentine [lrange $ordered $start [expr {$start + $length - 1}]]]
+    incr start $length
+  }
+} else {
+  # Every chain starts and ends on a flop of the port clock, against which
+  # the scan ports are timed. The flops of each other domain go as one run
+  # into the chains nearest to them in x, between two lockup latches.
+  set own [scan_domain_flops $flops $port_clock]
+  if {[llength $own] < 2 * $chain_count} {
+    error "scan stitch: [llength $own] flops on $port_clock, too few to end $chain_count chains"
+  }
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set guests($chain) {}
+    set room($chain) [expr {[scan_length $chain $flop_count $chain_count] - 2}]
+  }
+
+  # Chain that holds a given x when the own flops alone are split evenly
+  set share [expr {double([llength $own]) / $chain_count}]
+  foreach domain $domains {
+    if {$domain eq $port_clock} {
+      continue
+    }
+    set members [scan_domain_flops $flops $domain]
+    set middle_x [lindex $members [expr {[llength $members] / 2}] 1]
+    set index 0
+    while {$index < [llength $own] - 1 && [lindex $own $index 1] < $middle_x} {
+      incr index
+    }
+    set home [expr {min($chain_count - 1, int($index / $share))}]
+
+    # Fill outwards from the home chain
+    set order [list $home]
+    for {set step 1} {$step < $chain_count} {incr step} {
+      foreach chain [list [expr {$home + $step}] [expr {$home - $step}]] {
+        if {$chain >= 0 && $chain < $chain_count} {
+          lappend order $chain
+        }
+      }
+    }
+    foreach chain $order {
+      set take [expr {min($room($chain), [llength $members])}]
+      if {$take <= 0} {
+        continue
+      }
+      lappend guests($chain) {*}[lrange $members 0 [expr {$take - 1}]]
+      set members [lrange $members $take end]
+      incr room($chain) -$take
+    }
+    if {[llength $members] > 0} {
+      error "scan stitch: no room for [llength $members] flops on $domain"
+    }
+  }
+
+  set start 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set count [expr {[scan_length $chain $flop_count $chain_count] - [llength $guests($chain)]}]
+    set path [scan_serpentine [lrange $own $start [expr {$start + $count - 1}]]]
+    incr start $count
+
+    # Guest runs go where they lengthen the chain least, never at its ends
+    foreach domain $domains {
+      set run [scan_domain_flops $guests($chain) $domain]
+      if {[llength $run] == 0} {
+        continue
+      }
+      set run [scan_serpentine $run]
+      set best_cost ""
+      foreach candidate [list $run [lreverse $run]] {
+        for {set k 1} {$k < [llength $path]} {incr k} {
+          set before [lindex $path [expr {$k - 1}]]
+          set after  [lindex $path $k]
+          set cost [expr {[scan_distance $before [lindex $candidate 0]] +
+                          [scan_distance [lindex $candidate end] $after] -
+                          [scan_distance $before $after]}]
+          if {$best_cost eq "" || $cost < $best_cost} {
+            set best_cost $cost
+            set best_path [concat [lrange $path 0 [expr {$k - 1}]] $candidate [lrange $path $k end]]
+          }
+        }
+      }
+      set path $best_path
+    }
+
+    # A synchronizer's first stage never ends a chain: the scan output
+    # would carry its metastable value out of the block.
+    if {[info exists ::env(SCAN_NO_END)]} {
+      set last [expr {[llength $path] - 1}]
+      for {set k $last} {$k > 0} {incr k -1} {
+        set flop [lindex $path $k]
+        set name [string map {\\ ""} [[lindex $flop 3] getName]]
+        set barred 0
+        foreach pattern $::env(SCAN_NO_END) {
+          if {[string match $pattern $name]} {
+            set barred 1
+          }
+        }
+        if {!$barred && [lindex $flop 0] eq $port_clock} {
+          break
+        }
+      }
+      if {$k == 0} {
+        error "scan stitch: chain $chain has no flop to end on"
+      }
+      if {$k != $last} {
+        set path [lreplace $path $k $k [lindex $path $last]]
+        set path [lreplace $path $last $last $flop]
+      }
+    }
+    lappend chains $path
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -132,6 +262,18 @@ proc scan_add_lockup {name clock_net data_net near} {
   return $latch
 }
 
+proc scan_add_port_buffer {name data_net port_net near} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $data_net
+  [$buffer findITerm Y] connect $port_net
+  set location [$near getLocation]
+  $buffer setLocation [lindex $location 0] [lindex $location 1]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 set file [open $::env(SCAN_CHAIN_FILE) w]
 puts $file "# Scan chains of [$block getName]: one line a chain, the index k of"
 puts $file "# scan_in\[k\] and scan_out\[k\], then the cells from scan_in to scan_out."
@@ -139,6 +281,9 @@ puts $file "# Every SDFH flop inverts (QN); lockup latches (DLLx1) do not."
 
 set latches 0
 set port 0
+if {[info exists ::env(SCAN_FIRST_PORT)]} {
+  set port $::env(SCAN_FIRST_PORT)
+}
 foreach chain $chains {
   set bterm [$block findBTerm "scan_in\[$port\]"]
   set net [$bterm getNet]
@@ -187,17 +332,9 @@ foreach chain $chains {
       }
     }
   }
-  # A lockup latch drives the port net itself; without one, the port joins
-  # the last flop's own output net.
-  if {$::env(SCAN_END_LOCKUP)} {
-    set driver [$latch findITerm Q]
-    $driver disconnect
-    $driver connect $output_net
-    odb::dbNet_destroy $net
-  } else {
-    $output_bterm connect $net
-    odb::dbNet_destroy $output_net
-  }
+  # The port gets a buffer of its own, because the flow buffered the ports
+  # while scan_out was still tied and leaves the wired chain alone.
+  scan_add_port_buffer "scan_out_buffer_$port" $net $output_net [lindex $chain end 3]
 
   puts $file [join $order " "]
   incr port
@@ -207,9 +344,9 @@ close $file
 # The latches came after the grid: join their supply pins too.
 global_connect
 
-# Repairs leave the latches alone once they are wired.
+# Repairs leave the latches and port buffers alone once they are wired.
 foreach inst [$block getInsts] {
-  if {[string match scan_lockup_* [$inst getName]]} {
+  if {[string match scan_lockup_* [$inst getName]] || [string match scan_out_buffer_* [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }

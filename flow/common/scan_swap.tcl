@@ -10,10 +10,28 @@ set block  [ord::get_db_block]
 set db     [ord::get_db]
 set enable [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
 
+# SCAN_SKIP lists instance name patterns that stay unscanned (the TAP).
+set skip_patterns {}
+if {[info exists ::env(SCAN_SKIP)]} {
+  set skip_patterns $::env(SCAN_SKIP)
+}
+
 set swapped 0
+set skipped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    continue
+  }
+  set plain_name [string map {\\ ""} [$inst getName]]
+  set keep_plain 0
+  foreach pattern $skip_patterns {
+    if {[string match $pattern $plain_name]} {
+      set keep_plain 1
+    }
+  }
+  if {$keep_plain} {
+    incr skipped
     continue
   }
   set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
@@ -40,4 +58,4 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-puts "Scan swap: $swapped flops replaced by SDFH"
+puts "Scan swap: $swapped flops replaced by SDFH, $skipped left unscanned"

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# write_views.tcl  Abstract and timing view of a placed block
+# write_views.tcl  Abstract, timing view and parasitics of a block
 # ----------------------------------------------------------------------------
 
 # One corner a session: with several corners loaded, the fast view would get
@@ -15,17 +15,45 @@ set views  $::env(VIEWS_DIR)
 source [file dirname [info script]]/asap7_libs.tcl
 read_asap7_libraries $corner
 read_db $::env(VIEWS_DB)
-read_sdc $::env(VIEWS_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
 
 set block  [ord::get_db_block]
 set design [$block getName]
+
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints and parasitics
+# ----------------------------------------------------------------------------
+# A routed block is timed on its propagated tree and extracted wires, and its
+# SPEF goes with the views. ASAP7 has one set of extraction rules for every
+# corner.
+if {$routed} {
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEWS_SDC)
+  set_propagated_clock [all_clocks]
+  source [file dirname [info script]]/asap7_rc.tcl
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $views/${design}_$corner.spef
+  read_spef $views/${design}_$corner.spef
+} else {
+  read_sdc $::env(VIEWS_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Timing view
 # ----------------------------------------------------------------------------
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+puts [format "views: %s setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+  [worst_slack -max] [worst_slack -min]]
 
 # ----------------------------------------------------------------------------
 # Abstract

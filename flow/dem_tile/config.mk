@@ -20,6 +20,13 @@ export SDC_FILE            = $(FLOW_SDC)
 # LVT first: flops, clock buffers, taps and fillers come from the first Vt.
 export ASAP7_USE_VT        = LVT RVT SLVT
 export CORNER              = WC
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES)
+
+# Clock wires are priced at M5, where the tree is routed, instead of the
+# platform's 51 ohm/um average.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/asap7_rc.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -39,6 +46,11 @@ export MAX_ROUTING_LAYER   = M6
 export TAPCELL_TCL         = $(PROJECT_DIR)/flow/dem_tile/tapcell.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/dem_tile/pdn.tcl
 
+# Cells in the M6 band draw their current over M5 alone, from the straps at
+# the band's edges. At a 5.4 um pitch the workload dropped 1.02% there, at
+# 2.7 um 0.48% and at 1.8 um 0.38%, against the tile's 0.5%.
+export TILE_M5_PITCH       = 1.8
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -51,8 +63,34 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/dem_tile/post_detail_place.tc
 # Scan
 # ----------------------------------------------------------------------------
 # Every tile chain ends in a lockup latch, where it leaves the tile's tree.
+# The chain count is the package's TILE_SCAN_CHAINS, the width of scan_in.
 export SCAN_ENABLE_PORT      = scan_en
-export SCAN_CHAINS           = 18
+export SCAN_CHAINS           = $(shell sed -n 's/.*TILE_SCAN_CHAINS *= *\([0-9]*\).*/\1/p' \
+                                 $(PROJECT_DIR)/rtl/dem_pkg.sv)
 export SCAN_MAX_LENGTH       = 256
 export SCAN_END_LOCKUP       = 1
 export SCAN_CHAIN_FILE       = $(RESULTS_DIR)/dem_tile.chains
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Timing is repaired in POST_CTS_TCL, once the SDC has been read again with
+# the tree in place, so that port budgets count from the mean arrival.
+export CTS_ARGS               = -buf_list BUFx12f_ASAP7_75t_L -max_skew 25
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/dem_tile/post_cts.tcl
+export TILE_SDC_FILE          = $(FLOW_SDC)
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Hold is kept 15 ps clear at both corners, because timing across the
+# levels reads hold inside the tile a few ps worse than the tile alone.
+export SETUP_SLACK_MARGIN     = 5
+export HOLD_SLACK_MARGIN      = 15
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/dem_tile/post_global_route.tcl
+export POST_FINAL_REPORT_TCL  = $(PROJECT_DIR)/flow/dem_tile/post_final.tcl

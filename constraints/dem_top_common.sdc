@@ -37,6 +37,12 @@ if {$sdc_mode ne "flow"} {
     set_case_analysis $test_mode_value [get_ports test_mode]
     # Scan flops shift and clock gates open only in shift mode
     set_case_analysis $scan_en_value [get_ports scan_en]
+} else {
+    # In layout both controls switch, so that shift and capture paths are
+    # repaired together. They are given the sample budget.
+    set test_controls [get_ports {test_mode scan_en}]
+    set_input_delay -clock dac_clk -max 375 $test_controls
+    set_input_delay -clock dac_clk -min 0   $test_controls
 }
 
 if {$sdc_mode eq "bist"} {

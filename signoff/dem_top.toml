@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # dem_top.toml  Sign-off configuration of the top
 # ----------------------------------------------------------------------------
-include = "signoff/dem_top.limits.toml"
+include = ["signoff/dem_top.limits.toml", "signoff/dem_top_bumps.toml"]
 design  = "designs/dem_top.json"
 
 [files]
@@ -12,6 +12,24 @@ gds   = "build/dem_top/results/asap7/dem_top/base/6_final.gds"
 [[macro]]
 name  = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+
+# The tile is hardened once and placed eight times. Its RTL stays in the
+# design, and sign-off takes its layout and timing from its views.
+[[macro]]
+name = "dem_tile"
+lef  = "build/dem_tile/views/dem_tile.lef"
+gds  = "build/dem_tile/views/dem_tile.gds"
+lib  = { slow = "build/dem_tile/views/dem_tile_slow.lib", typical = "build/dem_tile/views/dem_tile_typical.lib", fast = "build/dem_tile/views/dem_tile_fast.lib" }
+
+# ============================================================================
+# Power
+# ============================================================================
+# The supplies are fed at the bump points of signoff/dem_top_bumps.toml,
+# which flow/dem_top/bumps.tcl writes from the power grid.
+
+[power]
+mode     = "func"
+workload = "test=workload"
 
 # ============================================================================
 # Timing modes
@@ -173,4 +191,4 @@ reason = "scan flops are swapped and stitched in layout; the RTL ties scan_out l
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "lockup latches (DLLx1) at every change of clock domain in a scan chain and at each chain's end"
+reason = "lockup latches (DLLx1) of the top's own chains, one at each change between dac_clk and hclk, transparent while the launching clock is low"

@@ -21,18 +21,29 @@ export SDC_FILE            = $(FLOW_SDC)
 TILE_VIEWS            ?= $(PROJECT_DIR)/build/dem_tile/views
 export TILE_LEF       ?= $(TILE_VIEWS)/dem_tile.lef
 export TILE_LIB       ?= $(TILE_VIEWS)/dem_tile_slow.lib
+export TILE_FAST_LIB  ?= $(TILE_VIEWS)/dem_tile_fast.lib
 SRAM_LEF               = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 SRAM_LIB               = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(TILE_LIB)
-export ADDITIONAL_GDS  = $(wildcard $(TILE_VIEWS)/dem_tile.gds)
+
+# The routed tile is merged eight times from its views. The SRAM has no
+# GDS and stays an empty cell.
+TILE_GDS              ?= $(TILE_VIEWS)/dem_tile.gds
+export ADDITIONAL_GDS  = $(wildcard $(TILE_GDS))
 
 # ============================================================================
 # Synthesis
 # ============================================================================
 # LVT first: flops, clock buffers, taps and fillers come from the first Vt.
-export ASAP7_USE_VT = LVT RVT SLVT
-export CORNER       = WC
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_FAST_LIB)
+
+# Clock wires are priced at M5, where the tree is routed.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/asap7_rc.tcl
 
 # ============================================================================
 # Floorplan
@@ -49,17 +60,18 @@ export TOP_EAST_LEAST       = 4.32
 export TOP_WEST_UTILIZATION = 0.50
 export TOP_EAST_UTILIZATION = 0.50
 
-export MACRO_ROWS_HALO_X = $(TOP_MACRO_HALO)
-export MACRO_ROWS_HALO_Y = $(TOP_MACRO_HALO)
-export TAPCELL_TCL       = $(TOP_FLOW_DIR)/tapcell.tcl
-export TOP_PIN_LAYER_H   = M4
-export TOP_PIN_LAYER_V   = M5
+export MACRO_ROWS_HALO_X  = $(TOP_MACRO_HALO)
+export MACRO_ROWS_HALO_Y  = $(TOP_MACRO_HALO)
+export TAPCELL_TCL        = $(TOP_FLOW_DIR)/tapcell.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/post_floorplan.tcl
+export TOP_PIN_LAYER_H    = M4
+export TOP_PIN_LAYER_V    = M5
 
 # ============================================================================
 # Power grid
 # ============================================================================
-export PDN_TCL      = $(TOP_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(TOP_FLOW_DIR)/bumps.tcl
+export PDN_TCL        = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL   = $(TOP_FLOW_DIR)/bumps.tcl
 export TOP_BUMP_PITCH = 50.0
 export TOP_BUMP_PAD   = 16.0
 
@@ -71,3 +83,47 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/post_detail_place.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
+
+# ============================================================================
+# Scan
+# ============================================================================
+# The tile chains pass straight from the ports to the tiles. The top's own
+# chains take the ports after them, start and end on dac_clk flops, and
+# change clock group only through lockup latches. The TAP holds the test
+# configuration and is not scanned.
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_CHAINS      = 26
+export SCAN_FIRST_PORT  = 152
+export SCAN_MAX_LENGTH  = 256
+export SCAN_END_LOCKUP  = 0
+export SCAN_PORT_CLOCK  = dac_clk
+export SCAN_SKIP        = u_tap.*
+export SCAN_NO_END      = *sync_0*
+export SCAN_CHAIN_FILE  = $(RESULTS_DIR)/dem_top.chains
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# The SRAM clock pins leave the dac_clk net for the tree build and join the
+# register tree after it. The tiles stay on the tree, which delivers their
+# pins early by the insertion delay of the tile's timing view.
+export CTS_ARGS               = -buf_list BUFx12f_ASAP7_75t_L -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
+export TOP_SDC_FILE           = $(FLOW_SDC)
+
+# ============================================================================
+# Repair
+# ============================================================================
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN  = 10
+
+# ============================================================================
+# Routing
+# ============================================================================
+export MIN_CLK_ROUTING_LAYER = M4
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
+export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW_DIR)/pre_final.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/post_final.tcl
+

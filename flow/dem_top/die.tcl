@@ -15,11 +15,18 @@ proc round_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
 
-# standard-cell area by strip
+proc master_area {master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# standard-cell area by strip, counted with the scan flops that replace the
+# plain ones after the floorplan
 set west_area 0.0
 set east_area 0.0
 set west_cells 0
 set east_cells 0
+set scan_growth 0.0
 set tiles {}
 set srams {}
 foreach inst [$block getInsts] {
@@ -28,7 +35,19 @@ foreach inst [$block getInsts] {
     if {[$master getName] eq "dem_tile"} { lappend tiles $inst } else { lappend srams $inst }
     continue
   }
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  set area [master_area $master]
+  set scanned [regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]
+  foreach pattern $::env(SCAN_SKIP) {
+    if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+      set scanned 0
+    }
+  }
+  if {$scanned} {
+    set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set growth [expr {[master_area $scan_master] - $area}]
+    set area [expr {$area + $growth}]
+    set scan_growth [expr {$scan_growth + $growth}]
+  }
   if {[regexp {^u_out_regs[./]} [$inst getName]]} {
     set east_area [expr {$east_area + $area}]
     incr east_cells
@@ -76,6 +95,7 @@ set lines [list \
   [format "SRAMs             %d x %.3f x %.3f um, halo %.2f um" [llength $srams] $sram_width $sram_height $sram_halo] \
   [format "west logic        %d cells, %.1f um2" $west_cells $west_area] \
   [format "east logic        %d cells, %.1f um2" $east_cells $east_area] \
+  [format "scan growth       %.1f um2 in both strips" $scan_growth] \
   [format "core height       4 x %.3f + 5 x %.2f = %.3f um" $tile_height $channel $core_height] \
   [format "west strip        max(%.1f / %.2f + %d x %.1f, %.1f x %.1f) / %.3f -> %.3f um" \
      $west_area $west_util [llength $srams] $sram_block $west_least $core_height $core_height $west_width] \

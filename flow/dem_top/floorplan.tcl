@@ -13,6 +13,8 @@ proc um_box {x0 y0 x1 y1} {
 # ============================================================================
 # Tiles: row r holds tile 2r west and tile 2r+1 east
 # ============================================================================
+# place_macro moves each macro by less than a track so that its pins lie on
+# the top's tracks. At the exact places the router found no access to them.
 set tile_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "dem_tile"} { continue }
@@ -21,7 +23,7 @@ foreach inst [$block getInsts] {
   }
   set r [expr {$index / 2}]
   set c [expr {$index % 2}]
-  place_macro -macro_name [$inst getName] -location [list $column_x($c) $row_y($r)] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list $column_x($c) $row_y($r)] -orientation R0
   $inst setPlacementStatus FIRM
   incr tile_count
 }
@@ -38,7 +40,7 @@ foreach inst [$block getInsts] {
   if {![regexp {u_sram_(\d+)} [$inst getName] -> r]} {
     utl::error FLW 903 "SRAM [$inst getName] has no index."
   }
-  place_macro -macro_name [$inst getName] -location [list $sram_x($r) $sram_y($r)] -orientation MY -exact
+  place_macro -macro_name [$inst getName] -location [list $sram_x($r) $sram_y($r)] -orientation MY
   $inst setPlacementStatus FIRM
   incr sram_count
 }
@@ -67,59 +69,4 @@ for {set r 0} {$r <= 4} {incr r} {
 # ============================================================================
 # Pins
 # ============================================================================
-proc bus {name msb lsb} {
-  set bits {}
-  for {set i $lsb} {$i <= $msb} {incr i} { lappend bits "${name}\[$i\]" }
-  return $bits
-}
-
-# west edge: row r takes its two phases of samples and feedback in the gap below SRAM r
-for {set r 0} {$r < 4} {incr r} {
-  if {$r == 0} {
-    set gap_y0 [expr {$core_y0 + 1.0}]
-  } else {
-    set gap_y0 [expr {$sram_y([expr {$r - 1}]) + $sram_height + $sram_halo + 0.5}]
-  }
-  set gap_y1 [expr {$sram_y($r) - $sram_halo - 0.5}]
-  set names [concat [bus sample_data [expr {28 * $r + 27}] [expr {28 * $r}]] \
-                    [bus fb_data [expr {32 * $r + 31}] [expr {32 * $r}]]]
-  if {$r == 0} { lappend names sample_valid }
-  if {$r == 2} { set names [concat {dac_clk dac_rst_n fb_valid} [bus fb_tag 5 0] $names] }
-  set_io_pin_constraint -region [format "left:%.3f-%.3f" $gap_y0 $gap_y1] -pin_names $names -group -order
-}
-
-# east edge: the selection of row r faces that row
-for {set r 0} {$r < 4} {incr r} {
-  set y0 [expr {$row_y($r) - $channel / 2.0}]
-  set y1 [expr {$row_y($r) + $tile_height + $channel / 2.0}]
-  set_io_pin_constraint -region [format "right:%.3f-%.3f" $y0 $y1] \
-    -pin_names [bus sel_data [expr {164 * $r + 163}] [expr {164 * $r}]] -group -order
-}
-set_io_pin_constraint -region [format "right:%.3f-%.3f" [expr {$array_y1 + 0.5}] [expr {$core_y1 - 0.5}]] \
-  -pin_names [concat sel_capture [bus sel_capture_tag 5 0]] -group -order
-
-# south edge: AHB, JTAG, slow clocks and test controls under the west strip
-set names [concat ahb_hsel [bus ahb_haddr 15 0] [bus ahb_htrans 1 0] ahb_hwrite [bus ahb_hsize 2 0] \
-                  [bus ahb_hwdata 31 0] ahb_hready [bus ahb_hrdata 31 0] ahb_hreadyout ahb_hresp \
-                  hclk hresetn jtag_tms jtag_tdi jtag_tdo tck trst_n test_mode scan_en]
-set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$core_x0 + 0.5}] [expr {$column_x(0) + $tile_width / 2.0}]] \
-  -pin_names $names -group -order
-
-# scan: rows 0 and 1 and the top's own chains south, rows 2 and 3 north
-set south_scan {}
-set north_scan {}
-foreach tile {0 1 2 3} {
-  set lsb [expr {18 * $tile}]
-  lappend south_scan {*}[bus scan_in [expr {$lsb + 17}] $lsb] {*}[bus scan_out [expr {$lsb + 17}] $lsb]
-}
-foreach tile {4 5 6 7} {
-  set lsb [expr {18 * $tile}]
-  lappend north_scan {*}[bus scan_in [expr {$lsb + 17}] $lsb] {*}[bus scan_out [expr {$lsb + 17}] $lsb]
-}
-lappend south_scan {*}[bus scan_in 159 144] {*}[bus scan_out 159 144]
-set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$column_x(0) + $tile_width / 2.0 + 1.0}] [expr {$core_x1 - 0.5}]] \
-  -pin_names $south_scan -group -order
-set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$core_x0 + 0.5}] [expr {$core_x1 - 0.5}]] \
-  -pin_names $north_scan -group -order
-
-place_pins -hor_layers $::env(TOP_PIN_LAYER_H) -ver_layers $::env(TOP_PIN_LAYER_V)
+source $::env(TOP_FLOW_DIR)/pins.tcl

@@ -25,9 +25,16 @@ set die    [$block getDieArea]
 set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 
-# strips and tile columns
-set west_width $::env(TOP_WEST_WIDTH)
-set east_width $::env(TOP_EAST_WIDTH)
+# strips and tile columns, read back from the west tile of row 0 once the
+# floorplan is built
+if {[info exists ::env(TOP_WEST_WIDTH)]} {
+  set west_width $::env(TOP_WEST_WIDTH)
+  set east_width $::env(TOP_EAST_WIDTH)
+} else {
+  set tile_box [[$block findInst u_tile_0] getBBox]
+  set west_width [expr {[$tile_box xMin] / double($dbu) - $tile_halo - $core_x0}]
+  set east_width [expr {$core_x1 - [$tile_box xMin] / double($dbu) - 2 * $tile_width - $channel - $tile_halo}]
+}
 set west_x1    [expr {$core_x0 + $west_width}]
 set column_x(0) [expr {$west_x1 + $tile_halo}]
 set column_x(1) [expr {$column_x(0) + $tile_width + $channel}]

@@ -1,6 +1,18 @@
 # ----------------------------------------------------------------------------
-# post_global_place.tcl  Timing after global placement
+# post_global_place.tcl  Scan chains and timing after global placement
 # ----------------------------------------------------------------------------
+
+source $::env(PROJECT_DIR)/flow/common/scan_stitch.tcl
+
+# The top's scan ports had no loads when the pins were placed: place them
+# again beside the chain ends. The database keeps the pin constraints of the
+# floorplan.
+place_pins -hor_layers $::env(TOP_PIN_LAYER_H) -ver_layers $::env(TOP_PIN_LAYER_V)
+
+# The scan hops between hclk and dac_clk get their bounds once the lockup
+# latches exist.
+read_sdc $::env(TOP_SDC_FILE)
+estimate_parasitics -placement
 
 source $::env(PROJECT_DIR)/flow/common/report_timing.tcl
 report_stage_timing 3_3_place_gp

@@ -1,0 +1,93 @@
+# ----------------------------------------------------------------------------
+# post_cts.tcl  SRAMs and tiles on the tree, then timing repair
+# ----------------------------------------------------------------------------
+
+source $::env(TOP_FLOW_DIR)/clock_levels.tcl
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# SRAM clock pins
+# ============================================================================
+# Each SRAM joins the leaf net of the dac_clk tree whose buffer stands
+# nearest to its clock pin.
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {[dict exists $leaf_nets [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      dict set leaf_nets [$net getName] [list $net [$iterm getInst]]
+    }
+  }
+}
+
+foreach iterm $::sram_clock_pins {
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  dict for {name entry} $leaf_nets {
+    lassign $entry net buffer
+    if {[clock_net_root $net] ne "dac_clk"} {
+      continue
+    }
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "post_cts: %s/clk on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+    [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# ============================================================================
+# Constraints on the propagated tree
+# ============================================================================
+# The SDC measures the mean clock arrival only once the tree is marked as
+# built, and then takes its port delays from a register near that mean.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+# ============================================================================
+# Tiles against the top's registers, hclk against dac_clk
+# ============================================================================
+set added [balance_tiles BUFx4f_ASAP7_75t_L 15]
+puts "post_cts: $added delay buffers in front of tile clock pins"
+
+# The hclk tree is far shorter than the dac_clk tree, which waits for the
+# tiles' insertion. Without the delay the AHB crossing registers miss hold
+# by about 250 ps in shift mode.
+delay_clock_root hclk dac_clk BUFx4f_ASAP7_75t_L 10
+detailed_placement
+
+# Port budgets again, from the registers as now clocked
+read_sdc $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ============================================================================
+# Repair and legalization
+# ============================================================================
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ============================================================================
+# Reports
+# ============================================================================
+source $::env(PROJECT_DIR)/flow/common/report_timing.tcl
+report_stage_timing 4_cts
+report_clock_levels 4_cts

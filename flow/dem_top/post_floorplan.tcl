@@ -1,0 +1,9 @@
+# ----------------------------------------------------------------------------
+# post_floorplan.tcl  Scan flop swap of the top
+# ----------------------------------------------------------------------------
+
+source $::env(PROJECT_DIR)/flow/common/scan_swap.tcl
+
+# The swap makes every flop anew, which drops the crossing exceptions that
+# name them. Reading the constraints again restores them.
+read_sdc $::env(TOP_SDC_FILE)

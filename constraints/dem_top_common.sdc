@@ -39,10 +39,14 @@ if {$sdc_mode ne "flow"} {
     set_case_analysis $scan_en_value [get_ports scan_en]
 } else {
     # In layout both controls switch, so that shift and capture paths are
-    # repaired together. They are given the sample budget.
+    # repaired together. The tester changes them only between scan loads,
+    # with the clocks at the 5 ns shift period, so their paths are bounded
+    # by one shift period rather than timed against the 833 ps clock. The
+    # sign-off modes hold them by case analysis instead.
     set test_controls [get_ports {test_mode scan_en}]
-    set_input_delay -clock dac_clk -max 375 $test_controls
-    set_input_delay -clock dac_clk -min 0   $test_controls
+    set_input_delay -clock dac_clk 0 $test_controls
+    set_max_delay -ignore_clock_latency -from $test_controls 5000
+    set_false_path -hold -from $test_controls
 }
 
 if {$sdc_mode eq "bist"} {

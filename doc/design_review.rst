@@ -18,10 +18,15 @@ the same way before the RTL was written. Table 2 lists those cases. Every
 fix is part of the Carmel-DEM specification and the Carmel-DEM interface
 document.
 
-In the cases, D = 16, cycle 0 is the cycle in which a captured sample is in
+The cases were worked at the planned depth D = 16. The design is built with
+D = 24, where the same rules give a tolerated round trip of 768 cycles and a
+quiet period of 784. Cycle 0 is the cycle in which a captured sample is in
 the top's input register, and R is the round trip from ``sel_capture``
-leaving to ``fb_valid`` arriving. Bench runs are named by their ``+test``
-argument, and runs of the flow by their stage.
+leaving to ``fb_valid`` arriving.
+
+The last column names what covers each fix. Testbench runs are named by
+their ``+test`` argument, the project's own checks by their make target,
+and sign-off checks by their name in the sign-off report.
 
 
 2 Review of the plan
@@ -96,7 +101,7 @@ Table 1 gives the findings of the review of the plan.
      - A restart flag, set by ``dac_rst_n`` and by software, makes the next
        drain write instead of add. Unused words read as zero.
      - workload (every sum checked against the model from the first drain),
-       regs (restart in mid-run), four-state reset simulation
+       regs (restart in mid-run), check-reset (four-state reset simulation)
    * - 6
      - The platform's SRAM model cannot pass March C-. Its write ORs the data
        into the word, so w0 after w1 leaves ones and the next r0 fails, and
@@ -104,8 +109,9 @@ Table 1 gives the findings of the review of the plan.
      - serious
      - The project has its own ``fakeram7_256x32`` model, in which a write
        replaces the word. Sign-off names it as the macro's model.
-     - mbist (through the TAP, on the RTL and in the final-netlist
-       simulation), mbist_fault (a planted fault in the model is caught)
+     - mbist (through the TAP, on the RTL), check-mbist (mbist on the final
+       netlists), mbist_fault (a planted fault in the model is caught),
+       sign-off gatesim (run on the tile, not yet run on the top)
    * - 7
      - No lockup latch from hclk to dac_clk. In shift mode both clocks come
        from one tester clock, and the top's dac_clk flops are delayed to
@@ -115,8 +121,9 @@ Table 1 gives the findings of the review of the plan.
      - serious
      - A lockup latch at every change of clock group in either direction,
        and at the end of every tile chain.
-     - sign-off shift mode hold at SS and FF, chain check script (a latch at
-       every domain change), scan shift simulation through every chain
+     - sign-off slack in mode shift at SS and FF, check-flat-timing (shift
+       hold across both levels), check-scan-tile and check-scan-top (shift
+       simulation through every chain of the final netlists)
    * - 8
      - Scan chains could not be balanced at the planned counts. 4,100 tile
        flops in 17 chains are 241 or 242 long, which holds the top's chains
@@ -124,10 +131,9 @@ Table 1 gives the findings of the review of the plan.
        13.
      - serious
      - Both chain counts are set together once D is fixed and before the
-       tile is hardened. At the estimates 18 tile and 16 top chains come
-       within one flop of the 4-flop balance, and the final counts follow
-       the measured flop counts.
-     - chain check script on the final netlists of both levels
+       tile is hardened, from the measured flop counts. At D = 24 that gave
+       19 tile and 26 top chains, all of 241 or 242 flops.
+     - check-chains (lengths at most 256, spread at most 4, on both levels)
    * - 9
      - Reset asserted asynchronously into synchronous-reset flops. A
        synchronizer with an asynchronous clear changes its output between
@@ -139,14 +145,14 @@ Table 1 gives the findings of the review of the plan.
        releases on a clock edge, needs a running clock and a pulse of at
        least three cycles, and is scanned behind the ``test_mode`` bypass.
        ``hresetn`` is a timed synchronous input.
-     - reset_dac, reset_ahb, reset_tap, four-state reset simulation
+     - reset_dac, reset_ahb, reset_tap, check-reset
    * - 10
      - Cell ceiling read as the planned size. At 54,000 cells the tile would
        not fit its outline.
      - minor
      - The ``cells`` limit is a ceiling at twice the estimate, and the
        planned sizes stay 27,000 for the tile and 15,000 for the top.
-     - cell counts of the first synthesis in the run table
+     - check-utilization-tile (54% at the floorplan), sign-off size
 
 
 3 Review of the detailed rules
@@ -176,7 +182,9 @@ Table 2 gives the cases found in the review of the detailed rules.
        split. The allocation of the 116 random bits of a cycle is fixed bit
        for bit.
      - workload (every selection bit checked against the reference model),
-       dem_off (popcount of each segment equals its code field)
+       dem_off (popcount of each segment equals its code field). A
+       selection frequency check of every cell by code is being added to
+       dem_off and has not yet run.
    * - 2
      - AHB access lost after ``hresetn``. A one-cycle ``hresetn`` came while
        the dac_clk half held the acknowledge of a finished read. The hclk
@@ -188,7 +196,8 @@ Table 2 gives the cases found in the review of the detailed rules.
      - The acknowledge synchronizer resets to 1, so the hclk half waits
        until it sees the acknowledge low before it raises a request. Only a
        low request clears the acknowledge.
-     - reset_ahb
+     - reset_ahb, sign-off crossings (run on the tile, not yet
+       run on the top)
    * - 3
      - Capture on an invalid sample. A capture that fell due in a cycle with
        ``sample_valid`` low stored that word's code, while the plan gave no
@@ -223,22 +232,24 @@ Table 2 gives the cases found in the review of the detailed rules.
        acknowledge. While in reset the dac_clk half answers a new request at
        once with ERROR.
      - regs (``dac_rst_n`` during an AHB read at several phases, true value
-       or ERROR), reset_dac
+       or ERROR), reset_dac, sign-off crossings (run on the tile, not yet
+       run on the top)
 
 
 4 Points left to the runs
 =========================
 
 Three points could not be shown by reading and are left to the runs. They
-are listed below with the run that settles each.
+are listed below with the checks that settle each.
 
-====================================================  ================================
+====================================================  =====================================================
 Point                                                 Settled by
-====================================================  ================================
-IR drop at the real power density and SRAM hot spots  sign-off IR drop of tile and top
-hold between tiles and top at FF                      flat timing script at FF
-tile clock pin counted as a port register at the top  sign-off port budgets of the top
-====================================================  ================================
+====================================================  =====================================================
+IR drop at the real power density and SRAM hot spots  sign-off ir of tile and top, check-ir-drop
+hold between tiles and top at FF                      check-flat-timing at FF, sign-off slack at FF
+tile clock pin counted as a port register at the top  sign-off slack of the top, check-skew
+====================================================  =====================================================
 
-The last point is expected to be clear, because every dac_clk port register
-of the top is now a top flop.
+The sign-off ir of the top has not yet run, so check-ir-drop cannot yet
+pass. The last point is expected to be clear, because every dac_clk port
+register of the top is now a top flop.

@@ -5,7 +5,7 @@ Carmel-DEM integration notes
 1 Block
 =======
 
-``dem_top`` is a hard block of about 290 x 290 um in ASAP7 that sits between
+``dem_top`` is a hard block of 274.212 x 275.940 um in ASAP7 that sits between
 the sample source and the DAC's analog core. It takes the eight phases of
 the sample stream on its west edge and drives the unary and binary cell
 selection of all eight phases from its east edge. It also needs the
@@ -29,8 +29,10 @@ The block has three clocks, which are mutually asynchronous:
 * ``tck``, the JTAG clock of 50 MHz.
 
 In scan shift the tester drives ``dac_clk`` and ``hclk`` from one clock of
-200 MHz and leaves ``tck`` stopped. In at-speed capture ``dac_clk`` and
-``hclk`` run at their functional rates, and ``tck`` is stopped.
+200 MHz. In at-speed capture ``dac_clk`` and ``hclk`` run at their
+functional rates. In both, the tester holds ``tck`` still. The TAP holds the
+test configuration and is not scanned, so ``tck`` keeps its 20 ns period in
+the timing of every mode.
 
 
 3 Reset sequencing
@@ -62,9 +64,10 @@ rewrites. In test mode the dac_clk reset synchronizer is bypassed, and
 The samples, the feedback, ``dac_clk`` and ``dac_rst_n`` enter on the west
 edge. The selection outputs leave on the east edge, facing the analog core.
 The AHB, JTAG, ``hclk``, ``hresetn``, ``tck``, ``trst_n`` and the test
-controls are on the south edge, and the scan ports on the north and south
-edges. The order of pins along each edge is written by the top's pin script
-and is part of the block's LEF. The analog core should keep the phase order
+controls are on the south edge. The scan ports of tiles 0 to 3 and of the
+top's own chains are on the south edge, and those of tiles 4 to 7 on the
+north edge. The order of pins along each edge is written by the top's pin
+script and is part of the block's LEF. The analog core should keep the phase order
 of ``sel_data`` along the east edge to avoid crossing 656 wires.
 
 
@@ -72,8 +75,9 @@ of ``sel_data`` along the east edge to avoid crossing 656 wires.
 ========================
 
 The top routes on M1 to M7, and M8 and M9 carry its power grid. A tile
-routes on M1 to M6 and leaves the middle third of its height free on M6.
-The top uses this band, and only this band, to cross a tile on M6:
+routes on M1 to M6 and leaves the middle third of its height free on M6
+(y = 19.456 um to 38.848 um of the tile). The top uses this band, and only
+this band, to cross a tile on M6:
 
 * over each west tile, for the samples, capture markers and residuals of
   its east neighbour,
@@ -142,7 +146,8 @@ The block relies on the following from its surroundings.
 * An AHB-Lite master with 32-bit word accesses, and a JTAG controller.
 * Interface timing that meets the port budgets of the Carmel-DEM
   specification, section 11.1.
-* Package bumps at a 50 um pitch in a VDD and VSS checkerboard over the
-  whole block, landing on the M9 straps.
-* A scan tester for the 160 chains, whose lengths are listed with the
-  netlist.
+* Package bumps at a 50 um pitch in a VDD and VSS checkerboard centred on
+  the block, 5 x 5 bumps (13 VDD, 12 VSS) with 16 um pads landing on the
+  M9 straps.
+* A scan tester for the 178 chains of 241 or 242 flops, whose order is
+  listed with the netlist.

@@ -13,8 +13,8 @@ cycles. Software reaches the registers and the correlation sums over a
 
 Cycle n of a clock is the cycle that ends at its rising edge n. A port value
 "in cycle n" is present during that cycle and is sampled at edge n. D is the
-snapshot queue depth (``dem_pkg::QUEUE_DEPTH``), 16 as planned and any value
-from 8 to 24. Every rule below holds for any D in that range. Phase p is
+snapshot queue depth (``dem_pkg::QUEUE_DEPTH``), which is 24 in this design.
+Every rule below holds for any D from 8 to 24. Phase p is
 handled by tile p.
 
 
@@ -59,8 +59,8 @@ Port                     Width  Dir   Clock      Description
 ``jtag_tdo``             1      out   tck        test data out, changes on the falling edge
 ``test_mode``            1      in    static     0 in function, 1 in scan test
 ``scan_en``              1      in    shift      scan enable
-``scan_in``              160    in    shift      bits 18t+17..18t to tile t, bits 159..144 to the top's chains
-``scan_out``             160    out   shift      bits 18t+17..18t from tile t, bits 159..144 from the top's chains
+``scan_in``              178    in    shift      bits 19t+18..19t to tile t, bits 177..152 to the top's chains
+``scan_out``             178    out   shift      bits 19t+18..19t from tile t, bits 177..152 from the top's chains
 =======================  =====  ====  =========  ==================================================================
 
 In the RTL ``scan_out`` of the top's own chains is tied to 0 and their
@@ -79,8 +79,8 @@ Port               Width  Dir   Description
 ``rst_n``          1      in    synchronous reset, active low, registered once inside (``rst_q``)
 ``test_mode``      1      in    scan test mode
 ``scan_en``        1      in    scan enable, test enable of the clock gates
-``scan_in``        18     in    scan chain inputs (unused in the RTL)
-``scan_out``       18     out   scan chain outputs (0 in the RTL, stitched in layout)
+``scan_in``        19     in    scan chain inputs (unused in the RTL)
+``scan_out``       19     out   scan chain outputs (0 in the RTL, stitched in layout)
 ``sample_valid``   1      in    ``sample_code`` holds a word
 ``sample_code``    14     in    code of this phase
 ``cap_valid``      1      in    capture this sample, only set with ``sample_valid``
@@ -143,7 +143,7 @@ at the ports, with P_eff = max(``CAPTURE_PERIOD``, 32).
   0..D-1. Bit 5 is the generation of that index, which flips at each issue
   and starts at 0 after reset, so the first capture of an index carries 1.
 * After the dac_clk reset is released at edge 4 (specification, section
-  3.1), words at the port before cycle 4 + D x 32 + 16 (532 at D = 16) are
+  3.1), words at the port before cycle 4 + D x 32 + 16 (788 at D = 24) are
   never captured.
 
 A tag is busy from its capture until the tiles have read its snapshot entry
@@ -159,7 +159,7 @@ hold, and dropped otherwise:
 * the index i = ``fb_tag[4:0]`` is below D,
 * tag i is outstanding (captured, not retired and not yet answered),
 * ``fb_tag[5]`` equals the current generation of index i,
-* R <= D x 32 (512 at D = 16), and
+* R <= D x 32 (768 at D = 24), and
 * at least 32 cycles have passed since the previous accepted ``fb_valid``.
 
 A feedback with R = D x 32 + 1 or later is dropped, because its tag has
@@ -213,9 +213,9 @@ Address        Name                Access  After reset   Contents
 
 ``CONTROL.restart`` reads back the restart flag. Writing 1 sets the flag and
 writing 0 has no effect. The flag is set by the dac_clk reset, so
-``CONTROL`` and ``STATUS`` read with bit 2 and bit 1 set until the first
-drain starts. The flag is also set when ``bist_sel`` falls, and is cleared
-when a drain starts.
+``CONTROL`` reads 0x0000_0007 and ``STATUS`` reads 0x0000_0002 (bit 1)
+until the first drain starts. The flag is also set when ``bist_sel`` falls,
+and is cleared when a drain starts.
 
 A window word with a cell index of 78 to 127 reads as 0 without an SRAM
 access. The window returns the contents of the SRAM, which are undefined
@@ -255,7 +255,9 @@ clocks, on the two synchronizers of the handshake and, for a window read,
 on the drain word in progress. With both clocks running and no reset, every
 access completes.
 
-While ``hresetn`` is low the slave drives ``ahb_hreadyout`` = 1,
+``hresetn`` is a synchronous reset and the bus outputs are registered.
+From the first hclk edge at which ``hresetn`` is sampled low, and for as
+long as it stays low, the slave drives ``ahb_hreadyout`` = 1,
 ``ahb_hresp`` = 0 and ``ahb_hrdata`` = 0, and records nothing.
 
 The request crossing carries one access at a time. The hclk half raises

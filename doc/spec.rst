@@ -36,16 +36,17 @@ in the Carmel-DEM interface document. This document is the authority for
 the function and the implementation.
 
 The shared parameters are held in the package ``dem_pkg``. Every unit is
-written for any queue depth D from 8 to 24. The values below are the planned
-ones.
+written for any queue depth D from 8 to 24, and the rules of this document
+hold for any D in that range. The values below were set at the first
+synthesis (section 12).
 
 ======================  =======  ===========================================
 Parameter               Value    Meaning
 ======================  =======  ===========================================
-``QUEUE_DEPTH``         16       D, snapshot entries and outstanding tags
-``TILE_SCAN_CHAINS``    18       scan chains of one tile
-``TOP_SCAN_CHAINS``     16       scan chains of the top's own logic
-``TOP_SCAN_PORTS``      160      8 x 18 + 16, width of the top's scan ports
+``QUEUE_DEPTH``         24       D, snapshot entries and outstanding tags
+``TILE_SCAN_CHAINS``    19       scan chains of one tile
+``TOP_SCAN_CHAINS``     26       scan chains of the top's own logic
+``TOP_SCAN_PORTS``      178      8 x 19 + 26, width of the top's scan ports
 ``ACC_BITS``            24       accumulator width
 ======================  =======  ===========================================
 
@@ -96,8 +97,8 @@ ns).
 Mode         dac_clk   hclk   tck    test_mode    scan_en    Purpose
 ===========  ========  =====  =====  ===========  =========  ==========================================
 ``func``     0.833     2.5    20     0            0          normal operation
-``shift``    5.0       5.0    off    1            1          scan shift, one tester clock drives both
-``capture``  0.833     2.5    off    1            0          at-speed capture, each domain alone
+``shift``    5.0       5.0    20     1            1          scan shift, one tester clock drives both
+``capture``  0.833     2.5    20     1            0          at-speed capture, each domain alone
 ``bist``     0.833     2.5    20     0            0          BIST owns the SRAM ports
 ===========  ========  =====  =====  ===========  =========  ==========================================
 
@@ -105,6 +106,11 @@ In ``shift`` both clocks come from the same tester clock and are timed
 together, so paths between them are real and are checked for hold. In
 ``bist`` the BIST select register in ``u_mbist`` is held at 1 by case
 analysis, so the SRAMs are timed from the BIST side.
+
+tck is defined with its functional period in every mode, shift and capture
+included. The TAP is not scanned and holds the test configuration, so its
+registers must stay timed in the scan modes. The tester holds tck still
+during shift and capture.
 
 
 3 Resets
@@ -158,7 +164,8 @@ The quiet period after a dac_clk reset exists because the tags and their
 generation bits restart from zero. Feedback of a capture made before the
 reset can return up to D x 32 cycles after its ``sel_capture``, and it must
 then find no outstanding tag to match. The extra 16 cycles cover the
-pipeline between the capture decision and ``sel_capture``.
+pipeline between the capture decision and ``sel_capture``. At D = 24 the
+round trip tolerated is 768 cycles and the quiet period is 784 cycles.
 
 3.3 First cycle after a reset
 -----------------------------
@@ -466,7 +473,14 @@ testbench and as the macro's model in sign-off.
 
 The AHB slave (``u_ahb``, hclk) records an access and holds
 ``ahb_hreadyout`` low until the crossing returns its result. Only one access
-crosses at a time. Its dac_clk half (``u_xing``) starts the access on the
+crosses at a time. The bus outputs are registered and are cleared by
+``hresetn`` on a clock edge (section 3.1), so ``ahb_hreadyout`` = 1,
+``ahb_hresp`` = 0 and ``ahb_hrdata`` = 0 hold from the first hclk edge at
+which ``hresetn`` is sampled low. The request ``xreq`` rises at the
+earliest at the edge that ends the first data-phase cycle, where the write
+data is taken.
+
+The dac_clk half of the crossing (``u_xing``) starts the access on the
 register file (``u_regs``) through a one-cycle ``acc_valid``, and the
 register file answers with one ``acc_done`` for each ``acc_valid``. The
 request and acknowledge follow a four-phase handshake.
@@ -525,20 +539,31 @@ placement, in placement order.
 
 A chain holds at most 256 flops, and all chains of both levels are balanced
 within 4 flops of each other, because a tile chain is a chain of the top.
-Both chain counts are therefore set together, once D is fixed and before the
-tile is hardened, since the tile's count is frozen in its views. At the
-estimates of about 4,100 flops a tile and 3,700 flops in the top's own logic,
-18 tile chains hold 227 or 228 flops and 16 top chains 231 or 232. The
-spread of 5 misses the balance by one flop at these estimates, so the counts
-and, if needed, the split of the top's flops are fixed from the flop counts
-of the first synthesis.
+Both chain counts were set together from the register counts of the first
+synthesis at D = 24, before the tile was hardened, since the tile's count is
+frozen in its views. The chains are listed below.
+
+=====================  ======  ============  ===============
+Level                  Chains  Flops         Flops a chain
+=====================  ======  ============  ===============
+tile (each of eight)   19      4,590         241 or 242
+top's own logic        26      6,284         241 or 242
+=====================  ======  ============  ===============
+
+Every chain of the design therefore holds 241 or 242 flops. The top's scan
+ports are 8 x 19 + 26 = 178 bits wide. Tile chain k of tile t uses port bit
+t x 19 + k, and the top passes it straight from ``scan_in`` to the tile and
+from the tile to ``scan_out``. The top's own chains use bits 152 to 177,
+and start and end on dac_clk flops.
 
 A lockup latch (``DLLx1``, transparent while its launching clock is low)
 sits at every change of clock group in either direction and at the end of
-every tile chain, where the chain leaves the tile's clock tree. In shift
-mode the top's dac_clk flops are clocked late to match the tiles, well after
-the flops of the short hclk tree, so a chain step from hclk to dac_clk would
-fail hold without a latch.
+every tile chain, where the chain leaves the tile's clock tree. Each tile
+chain ends in its latch followed by a buffer at the ``scan_out`` pin. The
+top's own chains hold two such latches, one at each change between dac_clk
+and hclk. In shift mode the top's dac_clk flops are clocked late to
+match the tiles, well after the flops of the short hclk tree, so a chain
+step from hclk to dac_clk would fail hold without a latch.
 
 
 8 Floorplan
@@ -547,23 +572,53 @@ fail hold without a latch.
 8.1 Tile
 --------
 
-The tile estimate is about 27,000 cells at D = 16: about 14,000 in the
-correlation bank, 3,000 in the queue, 3,500 in the randomizer and LFSRs, and
-the rest in the encoder, registers and buffers. At an average of about
-0.15 um2 per cell, including the scan flops, the cells take about 4,000 um2.
-At 54% utilization the tile needs about 7,400 um2, which as a 1:2 rectangle
-gives 61.02 um (226 rows of 0.27 um) by 122.04 um (2,260 sites of
-0.054 um). The long side runs east to west. The outline is set at the first
-synthesis from the measured cell area.
+The plan estimated the tile at about 27,000 cells, and D was set at the
+first synthesis within 8 to 24 so that the tile came nearest that figure.
+Synthesis at 0.833 ns and the slow corner gave the counts below. Even the
+largest depth stays well below the estimate, so D = 24 is the value
+nearest it.
 
-D is set at the first synthesis within 8 to 24 so that the tile comes
-nearest 27,000 cells. One queue entry costs about 190 cells.
+==========  =======  =========  ================
+D           Cells    Registers  Cell area (um2)
+==========  =======  =========  ================
+16          18,798   3,966      2,792.1
+24          20,184   4,590      3,047.4
+==========  =======  =========  ================
 
-The sample pipeline runs west to east along the south half, and the
-correlation bank along the north half, next to the partial-sum pins. The
-tile routes on M1 to M6. The middle third of its height (20.34 um, about
-317 M6 tracks at a pitch of 0.064 um) carries no tile wiring on M6 and is
-left to the top as the M6 band.
+The outline is derived from the synthesized netlist of D = 24, counted with
+the scan flops and lockup latches that the layout adds, at 54% utilization
+in a core of aspect 1:2. The long side runs east to west. Sizes are rounded
+up to whole sites (0.054 um) and rows (0.27 um), and a margin of 1.08 um
+(four rows) between core and die leaves room for the pins and their
+buffers. The steps are given below.
+
+================================  ===================  =======================================
+Quantity                          Value                Derivation
+================================  ===================  =======================================
+cells as synthesized              3,047.4 um2          20,184 cells
+scan flop growth                  334.6 um2            4,590 flops swapped to scan flops
+lockup latches                    4.2 um2              19 latches
+scan netlist                      3,386.2 um2          sum of the above
+core area                         6,270.7 um2          3,386.2 / 0.54
+core                              111.996 x 56.160 um  2,074 sites by 208 rows
+die                               114.156 x 58.320 um  core and 2 x 1.08 um
+================================  ===================  =======================================
+
+The utilization of the tile at each stage is listed below. It grows after
+the floorplan with the clock tree, the repair buffers and the port buffers.
+
+==============  ===========
+Stage           Utilization
+==============  ===========
+floorplan       53.8%
+placed          55.4%
+final           60.2%
+==============  ===========
+
+The tile routes on M1 to M6 and has no placement regions. The middle third
+of its height, from y = 19.456 um to y = 38.848 um, is rounded inwards to
+whole M6 tracks (303 tracks at a pitch of 0.064 um). No tile wire is placed
+on M6 there, and the band is left to the top.
 
 The tile pins follow the data flow, as the table below shows.
 
@@ -574,50 +629,56 @@ west       ``sample_*``, ``cap_*``, ``res_*``, ``dem_enable``,   47         M4  
            ``phase_id``
 east       ``sel_data``                                          82         M4     within the band height
 north      ``psum_req``, ``psum_index``, ``psum_data``           32         M5     spread along the edge
-south      ``dac_clk``, ``rst_n``, ``test_mode``, ``scan_en``,   40         M5     spread along the edge
+south      ``dac_clk``, ``rst_n``, ``test_mode``, ``scan_en``,   42         M5     spread along the edge
            ``scan_in``, ``scan_out``
 =========  ====================================================  =========  =====  ===========================
 
-The east pins take 82 of the 423 M4 tracks of the band height. The pins are
-on M4 so that the tile puts no wire on M6 in the band.
+The west and east pins keep 0.5 um from each end of the band. The east pins
+take 82 of the 404 M4 tracks of the band height. The pins are on M4 so that
+the tile puts no wire on M6 in the band. The south scan pins are placed
+again after the chains are stitched, next to the chain ends.
 
 8.2 Top
 -------
 
 The top places the tiles in two columns of four between a west strip for
 its own logic and an east strip for the output registers. Row r holds tile
-2r in the west column and tile 2r + 1 in the east column. Channels are 8 um
-wide. The vertical channel between the columns is for routing only. The
-horizontal channels, between the rows and below and above the array, hold
-rows for clock and repeater buffers only.
+2r in the west column and tile 2r + 1 in the east column. Channels are
+8.1 um wide (30 rows), and every tile and SRAM has a halo of 1.08 um. The
+vertical channel between the columns is for routing only. The horizontal
+channels, between the rows and below and above the array, carry soft
+blockages, so that global placement keeps logic out of them while clock and
+repair buffers may still be placed there.
 
-SRAM r stands at the west edge of the west strip at the height of row r,
-mirrored so that its pins face east, with engine r between it and the tile.
-The residual unit and the capture scheduler sit at the strip's mid height,
-and the AHB slave, TAP and MBIST controller at its south end. With every
-dac_clk port register a top flop, the top's tree can hold them near their
-mean arrival, and the tiles' clock pins need not be.
+SRAM r stands at the west edge of the core, centred on row r and mirrored
+so that its pins face east, with engine r between it and the tile. The top's
+own logic fills the rest of the west strip without placement regions. With
+every dac_clk port register a top flop, the top's tree can hold them near
+their mean arrival, and the tiles' clock pins need not be.
 
-The die follows from the tile and the strips. The planned values are given
-below.
+The die is derived at the floorplan from the tile view and the synthesized
+area of each strip, counted with the scan flops that replace the plain
+ones. Each strip is sized for 50% utilization, and widths are rounded up to
+ten sites (0.54 um). The derivation is given below.
 
-=======================  ============  =====================================================
-Dimension                Value (um)    Derivation
-=======================  ============  =====================================================
-height                   290           4 rows of 61.02, 5 channels of 8 and 3 at each edge
-west strip               26            about 14,300 cells (2,150 um2) and 4 SRAMs of
-                                       8.36 x 42 with halos, at about 40% utilization
-tile columns             252           2 x 122.04 and one channel of 8
-east strip               12            663 output flops and the fan-out of each row's
-                                       164 selection wires from the band to the edge pins
-width                    290           26 + 252 + 12
-=======================  ============  =====================================================
+=============  ==========  ===========================================================
+Dimension      Value (um)  Derivation
+=============  ==========  ===========================================================
+core height    273.780     4 tile rows of 58.320 and 5 channels of 8.10
+west strip     29.160      15,999 cells of 3,056.0 um2 at 50%, and 4 SRAMs of
+                           8.36 x 42.0 with halos (464.6 um2 each), over the core
+                           height; at least one SRAM with halos and an engine
+                           column of 8.64
+tile columns   238.572     2 x 114.156, one channel of 8.10 and a halo of 1.08 at
+                           each side
+east strip     4.320       663 output flops of 241.7 um2 need 1.77 at 50%, so the
+                           strip takes its least width
+core width     272.052     29.160 + 238.572 + 4.320
+die            274.212     core width and a margin of 1.08 at each side
+               x 275.940   core height and a margin of 1.08 at each side
+=============  ==========  ===========================================================
 
-The west strip is held near 40% because it also carries the 240 sample and
-feedback bits to eight tiles. The outline is set at RTL freeze from the
-measured areas.
-
-The routes between the top and the tiles are planned as follows.
+The routes between the top and the tiles are as follows.
 
 ==================================  ================================================================
 Route                               Path
@@ -629,18 +690,21 @@ clock, reset and scan               channel below the row, south pins
 ==================================  ================================================================
 
 Over an east tile the band carries the 82 selection bits of its west
-neighbour, 26% of its M6 tracks. Over a west tile it carries the 47 input
-bits of its east neighbour, 15% of its tracks.
+neighbour, 27% of its 303 M6 tracks. Over a west tile it carries the 47
+input bits of its east neighbour, 16% of its tracks.
 
 The top pins are placed on the edges below.
 
 =======  ==================================================================================
 Side     Ports
 =======  ==================================================================================
-west     ``sample_*``, ``fb_*``, ``dac_clk``, ``dac_rst_n``
-east     ``sel_data``, ``sel_capture``, ``sel_capture_tag`` (663 pins, about 0.44 um apart)
-south    ``ahb_*``, ``jtag_*``, ``hclk``, ``hresetn``, ``tck``, ``trst_n``, ``test_mode``, ``scan_en``
-north    scan ports, each chain on the edge nearer its row (the rest on the south edge)
+west     ``sample_*``, ``fb_*``, ``dac_clk``, ``dac_rst_n``, in the gaps between the SRAMs
+east     ``sel_data``, each row's 164 bits facing that row, ``sel_capture`` and
+         ``sel_capture_tag`` above the array (663 pins, about 0.4 um apart)
+south    ``ahb_*``, ``jtag_*``, ``hclk``, ``hresetn``, ``tck``, ``trst_n``, ``test_mode``,
+         ``scan_en`` under the west strip, and the scan ports of tiles 0 to 3 and of the
+         top's own chains
+north    scan ports of tiles 4 to 7
 =======  ==================================================================================
 
 The top routes on M1 to M7. M8 and M9 carry power only.
@@ -649,17 +713,46 @@ The top routes on M1 to M7. M8 and M9 carry power only.
 9 Power
 =======
 
-Bumps at a pitch of 50 um cover the die in a checkerboard of VDD and VSS.
-On a 290 um die that is 6 x 6 bumps, the first 20 um from each edge, so 18
-of each supply. Each bump is a source on the M9 straps under its pad. A tile
-covers about three bump cells of 2,500 um2.
+Bumps at a pitch of 50 um cover the die in a checkerboard of VDD and VSS,
+centred in the die. On the die of 274.212 x 275.940 um that is 5 x 5 bumps,
+13 of VDD and 12 of VSS, with VDD where the column and row indices add up
+to an even number. Each bump feeds every M9 strap of its net under its
+16 um pad, which gives 34 VDD and 34 VSS feed points on M9. Sign-off feeds
+the supplies at these points, which are written from the power grid of the
+floorplan. A tile covers about 2.7 bump cells of 2,500 um2.
 
-The top's grid runs M9, M8 and M7, and the M7 straps land on the tiles' M6
-straps and on the strips' own grid. The tile grid has M1 and M2 rails, M5
-straps and M6 straps outside the band, and its supply pins are those M6
-straps. The cells in the band are fed through the M5 straps from the M6
-straps above and below it. The bump column at 20 um from the west edge runs
-over the SRAMs.
+The grids of both levels are listed below (widths and pitches in um). The
+top's M7 straps land on the tiles' M6 supply pins, and the strip's M5
+straps cross the SRAMs' M4 supply pins. The top keeps its own M6 straps out
+of the tiles' bands.
+
+=====  =========================  ======  =====  ==========================
+Layer  Level                      Width   Pitch  Use
+=====  =========================  ======  =====  ==========================
+M1     both                       0.018   0.54   rails
+M2     both                       0.018   0.54   rails
+M5     tile                       0.12    1.8    straps
+M6     tile                       0.288   5.4    straps outside the band,
+                                                 supply pins
+M5     top                        0.12    2.16   straps in the strips
+M6     top                        0.288   4.32   straps outside the bands
+M7     top                        0.544   8.64   straps over the whole die
+M8     top                        1.6     6.0    straps over the whole die
+M9     top                        1.6     6.0    straps, bump feed points
+=====  =========================  ======  =====  ==========================
+
+The cells inside the tile's band have no M6 strap above them and draw their
+current over M5 alone, from the M6 straps at the band's edges. The M5 pitch
+was set by the tile's static drop in the workload, as the table below
+shows against the tile's share of 0.5%.
+
+============  ===========
+M5 pitch      Static drop
+============  ===========
+5.4 um        1.02%
+2.7 um        0.48%
+1.8 um        0.38%
+============  ===========
 
 Peak load is a full-scale multitone with captures at the maximum rate. Its
 power is taken from the activity of the workload run, and each SRAM is taken
@@ -677,9 +770,23 @@ dense and its straps are short.
 
 The dac_clk tree starts at the west edge, drives the strip's registers and
 the SRAMs, and reaches each tile's clock pin from the channel below its row.
+The SRAM clock pins are taken off the clock net while the tree is built and
+then hang on the register tree, to avoid a macro tree of their own that
+would clock them well before the registers around them.
+
 The tile's own insertion delay comes from its timing view, and the top's
 tree delivers the tile pins that much earlier, so tile flops and top flops
-are clocked together. The SRAM clock pins hang on the register tree.
+are clocked together. The tile as built has the insertion delays below,
+taken as the mean clock arrival at its registers. The skew between its
+registers is 15.7 ps.
+
+======  =================
+Corner  Insertion delay
+======  =================
+SS      225 ps
+TT      166 ps
+FF      133 ps
+======  =================
 
 The skew limit is 100 ps per domain across both levels, measured flat. It
 is shared as below.
@@ -709,16 +816,19 @@ top's budgets are listed below.
 =============================  ===========  ============  =========================
 Ports                          Input delay  Output delay  Modes
 =============================  ===========  ============  =========================
-``sample_*``                   375 ps                     func, capture, bist
-``fb_*``                       455 ps                     func, capture, bist
-``sel_*``                                   330 ps        func, capture, bist
-``ahb_*``, ``hresetn``         1250 ps      1250 ps       func, capture, bist
-``jtag_*``                     8000 ps      8000 ps       func, bist
+``sample_*``                   375 ps                     every mode
+``fb_*``                       455 ps                     every mode
+``sel_*``                                   330 ps        every mode
+``ahb_*``, ``hresetn``         1250 ps      1250 ps       every mode
+``jtag_*``                     8000 ps      8000 ps       every mode
 ``scan_in``, ``scan_out``      1000 ps      1000 ps       shift
+``scan_in``, ``scan_out``      20 ps        20 ps         func, capture, bist
 =============================  ===========  ============  =========================
 
 ``dac_rst_n`` and ``trst_n`` are asynchronous. ``jtag_tdo`` changes on the
-falling edge of tck.
+falling edge of tck. Outside shift the scan ports carry no function, and
+their budgets are kept small because a tile chain ends on a lockup latch
+that launches half a period late.
 
 11.2 Ports of the tile
 ----------------------
@@ -751,12 +861,15 @@ Tile ports                                                        Top end       
 ``psum_req``, ``psum_index``                                      engine, west strip   270 um  430 ps    550 ps in   258 ps
 ``sel_data``                                                      east strip           150 um  280 ps    450 ps out  358 ps
 ``psum_data``                                                     engine, west strip   270 um  400 ps    550 ps out  258 ps
-``scan_in``, ``scan_out``                                         top scan ports                         1500 ps     shift only
+``scan_in``, ``scan_out``                                         top scan ports                         1250 ps     shift
+``scan_in``, ``scan_out``                                         top scan ports                         250 ps      other modes
 ================================================================  ===================  ======  ========  ==========  ==========
 
 The tile part covers one buffer and the input or output register, which is
-ample because each tile port meets a register directly. In shift mode the
-top passes on its own scan budget with 500 ps for its scan wiring.
+ample because each tile port meets a register directly. The scan budgets
+pass on the top's own (1000 ps in shift, 20 ps in the other modes) with
+230 ps for the top's scan wiring, rounded up. Outside shift that leaves
+about 70 ps at the slow corner behind the lockup latch at the chain's end.
 ``test_mode`` and ``scan_en`` are held by case analysis in each mode.
 
 
@@ -779,21 +892,23 @@ The spare cycle is kept for closure. A stage added then is added to every
 phase, so the phases stay equal.
 
 
-12 Planned sizes
-================
+12 Sizes
+========
 
-The planned sizes are 27,000 cells for the tile and 15,000 for the top's own
-logic, with at most 35% SLVT cells at each level. The ``cells`` limit of
+The planned sizes were 27,000 cells for the tile and 15,000 for the top's
+own logic, with at most 35% SLVT cells at each level. The ``cells`` limit of
 each level (54,000 and 30,000) is a ceiling at twice the estimate, because
 synthesis settings alone move the count by half. The values set at the first
-synthesis are listed below.
+synthesis and at the floorplans are listed below against the plan.
 
-==================  ================  ===================================================
-Value               Planned           Set from
-==================  ================  ===================================================
-D                   16                tile cell count nearest 27,000 (8 to 24)
-tile scan chains    18                flop counts of both levels (section 7)
-top scan chains     16                flop counts of both levels (section 7)
-tile outline        122.04 x 61.02    measured cell area at 54%
-die                 290 x 290         measured areas at RTL freeze
-==================  ================  ===================================================
+==================  ================  ===================  ============================================
+Value               Planned           As built             Set from
+==================  ================  ===================  ============================================
+D                   16                24                   tile cell count nearest 27,000 (8 to 24)
+tile cells          27,000            20,184               synthesis at D = 24
+top cells           15,000            16,662               both strips at the floorplan
+tile scan chains    18                19                   flop counts of both levels (section 7)
+top scan chains     16                26                   flop counts of both levels (section 7)
+tile outline (um)   122.04 x 61.02    114.156 x 58.320     synthesized area at 54% (section 8.1)
+die (um)            290 x 290         274.212 x 275.940    tile view and strip areas (section 8.2)
+==================  ================  ===================  ============================================

@@ -52,7 +52,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
 .PHONY: all synth floorplan global-place place cts global-route route final \
-        eco views picture check clean ci
+        eco views picture check clean ci handoff signoff runs-pictures
 all: final views
 
 # ----------------------------------------------------------------------------
@@ -176,6 +176,18 @@ picture:
 	  { tail -20 $(BUILD_DIR)/picture.log; exit 1; }
 	ls -l $(BUILD_DIR)/$(LEVEL)_route.png
 
+# Small pictures of both routed levels for the run records and the README,
+# committed with this target as their generator
+runs-pictures:
+	TECH_LEF=$(LEF_DIR)/asap7_tech_1x_201209.lef LEF_FILES="$(PICTURE_LEFS)" \
+	  DEF_FILE=build/dem_tile/results/$(PLATFORM)/dem_tile/base/6_final.def \
+	  IMAGE_FILE=runs/pictures/dem_tile.png IMAGE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/common/picture_route.tcl > build/runs_pictures.log 2>&1
+	$(TOP_PICTURE) DEF_FILE=build/dem_top/results/$(PLATFORM)/dem_top/base/6_final.def \
+	  IMAGE_FILE=runs/pictures/dem_top.png IMAGE_RESOLUTION=0.45 PICTURE_STAGE=route \
+	  openroad -no_init -exit flow/dem_top/picture_route.tcl >> build/runs_pictures.log 2>&1
+	ls -l runs/pictures
+
 # ----------------------------------------------------------------------------
 # Checks of a placed stage
 # ----------------------------------------------------------------------------
@@ -210,6 +222,40 @@ equiv: $(RESULTS)/$(EQUIV_STAGE).net.v
 	$(RUN_EQUIV) $(LEVEL) $< $(BUILD_DIR)/equiv/$(EQUIV_STAGE) \
 	  "$(RTL_FILES) $(filter-out $(RTL_FILES),$(wildcard $(RTL_LIBRARY)/*.sv))" \
 	  "$(SYNTH_BLACKBOXES)" "$(SYNTH_MACRO_LIBS)"
+
+# ----------------------------------------------------------------------------
+# Hand-off and sign-off
+# ----------------------------------------------------------------------------
+# The tile is routed and its views written before the top is built on them.
+# The top's views come after its ECO stage.
+HANDOFF_DIR = build/handoff
+
+handoff:
+	$(MAKE) --no-print-directory LEVEL=dem_tile views
+	$(MAKE) --no-print-directory LEVEL=dem_top final
+	$(MAKE) --no-print-directory LEVEL=dem_top eco
+	$(MAKE) --no-print-directory LEVEL=dem_top views
+	for level in dem_tile dem_top; do \
+	  mkdir -p $(HANDOFF_DIR)/$$level; \
+	  cp build/$$level/views/* $(HANDOFF_DIR)/$$level/; \
+	  cp build/$$level/results/$(PLATFORM)/$$level/base/6_final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
+	  cp build/$$level/results/$(PLATFORM)/$$level/base/6_final.v $(HANDOFF_DIR)/$$level/$$level.v; \
+	  cp constraints/$${level}_*.sdc constraints/$$level.sdc $(HANDOFF_DIR)/$$level/; \
+	done
+	ls $(HANDOFF_DIR)/*
+
+# Every level from its sources to GDS, then the sign-off of each, one at a
+# time, and the own checks. Each step runs even when an earlier one fails,
+# and the target fails if any did.
+SIGNOFF_JOBS ?= 4
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	signoff run signoff/dem_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/dem_tile || status=1; \
+	signoff run signoff/dem_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/dem_top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)

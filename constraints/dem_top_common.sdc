@@ -61,7 +61,11 @@ if {$sdc_mode eq "bist"} {
 # Drivers, loads and design rules
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without drivers, because a driver on the
+# clock port would be counted into every arc of the view.
+if {![info exists port_drivers] || $port_drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 set_max_transition 250 [current_design]

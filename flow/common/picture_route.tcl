@@ -22,4 +22,9 @@ gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -resolution 0.06 $::env(IMAGE_FILE)
+# Microns per pixel; the run records take a coarser picture
+set resolution 0.06
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE_FILE)

@@ -37,4 +37,9 @@ if {$::env(PICTURE_STAGE) eq "place"} {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
 }
-save_image -resolution 0.2 $::env(IMAGE_FILE)
+# Microns per pixel; the run records take a coarser picture
+set resolution 0.2
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE_FILE)

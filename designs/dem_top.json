@@ -87,8 +87,7 @@
       "+test=roundtrip_late",
       "+test=fb_errors",
       "+test=regs",
-      "+test=mbist +tck_ns=10",
-      "+test=mbist_fault +sram_stuck_bit=5 +tck_ns=5",
+      "+test=mbist +period_ns=4.0 +sram_stuck_bit=5 +sram_stuck_ram=2",
       "+test=dem_off"
     ]
   },

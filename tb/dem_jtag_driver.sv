@@ -46,37 +46,53 @@ module dem_jtag_driver (
   endtask
 
   // From Run-Test/Idle, or from Select-DR-Scan when the scan before went on
-  // to it, through Shift to Run-Test/Idle or Select-DR-Scan
+  // to it, through Shift to Run-Test/Idle or Select-DR-Scan. A length of 0
+  // goes from Capture straight to Exit1. pause_after >= 0 leaves Shift after
+  // that bit for two cycles in Pause, and returns to Shift through Exit2, or
+  // goes on to Update after the last bit.
   bit at_select_dr = 0;
 
   task automatic shift(input bit instruction, input int length, input bit [31:0] data_in,
-                       output logic [31:0] data_out, input bit go_on = 0);
+                       output logic [31:0] data_out, input bit go_on = 0, input int pause_after = -1);
     logic unused;
     logic bit_out;
+    bit   last;
     if (!at_select_dr) clock(1, 0, unused);
     if (instruction) clock(1, 0, unused);
     clock(0, 0, unused);
-    clock(0, 0, unused);
+    clock(length == 0, 0, unused);
     data_out = 0;
-    shifting = 1;
     for (int i = 0; i < length; i++) begin
-      clock(i == length - 1, data_in[i], bit_out);
+      last = (i == length - 1);
+      shifting = 1;
+      clock(last || i == pause_after, data_in[i], bit_out);
       data_out[i] = bit_out;
+      shifting = 0;
+      if (i == pause_after) begin
+        clock(0, 0, unused);
+        clock(0, 0, unused);
+        clock(1, 0, unused);
+        clock(last, 0, unused);
+        if (last) break;
+      end else if (last) begin
+        clock(1, 0, unused);
+      end
     end
-    shifting = 0;
-    clock(1, 0, unused);
+    if (length == 0) clock(1, 0, unused);
     clock(go_on, 0, unused);
     at_select_dr = go_on;
   endtask
 
-  task automatic shift_ir(input bit [3:0] instruction, output logic [3:0] captured, input bit go_on = 0);
+  task automatic shift_ir(input bit [3:0] instruction, output logic [3:0] captured, input bit go_on = 0,
+                          input int pause_after = -1);
     logic [31:0] data_out;
-    shift(1, 4, {28'd0, instruction}, data_out, go_on);
+    shift(1, 4, {28'd0, instruction}, data_out, go_on, pause_after);
     captured = data_out[3:0];
   endtask
 
-  task automatic shift_dr(input int length, input bit [31:0] data_in, output logic [31:0] data_out);
-    shift(0, length, data_in, data_out);
+  task automatic shift_dr(input int length, input bit [31:0] data_in, output logic [31:0] data_out,
+                          input int pause_after = -1);
+    shift(0, length, data_in, data_out, 0, pause_after);
   endtask
 
 endmodule

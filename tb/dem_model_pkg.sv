@@ -381,6 +381,7 @@ package dem_model_pkg;
     int          epoch_base [$];
     int          first_valid_drain;
     bit          overlap_seen;
+    bit          bist_owner;
 
     function new();
       for (int w = 0; w < PHASES * CELLS; w++) prefix.push_back(0);
@@ -412,6 +413,7 @@ package dem_model_pkg;
       end
       any_accept = 0;
       since_drain = 0;
+      bist_owner = 0;
     endfunction
 
     // Internal dac reset at this cycle
@@ -424,10 +426,22 @@ package dem_model_pkg;
       epoch_base.push_back(accepted_total());
     endfunction
 
-    // BIST overwrites every word and sets the restart flag at its end
-    function void bist_end();
+    // Drains wait while the BIST owns the SRAMs
+    function void bist_begin();
+      bist_owner = 1;
+    endfunction
+
+    // BIST overwrites every word and sets the restart flag at its end. A
+    // drain that came due meanwhile starts in that cycle, and the set wins
+    // as for a write of CONTROL.restart, so the next drain writes too.
+    function void bist_end(int cycle);
+      bist_owner = 0;
       restart_flag = 1;
       first_valid_drain = drain_start.size();
+      if (since_drain >= drain_limit()) begin
+        start_drain(cycle);
+        restart_flag = 1;
+      end
     endfunction
 
     function int drain_limit();
@@ -508,19 +522,20 @@ package dem_model_pkg;
       end
       accept_cycle_of.push_back(cycle);
 
-      // Drain start
       since_drain += 1;
-      if (since_drain >= drain_limit()) begin
-        if (drain_start.size() > 0 && cycle < drain_start[$] + DRAIN_SPAN) overlap_seen = 1;
-        drain_start.push_back(cycle);
-        drain_index.push_back(accepted_total());
-        drain_epoch.push_back(epoch);
-        drain_restart.push_back(restart_flag);
-        drain_aborted.push_back(0);
-        restart_flag = 0;
-        since_drain = 0;
-      end
+      if (since_drain >= drain_limit() && !bist_owner) start_drain(cycle);
       return 1;
+    endfunction
+
+    function void start_drain(int cycle);
+      if (drain_start.size() > 0 && cycle < drain_start[$] + DRAIN_SPAN) overlap_seen = 1;
+      drain_start.push_back(cycle);
+      drain_index.push_back(accepted_total());
+      drain_epoch.push_back(epoch);
+      drain_restart.push_back(restart_flag);
+      drain_aborted.push_back(0);
+      restart_flag = 0;
+      since_drain = 0;
     endfunction
 
     function longint prefix_at(int j, int p, int k);

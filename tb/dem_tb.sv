@@ -24,11 +24,9 @@ module dem_tb;
     forever #1.25 hclk = ~hclk;
   end
 
-  // A shorter TCK period may be given to runs that only wait on the TAP
   real  tck_ns = 20.0;
 
   initial begin
-    void'($value$plusargs("tck_ns=%f", tck_ns));
     #3.1;
     forever #(tck_ns / 2.0) tck = ~tck;
   end
@@ -139,8 +137,9 @@ module dem_tb;
   // Sample stimulus
   localparam int STIM_RANDOM = 0;
   localparam int STIM_TONES  = 1;
-  localparam int STIM_MID    = 2;
+  localparam int STIM_HOLD   = 2;
   int               stim_mode = STIM_RANDOM;
+  bit [13:0]        hold_code [PHASES];
   int               gap_percent = 0;
   int               gap_left = 0;
   bit               dac_rst_request = 0;
@@ -197,6 +196,11 @@ module dem_tb;
   bit [13:0]        held_code [PHASES];
   bit [13:0]        out_code [PHASES][HISTORY];
 
+  // Selection counts of each cell while the codes are held
+  bit               spread_on = 0;
+  int               spread_samples [PHASES];
+  int               spread_hits [PHASES][CELLS];
+
   // --------------------------------------------------------------------------
   // Reporting
   // --------------------------------------------------------------------------
@@ -243,7 +247,7 @@ module dem_tb;
           if (code < 0) code = 0;
           if (code > 16383) code = 16383;
         end
-        STIM_MID: code = 8192;
+        STIM_HOLD: code = hold_code[p];
         default: code = $urandom_range(0, 16383);
       endcase
       word[14*p +: 14] = code[13:0];
@@ -365,6 +369,10 @@ module dem_tb;
       logic [81:0] got = sel_data[82*p +: 82];
       bit   [81:0] expected = path.out_sel[82*p +: 82];
       lsb_out[p][n % HISTORY] = got[81:78];
+      if (spread_on && n - last_reset_edge > 12 && out_code[p][n % HISTORY] == hold_code[p]) begin
+        spread_samples[p] += 1;
+        for (int k = 0; k < CELLS; k++) spread_hits[p][k] += got[k];
+      end
       if (path.out_taint[p]) continue;
       checks += 1;
       if (got !== expected) begin
@@ -451,6 +459,56 @@ module dem_tb;
     for (int k = 8; k <= 28; k++) if (!hist_valid[(n - k) % HISTORY]) return;
     for (int j = 0; j < DEPTH; j++) if (learner.surely_free(j, n - 28)) free_tag = 1;
     if (free_tag) fail($sformatf("no capture for %0d cycles with a free tag", since));
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Selection frequency by code
+  // --------------------------------------------------------------------------
+  // A cell of a tree of capacity C is selected with probability n / C for a
+  // count n. The bound is five binomial sigmas plus the rounding of the split
+  // tables, at most 1/128 at each unequal split on the cell's path divided by
+  // the capacity below it, which stays under 1/64.
+  localparam real SPREAD_SIGMAS   = 5.0;
+  localparam real SPREAD_ROUNDING = 1.0 / 64.0;
+
+  task automatic count_spread(bit [13:0] codes [PHASES]);
+    hold_code = codes;
+    stim_mode = STIM_HOLD;
+    for (int p = 0; p < PHASES; p++) begin
+      spread_samples[p] = 0;
+      for (int k = 0; k < CELLS; k++) spread_hits[p][k] = 0;
+    end
+    spread_on = 1;
+  endtask
+
+  function automatic void check_spread(int least);
+    real worst = 0.0;
+    int  outside = 0;
+    spread_on = 0;
+    for (int p = 0; p < PHASES; p++) begin
+      if (spread_samples[p] < least) begin
+        fail($sformatf("bench: %0d words of code %0d counted in phase %0d", spread_samples[p], hold_code[p], p));
+        continue;
+      end
+      for (int k = 0; k < CELLS; k++) begin
+        int  capacity = (k < 63) ? 63 : 15;
+        int  count = (k < 63) ? int'(hold_code[p][13:8]) : int'(hold_code[p][7:4]);
+        real expected = real'(count) / real'(capacity);
+        real seen = real'(spread_hits[p][k]) / real'(spread_samples[p]);
+        real sigma = $sqrt(expected * (1.0 - expected) / real'(spread_samples[p]));
+        real bound = SPREAD_SIGMAS * sigma + SPREAD_ROUNDING;
+        real error = (seen > expected) ? seen - expected : expected - seen;
+        checks += 1;
+        if (error > bound) begin
+          outside += 1;
+          fail($sformatf("phase %0d cell %0d selected %.4f of %0d words, count %0d of %0d expects %.4f +- %.4f",
+                         p, k, seen, spread_samples[p], count, capacity, expected, bound));
+        end
+        if (error / bound > worst) worst = error / bound;
+      end
+    end
+    $display("selection frequency: %0d words a phase, %0d cells outside their bound, largest error %.2f of its bound",
+             spread_samples[0], outside, worst);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -765,17 +823,19 @@ module dem_tb;
   localparam bit [3:0] IR_BIST_STATUS = 4'b1001;
   localparam bit [3:0] IR_BYPASS      = 4'b1111;
 
-  task automatic tap_instruction(bit [3:0] instruction, bit go_on = 0);
+  task automatic tap_instruction(bit [3:0] instruction, bit go_on = 0, int pause_after = -1);
     logic [3:0] captured;
-    u_jtag.shift_ir(instruction, captured, go_on);
+    u_jtag.shift_ir(instruction, captured, go_on, pause_after);
     checks += 1;
     if (captured !== 4'b0001) fail($sformatf("Capture-IR gave %b", captured));
   endtask
 
+  // An IR scan from Capture-IR straight to Update-IR loads the captured
+  // 4'b0001, which selects BYPASS
   task automatic tap_bypass();
     logic [31:0] out;
     bit   [31:0] pattern = $urandom;
-    tap_instruction(IR_BYPASS);
+    u_jtag.shift(1, 0, 0, out);
     u_jtag.shift_dr(16, pattern, out);
     expect_equal("BYPASS shift", out[15:0], {pattern[14:0], 1'b0});
   endtask
@@ -784,16 +844,21 @@ module dem_tb;
 
   task automatic bist_run(bit run);
     logic [31:0] out;
-    tap_instruction(IR_BIST_CTRL);
+    if (run) learner.bist_begin();
+
+    // IR scan through Pause after its last bit
+    tap_instruction(IR_BIST_CTRL, 0, 3);
     u_jtag.shift_dr(1, {31'd0, run}, out);
     bist_started = cyc;
+    if (!run && learner.bist_owner) learner.bist_end(cyc);
   endtask
 
-  // Update-IR goes on to Select-DR-Scan without Run-Test/Idle
+  // Update-IR goes on to Select-DR-Scan without Run-Test/Idle; both scans
+  // pause halfway
   task automatic bist_status(output logic [5:0] status);
     logic [31:0] out;
-    tap_instruction(IR_BIST_STATUS, 1);
-    u_jtag.shift_dr(6, 0, out);
+    tap_instruction(IR_BIST_STATUS, 1, 1);
+    u_jtag.shift_dr(6, 0, out, 2);
     status = out[5:0];
   endtask
 
@@ -956,7 +1021,17 @@ module dem_tb;
   task automatic run_reset_ahb();
     stim_mode = STIM_RANDOM;
     roundtrip = 100;
-    for (int attempt = 0; attempt < 16; attempt++) begin
+    cut_by_hresetn(16);
+    wait_accepted(2 * learner.drain_limit() + 1, 3000);
+    check_tile_sums(1, 0);
+    check_counters();
+  endtask
+
+  // Window reads cut by hresetn, each followed by a write in the first cycle
+  // after the release. A read result that arrives after the new request has
+  // been raised must not complete the write.
+  task automatic cut_by_hresetn(int attempts);
+    for (int attempt = 0; attempt < attempts; attempt++) begin
       bit [31:0] data;
       bit        error;
       bit        aborted;
@@ -991,9 +1066,6 @@ module dem_tb;
       check_register(ADDR_PERIOD);
       dac_cycles($urandom_range(0, 40) + 80 * (attempt % 2));
     end
-    wait_accepted(2 * learner.drain_limit() + 1, 3000);
-    check_tile_sums(1, 0);
-    check_counters();
   endtask
 
   task automatic run_reset_tap();
@@ -1005,16 +1077,25 @@ module dem_tb;
     stim_mode = STIM_RANDOM;
     roundtrip = 100;
     u_jtag.reset_by_tms();
+
+    // The first drain clears the restart flag. Captures stop around the BIST,
+    // so that no drain comes due and takes the flag again.
+    wait_accepted(learner.drain_limit(), 2000);
+    reg_write(ADDR_CONTROL, 32'h1);
+    check_register(ADDR_CONTROL);
     bist_run(1);
     u_jtag.idle(4);
     check_status(1);
     expect_window_error("during BIST");
 
-    // trst_n alone aborts the run
+    // trst_n alone aborts the run and sets the restart flag
     @(negedge tck);
     trst_n = 0;
     @(negedge tck);
     trst_n = 1;
+    learner.bist_end(cyc);
+    check_register(ADDR_CONTROL);
+    reg_write(ADDR_CONTROL, 32'h3);
     tap_instruction(IR_BIST_STATUS);
     u_jtag.shift_dr(6, 0, data);
     expect_equal("BIST_STATUS after trst_n", data[5:0], 0);
@@ -1022,11 +1103,11 @@ module dem_tb;
     reg_read(window_address(2, 1, 3), data, error, start, stop);
     checks += 1;
     if (error) fail("window read after the BIST abort answered ERROR");
-    learner.bist_end();
     tap_bypass();
 
-    // The first drain writes fresh sums through the SRAMs
-    wait_accepted(2 * learner.drain_limit() + 1, 3000);
+    // The next drain writes fresh sums over what the BIST left
+    wait_accepted(2 * learner.drain_limit(), 3000);
+    wait_until(learner.drain_start[$] + DRAIN_SPAN);
     check_tile_sums(1, 1);
     check_counters();
   endtask
@@ -1191,36 +1272,107 @@ module dem_tb;
     check_status(0);
   endtask
 
-  task automatic run_mbist(bit fault);
-    logic [5:0] status;
-    liveness = 0;
+  // The run is given a dac_clk of 4 ns, slower than hclk. The TAP then costs
+  // fewer simulated cycles, and a window read outlasts the gap in a request
+  // that hresetn cuts, which a dac_clk at speed never shows.
+  task automatic run_mbist();
+    logic [5:0]  status;
+    logic [31:0] out;
+    bit   [3:0]  faulty = 4'b0000;
+    int          stuck;
+    int          ram;
+    bit   [31:0] data;
+    bit          error;
+    int          start;
+    int          stop;
+
+    // SRAMs with the model's planted fault
+    if ($value$plusargs("sram_stuck_bit=%d", stuck)) begin
+      faulty = 4'b1111;
+      if ($value$plusargs("sram_stuck_ram=%d", ram)) faulty = 4'(1 << ram);
+    end
+
+    stim_mode = STIM_RANDOM;
+    roundtrip = 100;
     u_jtag.reset_by_tms();
     bist_status(status);
     expect_equal("BIST_STATUS before run", status, 0);
 
+    // The first drain comes due during the BIST and waits for its end
     bist_run(1);
     u_jtag.idle(2);
     check_status(1);
     expect_window_error("during BIST");
     tap_bypass();
+    wait_accepted(learner.drain_limit() + 2, 3000);
+    check_status(1);
+    check_register(ADDR_DRAINS);
     bist_wait_done(status);
-    if (fault) expect_equal("BIST_STATUS with a stuck bit", status, {1'b1, 4'b1111, 1'b1});
-    else expect_equal("BIST_STATUS", status, {1'b1, 4'b0000, 1'b1});
-    bist_run(0);
-    learner.bist_end();
+    expect_equal("BIST_STATUS", status, {1'b1, faulty, 1'b1});
+
+    // Capture-DR straight to Update-DR keeps the run bit
+    tap_instruction(IR_BIST_CTRL);
+    u_jtag.shift_dr(0, 0, out);
     bist_status(status);
-    expect_equal("BIST_STATUS after run falls", status, {1'b0, fault ? 4'b1111 : 4'b0000, 1'b0});
+    expect_equal("BIST_STATUS after an empty update", status, {1'b1, faulty, 1'b1});
+
+    bist_run(0);
+    bist_status(status);
+    expect_equal("BIST_STATUS after run falls", status, {1'b0, faulty, 1'b0});
     check_status(0);
+
+    // Sums of the held drain
+    settle();
+    check_register(ADDR_CONTROL);
+    check_counters();
+    for (int r = 0; r < 4; r++) begin
+      for (int i = 0; i < 4; i++) begin
+        int bounds[$];
+        check_word(r, i % 2, $urandom_range(0, CELLS - 1), bounds);
+      end
+    end
+
+    // Window reads cut by hresetn, here with dac_clk slower than hclk
+    cut_by_hresetn(8);
+
+    // A dac reset aborts the run, and the run bit left set starts no new one
+    bist_run(1);
+    u_jtag.idle(2);
+    dac_reset_pulse(4);
+    wait (!in_reset);
+    dac_cycles(8);
+    check_status(0);
+    reg_read(window_address(0, 0, 3), data, error, start, stop);
+    checks += 1;
+    if (error) fail("window read after a dac reset during BIST answered ERROR");
+    bist_status(status);
+    expect_equal("BIST_STATUS after a dac reset", status, {1'b1, 4'b0000, 1'b0});
+    bist_run(0);
     check_register(ADDR_CONTROL);
   endtask
 
+  function automatic bit [13:0] code_of(int msb_count, int mid_count, int lsb);
+    return {6'(msb_count), 4'(mid_count), 4'(lsb)};
+  endfunction
+
   task automatic run_dem_off();
-    // Midscale through an ideal converter gives zero sums
-    stim_mode = STIM_MID;
+    bit [13:0] first [PHASES];
+    bit [13:0] second [PHASES];
+
+    // MSB counts 1, 31, 32, 33, 47 and 62 and mid counts 1, 7, 8, 9 and 14
+    // each stand in two tiles
+    first = '{code_of(1, 1, 0), code_of(31, 7, 1), code_of(32, 8, 2), code_of(33, 9, 3),
+              code_of(47, 14, 4), code_of(62, 2, 5), code_of(16, 4, 6), code_of(2, 13, 7)};
+    second = '{code_of(33, 8, 8), code_of(62, 1, 9), code_of(1, 14, 10), code_of(47, 9, 11),
+               code_of(32, 7, 12), code_of(31, 3, 13), code_of(48, 11, 14), code_of(15, 5, 15)};
+
+    // Held codes through an ideal converter give zero sums
     adc_ideal = 1;
     roundtrip = 90;
+    count_spread(first);
     wait_accepted(learner.drain_limit() + 1, 3000);
     settle();
+    check_spread(1000);
     for (int i = 0; i < 16; i++) begin
       bit [31:0] data;
       bit        error;
@@ -1231,17 +1383,21 @@ module dem_tb;
       int        k = $urandom_range(0, CELLS - 1);
       reg_read(window_address(r, b, k), data, error, start, stop);
       checks += 1;
-      if (error || data != 0) fail($sformatf("midscale sum SRAM %0d word %0d is %0d", r, 128 * b + k, $signed(data)));
+      if (error || data != 0) fail($sformatf("sum of held codes SRAM %0d word %0d is %0d", r, 128 * b + k, $signed(data)));
     end
+
+    count_spread(second);
+    dac_cycles(900);
+    check_spread(800);
 
     // Thermometer order, then DEM on, both with gaps in the samples
     stim_mode = STIM_RANDOM;
     adc_ideal = 0;
     gap_percent = 8;
     reg_write(ADDR_CONTROL, 32'h2);
-    dac_cycles(700);
+    dac_cycles(400);
     reg_write(ADDR_CONTROL, 32'h3);
-    dac_cycles(700);
+    dac_cycles(400);
     check_counters();
   endtask
 
@@ -1270,8 +1426,7 @@ module dem_tb;
       "roundtrip_late": run_roundtrip(1);
       "fb_errors":      run_fb_errors();
       "regs":           run_regs();
-      "mbist":          run_mbist(0);
-      "mbist_fault":    run_mbist(1);
+      "mbist":          run_mbist();
       "dem_off":        run_dem_off();
       default:          fail($sformatf("unknown test %s", test));
     endcase

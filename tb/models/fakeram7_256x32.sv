@@ -17,10 +17,21 @@ module fakeram7_256x32 (
 
   // Planted fault
   // +sram_stuck_bit=K holds bit K of word +sram_stuck_addr=A (decimal, 90 by default)
-  // at 1 in every instance, for the memory test's negative run.
+  // at 1 for the memory test. It hits every instance, or with +sram_stuck_ram=R
+  // only the one inside u_sram_R.
   reg [31:0] stuck_mask;
   integer    stuck_bit;
   integer    stuck_word;
+  integer    stuck_ram;
+
+  function automatic bit inside_sram(integer index);
+    string path = $sformatf("%m");
+    string key = $sformatf("u_sram_%0d", index);
+    for (int i = 0; i + key.len() <= path.len(); i++) begin
+      if (path.substr(i, i + key.len() - 1) == key) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
 
   initial begin
     stuck_mask = 32'h0;
@@ -30,6 +41,9 @@ module fakeram7_256x32 (
     end
     if ($value$plusargs("sram_stuck_bit=%d", stuck_bit)) begin
       stuck_mask = 32'h1 << stuck_bit;
+    end
+    if ($value$plusargs("sram_stuck_ram=%d", stuck_ram) && !inside_sram(stuck_ram)) begin
+      stuck_mask = 32'h0;
     end
   end
 

@@ -346,7 +346,8 @@ bench must accept both.
      - The residual uses the value held at the start of its computation for
        all eight phases. Whether that is the old or the new value depends
        on the crossing (free).
-   * - ``CONTROL.restart`` written in the cycle a drain starts
+   * - ``CONTROL.restart`` written, or a BIST ending, in the cycle a drain
+       starts
      - The flag stays set, so that drain and the next one both write.
    * - ``DRAIN_COUNT`` written below the current count
      - A drain starts as soon as it is allowed.

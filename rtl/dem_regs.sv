@@ -72,6 +72,7 @@ module dem_regs (
   logic        drain_active;
   logic        start_now;
   logic        bist_end;
+  logic        restart_set;
 
   // ==========================================================================
   // Access decode
@@ -228,6 +229,7 @@ module dem_regs (
   assign drain_active = |drain_busy;
   assign bist_end     = bist_sel_q && !bist_sel;
   assign start_now    = (feedback_count_q >= drain_limit_q) && !drain_active && !drain_start && !bist_sel;
+  assign restart_set  = (control_write && acc_wdata[2]) || bist_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -260,17 +262,18 @@ module dem_regs (
 
       // Restart flag
       // A set in the cycle of a drain start wins, so the next drain restarts too.
-      if (control_write && acc_wdata[2]) begin
-        restart_flag <= 1'b1;
-      end else if (bist_end) begin
+      if (restart_set) begin
         restart_flag <= 1'b1;
       end else if (start_now) begin
         restart_flag <= 1'b0;
       end
 
+      // A drain that starts as the flag is set restarts as well. After an
+      // aborted BIST the SRAMs hold a partial pattern, and a drain held back
+      // by the BIST starts in the very cycle that sets the flag.
       drain_start <= start_now;
       if (start_now) begin
-        drain_restart <= restart_flag;
+        drain_restart <= restart_flag | restart_set;
       end
     end
   end

@@ -192,3 +192,12 @@ reason = "scan flops are swapped and stitched in layout; the RTL ties scan_out l
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches (DLLx1) of the top's own chains, one at each change between dac_clk and hclk, transparent while the launching clock is low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]",
+          "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]",
+          "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+          "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]",
+          "ahb_hwdata[31]"]
+reason = "the slave treats SEQ like NONSEQ, so HTRANS[0] is not needed, and no writable register is wider than 16 bits"

@@ -230,6 +230,44 @@ if {$port_clock eq ""} {
 }
 
 # ----------------------------------------------------------------------------
+# Synchronizer pairs
+# ----------------------------------------------------------------------------
+# The first stage of a synchronizer must feed its second stage and nothing
+# else, so the second stage follows it in the chain. Both share a clock, so
+# the move needs no lockup latch.
+set position {}
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  foreach flop [lindex $chains $chain] {
+    dict set position [string map {\\ ""} [[lindex $flop 3] getName]] $flop
+  }
+}
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set path [lindex $chains $chain]
+  foreach flop $path {
+    set name [string map {\\ ""} [[lindex $flop 3] getName]]
+    if {![string match *sync_0* $name]} {
+      continue
+    }
+    set partner_name [string map {sync_0 sync_1} $name]
+    if {![dict exists $position $partner_name]} {
+      continue
+    }
+    set partner [dict get $position $partner_name]
+    for {set other 0} {$other < [llength $chains]} {incr other} {
+      set other_path [lindex $chains $other]
+      set at [lsearch -exact $other_path $partner]
+      if {$at >= 0} {
+        lset chains $other [lreplace $other_path $at $at]
+        break
+      }
+    }
+    set path [lindex $chains $chain]
+    set at [lsearch -exact $path $flop]
+    lset chains $chain [linsert $path [expr {$at + 1}] $partner]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Wiring
 # ----------------------------------------------------------------------------
 proc scan_output_net {inst pin} {

@@ -213,14 +213,15 @@ if {$sdc_mode ne "shift"} {
     # A scan input is timed whatever scan_en holds, so the chain hops across
     # the lockup latches are real paths between asynchronous clocks here.
     # They are used only in shift and are bounded like a crossing.
+    # Every path through a lockup latch output crosses between the two
+    # clocks, so one bound serves both directions. Where a hop starts on a
+    # crossing register, that register's own bound takes the path first.
     set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
     if {[llength $lockup_outputs]} {
-        foreach {launch capture} {hclk dac_clk dac_clk hclk} {
-            # Scan hop from $launch to $capture through a lockup latch, used only in shift
-            set_max_delay -ignore_clock_latency 833 -from [get_clocks $launch] -through $lockup_outputs -to [get_clocks $capture]
-            # Hold of the hop is checked in shift mode, where the clocks are related
-            set_false_path -hold -from [get_clocks $launch] -through $lockup_outputs -to [get_clocks $capture]
-        }
+        # Scan hops through the lockup latches, used only in shift
+        set_max_delay -ignore_clock_latency 833 -through $lockup_outputs
+        # Hold of the hops is checked in shift mode, where the clocks are related
+        set_false_path -hold -through $lockup_outputs
     }
 }
 

@@ -109,9 +109,9 @@ Table 1 gives the findings of the review of the plan.
      - serious
      - The project has its own ``fakeram7_256x32`` model, in which a write
        replaces the word. Sign-off names it as the macro's model.
-     - mbist (through the TAP, on the RTL), check-mbist (mbist on the final
-       netlists), mbist_fault (a planted fault in the model is caught),
-       sign-off gatesim (run on the tile, not yet run on the top)
+     - mbist (through the TAP, with a fault planted in one SRAM's model:
+       three SRAMs pass and one fails), check-mbist (a pass on all four on
+       the final netlists), sign-off gatesim
    * - 7
      - No lockup latch from hclk to dac_clk. In shift mode both clocks come
        from one tester clock, and the top's dac_clk flops are delayed to
@@ -182,22 +182,23 @@ Table 2 gives the cases found in the review of the detailed rules.
        split. The allocation of the 116 random bits of a cycle is fixed bit
        for bit.
      - workload (every selection bit checked against the reference model),
-       dem_off (popcount of each segment equals its code field). A
-       selection frequency check of every cell by code is being added to
-       dem_off and has not yet run.
+       dem_off (popcount of each segment equals its code field, and the
+       selection frequency of every cell of every tile against n/63 or
+       n/15 at eleven codes, with no model)
    * - 2
-     - AHB access lost after ``hresetn``. A one-cycle ``hresetn`` came while
-       the dac_clk half held the acknowledge of a finished read. The hclk
-       half left reset with its acknowledge synchronizer at 0 and raised the
-       request for a write in the first cycle, before the dac_clk half had
-       seen the request fall. The dac_clk half never started the write, and
-       the hclk half completed it OKAY on the old acknowledge.
+     - AHB access lost after ``hresetn``. With ``hresetn`` through a two-flop
+       synchronizer, the slave stayed in reset for two hclk cycles after
+       the master saw the reset end. A NONSEQ write in the first cycle after
+       release was not recorded, the ready output, high in reset as AHB
+       requires, completed it OKAY, and the write was lost. A read there
+       returned reset data.
      - serious
-     - The acknowledge synchronizer resets to 1, so the hclk half waits
-       until it sees the acknowledge low before it raises a request. Only a
-       low request clears the acknowledge.
-     - reset_ahb, sign-off crossings (run on the tile, not yet
-       run on the top)
+     - ``hresetn`` is the synchronous reset of the hclk half directly, timed
+       as an hclk input, so the access of the first cycle after release is
+       recorded. The acknowledge synchronizer resets to 1, so that access
+       waits until the dac_clk half shows its acknowledge low.
+     - reset_ahb (a write in the first hclk cycle after release, read
+       back), sign-off sdc and constrained (the ``hresetn`` budget)
    * - 3
      - Capture on an invalid sample. A capture that fell due in a cycle with
        ``sample_valid`` low stored that word's code, while the plan gave no

@@ -32,9 +32,12 @@ foreach net {VDD VSS} {
 
 # Bumps sit on a checkerboard centred in the die: VDD where the column and row
 # indices add up to an even number. Each bump feeds every strap of its net
-# under its pad.
-set columns [expr {int(floor($die_x1 / $pitch))}]
-set rows    [expr {int(floor($die_y1 / $pitch))}]
+# under its pad. The array covers the whole die, so no point lies more than
+# half a pitch outside the outer rows and columns: with a 275 um die that
+# puts a column over the west strip, where the SRAMs and the top's logic
+# draw the densest current.
+set columns [expr {int(ceil($die_x1 / $pitch))}]
+set rows    [expr {int(ceil($die_y1 / $pitch))}]
 set x_start [expr {($die_x1 - ($columns - 1) * $pitch) / 2.0}]
 set y_start [expr {($die_y1 - ($rows - 1) * $pitch) / 2.0}]
 set points(VDD) {}

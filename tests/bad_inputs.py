@@ -15,6 +15,8 @@ Kinds:
   slow-clock SDC_DIR OUT_DIR     dac_clk period cut to 300 ps in every mode
   resistive-clock SPEF OUT       the level's dac_clk input wire at 1000 times its resistance
   late-log OUT                   workload log with a latency of 10 cycles
+  stuck-sram MODEL OUT           SRAM model whose bit 5 of word 90 reads as 1 in every
+                                 instance, with no plusarg that the bench reads
 """
 
 import json
@@ -160,6 +162,14 @@ def late_log(out):
     ]) + "\n")
 
 
+def stuck_sram(model, out):
+    text = read(model)
+    start = "    stuck_mask = 32'h0;\n    stuck_word = 'h5A;"
+    if text.count(start) != 1:
+        fail("the model's fault set-up was not found in %s" % model)
+    write(out, text.replace(start, "    stuck_mask = 32'h20;\n    stuck_word = 'h5A;"))
+
+
 KINDS = {
     "swap-cells": (swap_cells, 2),
     "cut-scan": (cut_scan, 3),
@@ -171,6 +181,7 @@ KINDS = {
     "slow-clock": (slow_clock, 2),
     "resistive-clock": (resistive_clock, 2),
     "late-log": (late_log, 1),
+    "stuck-sram": (stuck_sram, 2),
 }
 
 

@@ -277,11 +277,17 @@ own-checks-negative: $(TILE_NETLIST) $(TOP_NETLIST)
 	$(call expect_miss,python3 tests/signoff_figures.py latency $(NEGATIVE_DIR)/workload.log \
 	  --latency 9 --spread 0,latency)
 
-	@echo "== MBIST, one SRAM bit stuck at 1"
+	@echo "== MBIST, an SRAM model with one bit stuck at 1"
+	@echo "   (a faulty copy of the model: the bench's own planted-fault plusargs"
+	@echo "   tell it which SRAMs to expect failing, so they can't serve here)"
 	$(MAKE) --no-print-directory $(MBIST_DIR)/files.f
+	python3 tests/bad_inputs.py stuck-sram $(SRAM_MODEL) $(NEGATIVE_DIR)/mbist/fakeram7_256x32.sv
+	sed 's|^$(SRAM_MODEL)$$|$(NEGATIVE_DIR)/mbist/fakeram7_256x32.sv|' $(MBIST_DIR)/files.f \
+	  > $(NEGATIVE_DIR)/mbist/files.f
+	grep -qx '$(NEGATIVE_DIR)/mbist/fakeram7_256x32.sv' $(NEGATIVE_DIR)/mbist/files.f
 	$(call expect_miss,SIM_RUN='$(SIM_RUN)' python3 tests/run_sim.py "MBIST RUN" gate \
-	  $(MBIST_DIR)/files.f dem_tb $(NEGATIVE_DIR)/mbist.log "BENCH PASS" "BENCH FAIL" \
-	  +test=mbist +sram_stuck_bit=5,mbist-stuck-bit)
+	  $(NEGATIVE_DIR)/mbist/files.f dem_tb $(NEGATIVE_DIR)/mbist.log "BENCH PASS" "BENCH FAIL" \
+	  +test=mbist,mbist-stuck-sram)
 
 	@if [ -s $(NEGATIVE_DIR)/missed ]; then \
 	  echo "OWN CHECKS NEGATIVE FAIL: not caught: $$(tr '\n' ' ' < $(NEGATIVE_DIR)/missed)"; exit 1; fi

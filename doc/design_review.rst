@@ -233,8 +233,7 @@ Table 2 gives the cases found in the review of the detailed rules.
        acknowledge. While in reset the dac_clk half answers a new request at
        once with ERROR.
      - regs (``dac_rst_n`` during an AHB read at several phases, true value
-       or ERROR), reset_dac, sign-off crossings (run on the tile, not yet
-       run on the top)
+       or ERROR), reset_dac, sign-off crossings (both levels, run 8)
 
 
 4 Points left to the runs
@@ -251,6 +250,10 @@ hold between tiles and top at FF                      check-flat-timing at FF, s
 tile clock pin counted as a port register at the top  sign-off slack of the top, check-skew
 ====================================================  =====================================================
 
-The sign-off ir of the top has not yet run, so check-ir-drop cannot yet
-pass. The last point is expected to be clear, because every dac_clk port
-register of the top is now a top flop.
+All three were run in run 8 (commit ce15712) and passed: the sign-off ir
+gave 0.40% on the tile and 1.69% on the top, 2.09% together against 2.4%
+(check-ir-drop); flat timing gave +9.4 ps of hold at FF in func and +5.9 ps
+in shift (check-flat-timing), and the sign-off slack of both levels passed
+at FF; the top's port registers, all of them top flops, spread by 16.2 ps
+against 41.65 ps (sign-off clocks), and check-skew gave 42.9 ps across both
+levels at SS.

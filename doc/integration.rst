@@ -5,7 +5,7 @@ Carmel-DEM integration notes
 1 Block
 =======
 
-``dem_top`` is a hard block of 274.212 x 275.940 um in ASAP7 that sits between
+``dem_top`` is a hard block of 274.752 x 275.940 um in ASAP7 that sits between
 the sample source and the DAC's analog core. It takes the eight phases of
 the sample stream on its west edge and drives the unary and binary cell
 selection of all eight phases from its east edge. It also needs the
@@ -147,7 +147,7 @@ The block relies on the following from its surroundings.
 * Interface timing that meets the port budgets of the Carmel-DEM
   specification, section 11.1.
 * Package bumps at a 50 um pitch in a VDD and VSS checkerboard centred on
-  the block, 5 x 5 bumps (13 VDD, 12 VSS) with 16 um pads landing on the
+  the block, 6 x 6 bumps (18 VDD, 18 VSS) with 16 um pads landing on the
   M9 straps.
 * A scan tester for the 178 chains of 241 or 242 flops, whose order is
   listed with the netlist.

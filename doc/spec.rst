@@ -665,7 +665,7 @@ ten sites (0.54 um). The derivation is given below.
 Dimension      Value (um)  Derivation
 =============  ==========  ===========================================================
 core height    273.780     4 tile rows of 58.320 and 5 channels of 8.10
-west strip     29.160      15,999 cells of 3,056.0 um2 at 50%, and 4 SRAMs of
+west strip     29.700      16,568 cells of 3,110.6 um2 at 50%, and 4 SRAMs of
                            8.36 x 42.0 with halos (464.6 um2 each), over the core
                            height; at least one SRAM with halos and an engine
                            column of 8.64
@@ -673,8 +673,8 @@ tile columns   238.572     2 x 114.156, one channel of 8.10 and a halo of 1.08 a
                            each side
 east strip     4.320       663 output flops of 241.7 um2 need 1.77 at 50%, so the
                            strip takes its least width
-core width     272.052     29.160 + 238.572 + 4.320
-die            274.212     core width and a margin of 1.08 at each side
+core width     272.592     29.700 + 238.572 + 4.320
+die            274.752     core width and a margin of 1.08 at each side
                x 275.940   core height and a margin of 1.08 at each side
 =============  ==========  ===========================================================
 
@@ -714,10 +714,12 @@ The top routes on M1 to M7. M8 and M9 carry power only.
 =======
 
 Bumps at a pitch of 50 um cover the die in a checkerboard of VDD and VSS,
-centred in the die. On the die of 274.212 x 275.940 um that is 5 x 5 bumps,
-13 of VDD and 12 of VSS, with VDD where the column and row indices add up
-to an even number. Each bump feeds every M9 strap of its net under its
-16 um pad, which gives 34 VDD and 34 VSS feed points on M9. Sign-off feeds
+centred in the die. The array covers the whole die, so that no point of
+the die lies more than half a pitch outside it: on the die of 274.752 x
+275.940 um that is 6 x 6 bumps, 18 of VDD and 18 of VSS, with VDD where the
+column and row indices add up to an even number, and one column over the
+west strip. Each bump feeds every M9 strap of its net under its 16 um pad,
+which gives 48 VDD and 48 VSS feed points on M9. Sign-off feeds
 the supplies at these points, which are written from the power grid of the
 floorplan. A tile covers about 2.7 bump cells of 2,500 um2.
 
@@ -776,17 +778,19 @@ would clock them well before the registers around them.
 
 The tile's own insertion delay comes from its timing view, and the top's
 tree delivers the tile pins that much earlier, so tile flops and top flops
-are clocked together. The tile as built has the insertion delays below,
-taken as the mean clock arrival at its registers. The skew between its
-registers is 15.7 ps.
+are clocked together. The tile as built (run 8) has the insertion delays
+below: the mean clock arrival at all its registers from the layout's final
+report at SS and FF, and at its 219 port registers from the sign-off
+clocks check at every corner, where those registers spread by 4.8 to 7.0
+ps.
 
-======  =================
-Corner  Insertion delay
-======  =================
-SS      225 ps
-TT      166 ps
-FF      133 ps
-======  =================
+======  ===============  ==================
+Corner  All registers    Port registers
+======  ===============  ==================
+SS      215.9 ps         214.5 ps
+TT      not reported     157.9 ps
+FF      126.8 ps         126.2 ps
+======  ===============  ==================
 
 The skew limit is 100 ps per domain across both levels, measured flat. It
 is shared as below.
@@ -906,9 +910,9 @@ Value               Planned           As built             Set from
 ==================  ================  ===================  ============================================
 D                   16                24                   tile cell count nearest 27,000 (8 to 24)
 tile cells          27,000            20,184               synthesis at D = 24
-top cells           15,000            16,662               both strips at the floorplan
+top cells           15,000            17,231               both strips at the floorplan
 tile scan chains    18                19                   flop counts of both levels (section 7)
 top scan chains     16                26                   flop counts of both levels (section 7)
 tile outline (um)   122.04 x 61.02    114.156 x 58.320     synthesized area at 54% (section 8.1)
-die (um)            290 x 290         274.212 x 275.940    tile view and strip areas (section 8.2)
+die (um)            290 x 290         274.752 x 275.940    tile view and strip areas (section 8.2)
 ==================  ================  ===================  ============================================

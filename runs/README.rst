@@ -1,0 +1,36 @@
+==================
+Carmel-DEM run log
+==================
+
+Every run that decided something is listed below, failed ones too, with a
+record of its cause and fix where it has one. Figures are from the flow's
+own reports (setup at SS, hold at FF, both with the 5% derates and the
+specified uncertainty) unless the record names a sign-off run. Area is the
+standard-cell area of the level without fill. A dash means the stage did not
+produce the figure.
+
+.. table:: Table 1. Runs
+
+   ====  ========  =====  ===========  ========  ========  ========  ========  =====  ===========  ==========================
+   Run   Commit    Level  Stage        WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)   Record
+   ====  ========  =====  ===========  ========  ========  ========  ========  =====  ===========  ==========================
+   1     8aca333   tile   synthesis    +8 (est)  0         -         -         -      3,041        first_synthesis.rst
+   2     b1b6ab3   tile   placement    +7.9      0         -         -         -      3,508        tile_layout.rst
+   3     b1b6ab3   top    placement    +49.5     0         -         -         -      -            top_layout.rst
+   4     8b6591b   tile   sign-off     +20.3     0         +13.1     0         0      3,784        tile_layout.rst
+   5     7332c3c   top    routed, ECO  +27.0     0         +7.2      11 edges  0      about 5,050  top_layout.rst
+   6     111530a   top    routed, ECO  +45.1     0         +9.9      11 edges  0      -            top_layout.rst
+   7     60a09cb   tile   sign-off     +33.1     0         +12.1     -         0      3,724        tile_layout.rst
+   7     60a09cb   top    sign-off     -         -         -         -         -      -            top_layout.rst
+   8     ce15712   tile   sign-off     +33.1     0         +12.1     3 edges   0      3,724        tile_layout.rst
+   8     ce15712   top    sign-off     +52.5     0         +8.4      2 edges   0      4,935        top_layout.rst
+   ====  ========  =====  ===========  ========  ========  ========  ========  =====  ===========  ==========================
+
+Run 7 of the top failed two sign-off checks (ir and exceptions) and its
+slack figures were not kept; its record gives the failures. Runs 7 and 8
+of the tile are the same layout. Rows 7 and 8 give the sign-off run's own
+setup (SS) and hold (worst corner) figures; the overflow is that of global
+routing, and DRC counts the sign-off deck's judged markers. Runs 7 and 8
+ended in SIGNOFF PASS for the tile, and run 8 in SIGNOFF PASS for the top.
+``signoff.csv`` holds the figures of run 8, written by the sign-off
+command's ``--record``.

@@ -7,25 +7,51 @@ cd "$(dirname "$0")/.."
 
 CI_DIR=build/ci
 mkdir -p "$CI_DIR"
-JOBS=${CI_JOBS:-8}
+# The top's bench and mutants take longest and run beside the other steps:
+# they take all cores but four, which the other steps share one at a time.
+CORES=$(nproc)
+TOP_JOBS=${CI_TOP_JOBS:-$(( CORES > 8 ? CORES - 4 : 4 ))}
+JOBS=${CI_JOBS:-4}
 passed=0
 failed=0
 missed=()
 
-step() {
+# A step runs quietly, keeps its log and writes its outcome to a status
+# file; report then prints and counts it. A step in the background is
+# reported once it has ended.
+run_step() {
   local name=$1
   shift
-  echo "=== $name"
   local start=$SECONDS
   if "$@" > "$CI_DIR/$name.log" 2>&1; then
+    echo "passed in $((SECONDS - start)) s" > "$CI_DIR/$name.status"
+  else
+    echo "FAILED in $((SECONDS - start)) s" > "$CI_DIR/$name.status"
+  fi
+}
+
+report() {
+  local name=$1
+  echo "=== $name"
+  if [ -f "$CI_DIR/$name.status" ] && grep -q '^passed' "$CI_DIR/$name.status"; then
     passed=$((passed + 1))
-    echo "    passed in $((SECONDS - start)) s"
+    echo "    $(cat "$CI_DIR/$name.status")"
   else
     failed=$((failed + 1))
     missed+=("$name")
-    echo "    FAILED in $((SECONDS - start)) s, last lines of $CI_DIR/$name.log:"
+    if [ -f "$CI_DIR/$name.status" ]; then
+      echo "    $(cat "$CI_DIR/$name.status"), last lines of $CI_DIR/$name.log:"
+    else
+      echo "    FAILED: the step ended without an outcome, last lines of $CI_DIR/$name.log:"
+    fi
     tail -25 "$CI_DIR/$name.log" | sed 's/^/    /'
   fi
+}
+
+step() {
+  rm -f "$CI_DIR/$1.status"
+  run_step "$@"
+  report "$1"
 }
 
 # A step that must fail, for a check written here
@@ -53,8 +79,11 @@ signoff_step() {
 # ----------------------------------------------------------------------------
 # Sources, bench and mutants
 # ----------------------------------------------------------------------------
-step function-top signoff_step signoff/dem_top.toml $CI_DIR/function_top \
-  --only lock,design,bench,mutants
+rm -f "$CI_DIR/function-top.status"
+JOBS=$TOP_JOBS run_step function-top signoff_step signoff/dem_top.toml $CI_DIR/function_top \
+  --only lock,design,bench,mutants &
+function_top=$!
+
 step function-tile signoff_step signoff/dem_tile.toml $CI_DIR/function_tile \
   --only lock,design,bench
 
@@ -88,6 +117,9 @@ step views-tile make --no-print-directory LEVEL=dem_tile views VIEWS_STAGE=3_pla
 step synth-top make --no-print-directory LEVEL=dem_top synth
 step early-top signoff_step signoff/dem_top.toml $CI_DIR/early_top \
   --early build/dem_top/results/asap7/dem_top/base/1_synth.v
+
+wait $function_top
+report function-top
 
 # ----------------------------------------------------------------------------
 # Summary

@@ -91,13 +91,19 @@ module dem_randomizer_tree #(
     return offset;
   endfunction
 
-  logic [stage_offset(STAGES)-1:0] stage_count;
-  logic [CELLS-1:0]                leaves;
+  // Every offset below is a constant, so that a simulator folds it once
+  localparam int STAGE_BITS  = stage_offset(STAGES);
+  localparam int LEAF_OFFSET = stage_offset(STAGES - 1);
+
+  logic [STAGE_BITS-1:0] stage_count;
+  logic [CELLS-1:0]      leaves;
 
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
     localparam int LEVEL     = 2 * stage;
     localparam int IN_WIDTH  = level_width(LEVEL);
     localparam int OUT_WIDTH = level_width(LEVEL + 2);
+    localparam int IN_OFFSET  = (stage == 0) ? 0 : stage_offset(stage - 1);
+    localparam int OUT_OFFSET = stage_offset(stage);
 
     logic [IN_WIDTH-1:0]  node_count;
     logic [OUT_WIDTH-1:0] split_count;
@@ -106,7 +112,7 @@ module dem_randomizer_tree #(
     if (stage == 0) begin : g_first
       assign node_count = count;
     end else begin : g_next
-      assign node_count = stage_count[stage_offset(stage - 1) +: IN_WIDTH];
+      assign node_count = stage_count[IN_OFFSET +: IN_WIDTH];
     end
 
     for (genvar index = 0; index < (1 << LEVEL); index++) begin : g_subtree
@@ -116,13 +122,15 @@ module dem_randomizer_tree #(
       localparam int SOURCE      = count_offset(LEVEL, index);
       localparam int TARGET      = count_offset(LEVEL + 2, 4 * index);
       localparam int TARGET_SIZE = count_offset(LEVEL + 2, 4 * index + 4) - TARGET;
+      localparam int ROOT_FROM   = random_offset(LEVEL, index);
+      localparam int CHILD_FROM  = random_offset(LEVEL + 1, 2 * index);
 
       dem_split_subtree #(
         .CAPACITY (CAPACITY)
       ) u_split (
         .count  (node_count[SOURCE +: $clog2(CAPACITY + 1)]),
         .enable (enable[stage]),
-        .random ({random[random_offset(LEVEL + 1, 2 * index) +: CHILD_BITS], random[random_offset(LEVEL, index) +: ROOT_BITS]}),
+        .random ({random[CHILD_FROM +: CHILD_BITS], random[ROOT_FROM +: ROOT_BITS]}),
         .counts (split_count[TARGET +: TARGET_SIZE])
       );
     end
@@ -135,10 +143,10 @@ module dem_randomizer_tree #(
       end
     end
 
-    assign stage_count[stage_offset(stage) +: OUT_WIDTH] = stage_q;
+    assign stage_count[OUT_OFFSET +: OUT_WIDTH] = stage_q;
   end
 
-  assign leaves = stage_count[stage_offset(STAGES - 1) +: CELLS];
+  assign leaves = stage_count[LEAF_OFFSET +: CELLS];
 
   // A tree of four levels carries its leaves through the third stage
   if (STAGES == 3) begin : g_cells

@@ -24,13 +24,18 @@ produce the figure.
    7     60a09cb   top    sign-off     -         -         -         -         -      -            top_layout.rst
    8     ce15712   tile   sign-off     +33.1     0         +12.1     3 edges   0      3,724        tile_layout.rst
    8     ce15712   top    sign-off     +52.5     0         +8.4      2 edges   0      4,935        top_layout.rst
+   9     7907593   tile   sign-off     +33.1     0         +12.1     3 edges   0      3,724        bench_speed.rst
+   9     7907593   top    sign-off     +52.5     0         +8.4      2 edges   0      4,935        bench_speed.rst
    ====  ========  =====  ===========  ========  ========  ========  ========  =====  ===========  ==========================
 
 Run 7 of the top failed two sign-off checks (ir and exceptions) and its
 slack figures were not kept; its record gives the failures. Runs 7 and 8
-of the tile are the same layout. Rows 7 and 8 give the sign-off run's own
+of the tile are the same layout. Rows 7 to 9 give the sign-off run's own
 setup (SS) and hold (worst corner) figures; the overflow is that of global
 routing, and DRC counts the sign-off deck's judged markers. Runs 7 and 8
 ended in SIGNOFF PASS for the tile, and run 8 in SIGNOFF PASS for the top.
-``signoff.csv`` holds the figures of run 8, written by the sign-off
-command's ``--record``.
+Run 9 signed off the layouts of run 8 again, after an RTL change that left
+both netlists the same byte for byte and cut the bench's time from 76 s to
+13 s; both levels ended in SIGNOFF PASS. ``signoff.csv`` holds the figures
+written by the sign-off command's ``--record``; runs 8 and 9 wrote the
+same figures.

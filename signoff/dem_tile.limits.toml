@@ -21,3 +21,8 @@ ir_drop_pct = 0.5
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline at RTL freeze: 54% utilization in a 1:2 core (114.156 x 58.320 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6660

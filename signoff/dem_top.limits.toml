@@ -85,3 +85,8 @@ max = 9
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# Outline at RTL freeze: the 2 x 4 tile array with its strips and channels (274.752 x 275.940 um)
+[[goal]]
+figure = "die_area_um2"
+max = 76000

@@ -16,6 +16,8 @@ import sys
 # Targets of the specification
 # ----------------------------------------------------------------------------
 TILE = {
+    "die": (0.0, 0.0, 114.156, 58.320),
+    "core": (1.08, 1.08, 113.076, 57.240),
     "aspect": (1.9, 2.1),
     "utilization": (0.50, 0.62),
     "band_layer": "M6",
@@ -32,6 +34,8 @@ TILE = {
 }
 
 TOP = {
+    "die": (0.0, 0.0, 274.752, 275.940),
+    "core": (1.08, 1.08, 273.672, 274.860),
     "max_layer": "M7",
     "sides": {
         "W": ["sample_*", "fb_*"],
@@ -239,6 +243,37 @@ def check_sides(design, targets, band=None):
         note("every pin on its side (%d pins)" % len(design["pins"]))
 
 
+def same_box(box, want):
+    return all(abs(value - target) < 0.0005 for value, target in zip(box, want))
+
+
+def check_outline(design, settings, targets):
+    """The outline is fixed at RTL freeze, in the settings and in the layout."""
+    row_height = 0.27
+    missed = len(failures)
+    rows = design["rows"]
+    if not rows:
+        fail("no rows in the DEF")
+        return
+    core = (min(x for x, _, _ in rows), min(y for _, y, _ in rows),
+            max(x + length for x, _, length in rows), max(y for _, y, _ in rows) + row_height)
+    for name, box in (("die", design["die"]), ("core", core)):
+        if not same_box(box, targets[name]):
+            fail("%s %s um, fixed at %s" % (name, " ".join("%.3f" % v for v in box),
+                                           " ".join("%.3f" % v for v in targets[name])))
+    for name, key in (("die", "DIE_AREA"), ("core", "CORE_AREA")):
+        try:
+            box = [float(value) for value in settings.get(key, "").split()]
+        except ValueError:
+            box = []
+        if len(box) != 4 or not same_box(box, targets[name]):
+            fail("%s is '%s' in the settings, fixed at %s" % (
+                key, settings.get(key, ""), " ".join("%.3f" % v for v in targets[name])))
+    x0, y0, x1, y1 = targets["die"]
+    if len(failures) == missed:
+        note("outline %.3f x %.3f um, as fixed" % (x1 - x0, y1 - y0))
+
+
 def check_layer(settings, targets):
     layer = settings.get("MAX_ROUTING_LAYER")
     if layer != targets["max_layer"]:
@@ -286,6 +321,7 @@ def chain_count(name):
 
 
 def check_tile(design, settings, sizes, chain_path, peer_path):
+    check_outline(design, settings, TILE)
     x0, y0, x1, y1 = design["die"]
     width = x1 - x0
     height = y1 - y0
@@ -340,6 +376,7 @@ def check_tile(design, settings, sizes, chain_path, peer_path):
 
 
 def check_top(design, settings, sizes, chain_path, peer_path):
+    check_outline(design, settings, TOP)
     counts = {}
     for component in design["components"]:
         want = TOP["macro_orient"].get(component["cell"])

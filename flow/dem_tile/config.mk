@@ -31,11 +31,11 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/asap7_rc.tcl
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# TILE_ASPECT is height over width. The margin of four rows between core and
-# die leaves room for the pins and their buffers.
-export TILE_UTILIZATION    = 0.54
-export TILE_ASPECT         = 0.5
-export TILE_MARGIN         = 1.08
+# The outline is fixed at RTL freeze: 54% of a 1:2 core for the scan
+# netlist, with a margin of four rows between core and die for the pins and
+# their buffers. The floorplan check refuses any other.
+export DIE_AREA            = 0 0 114.156 58.320
+export CORE_AREA           = 1.08 1.08 113.076 57.240
 export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/dem_tile/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/dem_tile/post_floorplan.tcl
 export IO_CONSTRAINTS      = $(PROJECT_DIR)/flow/dem_tile/pins.tcl

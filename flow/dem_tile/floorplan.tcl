@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# floorplan.tcl  Tile outline from the synthesized area
+# floorplan.tcl  Scan netlist area in the fixed outline
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -33,20 +33,11 @@ set lockup_area [expr {$::env(SCAN_CHAINS) * [master_area $lockup_master]}]
 set scan_area [expr {$cell_area + $scan_growth + $lockup_area}]
 
 # ----------------------------------------------------------------------------
-# Core and die
+# Utilization of the fixed core
 # ----------------------------------------------------------------------------
-# The core is a rectangle of TILE_ASPECT (height over width) that holds the
-# scan netlist at TILE_UTILIZATION; sizes snap to the row and the site.
-set row_height 0.270
-set site_width 0.054
-set margin     $::env(TILE_MARGIN)
-set core_area  [expr {$scan_area / $::env(TILE_UTILIZATION)}]
-set core_width [expr {sqrt($core_area / $::env(TILE_ASPECT))}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {$core_area / $core_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set die_width  [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 
 puts "Tile outline"
 puts [format "  cells              %8d" [llength [$block getInsts]]]
@@ -55,11 +46,6 @@ puts [format "  cell area          %8.1f um2" $cell_area]
 puts [format "  scan flop growth   %8.1f um2" $scan_growth]
 puts [format "  lockup latches     %8.1f um2" $lockup_area]
 puts [format "  scan netlist       %8.1f um2" $scan_area]
-puts [format "  core at %.0f%%       %8.1f um2" [expr {100 * $::env(TILE_UTILIZATION)}] $core_area]
-puts [format "  core               %8.3f x %.3f um" $core_width $core_height]
-puts [format "  die                %8.3f x %.3f um" $die_width $die_height]
-puts [format "  utilization        %8.1f %%" [expr {100 * $scan_area / ($core_width * $core_height)}]]
-
-set ::env(DIE_AREA)  [list 0 0 $die_width $die_height]
-set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-unset -nocomplain ::env(CORE_UTILIZATION)
+puts [format "  core               %8.3f x %.3f um" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+puts [format "  die                %8.3f x %.3f um" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
+puts [format "  utilization        %8.1f %%" [expr {100 * $scan_area / $core_area}]]

@@ -48,6 +48,13 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/asap7_rc.tcl
 # ============================================================================
 # Floorplan
 # ============================================================================
+# The outline and strip widths are fixed at RTL freeze. die.tcl reports the
+# derivation from the tile view and the strip areas against them, and the
+# floorplan check refuses any other outline.
+export DIE_AREA          = 0 0 274.752 275.940
+export CORE_AREA         = 1.08 1.08 273.672 274.860
+export TOP_WEST_WIDTH    = 29.700
+export TOP_EAST_WIDTH    = 4.320
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die.tcl
 export FOOTPRINT_TCL     = $(TOP_FLOW_DIR)/floorplan.tcl
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# die.tcl  Die outline derived from tiles and strip areas
+# die.tcl  Derived outline against the fixed one
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -91,6 +91,7 @@ set die_width  [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
 set lines [list \
+  "derived at the floorplan:" \
   [format "tiles             %d x %.3f x %.3f um" [llength $tiles] $tile_width $tile_height] \
   [format "SRAMs             %d x %.3f x %.3f um, halo %.2f um" [llength $srams] $sram_width $sram_height $sram_halo] \
   [format "west logic        %d cells, %.1f um2" $west_cells $west_area] \
@@ -111,7 +112,10 @@ foreach line $lines {
 }
 close $report
 
-set ::env(DIE_AREA)  [list 0 0 $die_width $die_height]
-set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-set ::env(TOP_WEST_WIDTH) $west_width
-set ::env(TOP_EAST_WIDTH) $east_width
+lassign $::env(DIE_AREA) fixed_x0 fixed_y0 fixed_x1 fixed_y1
+set fixed [format "die fixed         %.3f x %.3f um, strips %.3f and %.3f um" \
+  [expr {$fixed_x1 - $fixed_x0}] [expr {$fixed_y1 - $fixed_y0}] $::env(TOP_WEST_WIDTH) $::env(TOP_EAST_WIDTH)]
+puts "die: $fixed"
+set report [open $::env(REPORTS_DIR)/die_size.txt a]
+puts $report $fixed
+close $report

@@ -15,6 +15,7 @@ Kinds:
   slow-clock SDC_DIR OUT_DIR     dac_clk period cut to 300 ps in every mode
   resistive-clock SPEF OUT       the level's dac_clk input wire at 1000 times its resistance
   late-log OUT                   workload log with a latency of 10 cycles
+  lower-band DEF OUT             every M6 wire of a routed top moved to M4
   stuck-sram MODEL OUT           SRAM model whose bit 5 of word 90 reads as 1 in every
                                  instance, with no plusarg that the bench reads
 """
@@ -170,6 +171,18 @@ def stuck_sram(model, out):
     write(out, text.replace(start, "    stuck_mask = 32'h20;\n    stuck_word = 'h5A;"))
 
 
+def lower_band(path, out):
+    text = read(path)
+    start = text.find("\nNETS ")
+    end = text.find("\nEND NETS")
+    if start < 0 or end < 0:
+        fail("no NETS section in %s" % path)
+    nets, count = re.subn(r"(ROUTED|NEW) M6 ", r"\1 M4 ", text[start:end])
+    if count == 0:
+        fail("no M6 wire in %s" % path)
+    write(out, text[:start] + nets + text[end:])
+
+
 KINDS = {
     "swap-cells": (swap_cells, 2),
     "cut-scan": (cut_scan, 3),
@@ -181,6 +194,7 @@ KINDS = {
     "slow-clock": (slow_clock, 2),
     "resistive-clock": (resistive_clock, 2),
     "late-log": (late_log, 1),
+    "lower-band": (lower_band, 2),
     "stuck-sram": (stuck_sram, 2),
 }
 

@@ -52,7 +52,7 @@ $(CHECKS_DIR)/views/dem_top_3_place.v $(CHECKS_DIR)/views/dem_top_3_place.spef &
 
 .PHONY: own-checks own-checks-negative check-scan check-reset check-flat-timing \
         check-skew check-utilization check-slvt check-chains check-ir-drop \
-        check-latency check-mbist
+        check-latency check-mbist check-band
 
 # ============================================================================
 # Scan shift
@@ -185,13 +185,27 @@ check-mbist: $(MBIST_DIR)/files.f
 	  @echo "MBIST FINAL FAIL: the top has no final netlist yet, its placed one passed"; exit 2)
 
 # ============================================================================
+# West selection wires in the band
+# ============================================================================
+# Each west tile's selection must cross its row's east tile on M6 inside
+# the band. A route that does so holds at least 70% of its length there:
+# 114.2 um over the tile against at most 9.2 um of channel, 5.4 um into the
+# east strip and 33.2 um up or down to its row's output register.
+BAND_LEAST = 0.7
+
+check-band:
+	mkdir -p $(CHECKS_DIR)
+	python3 tests/check_band.py $(CHECK_TOP_RESULTS)/6_final.def $(CHECK_TILE_LEF) \
+	  --least $(BAND_LEAST) --report $(CHECKS_DIR)/band.txt
+
+# ============================================================================
 # Every check
 # ============================================================================
 # Every check runs even when an earlier one fails, and the summary lists
 # the failures.
 OWN_CHECKS = check-scan-tile check-scan-top check-reset check-flat-timing check-skew \
              check-utilization-tile check-utilization-top check-slvt check-chains \
-             check-ir-drop check-latency check-mbist
+             check-ir-drop check-latency check-mbist check-band
 
 own-checks:
 	@failed=""; for target in $(OWN_CHECKS); do \
@@ -288,6 +302,11 @@ own-checks-negative: $(TILE_NETLIST) $(TOP_NETLIST)
 	$(call expect_miss,SIM_RUN='$(SIM_RUN)' python3 tests/run_sim.py "MBIST RUN" gate \
 	  $(NEGATIVE_DIR)/mbist/files.f dem_tb $(NEGATIVE_DIR)/mbist.log "BENCH PASS" "BENCH FAIL" \
 	  +test=mbist,mbist-stuck-sram)
+
+	@echo "== band, every M6 wire of the routed top moved to M4"
+	python3 tests/bad_inputs.py lower-band $(CHECK_TOP_RESULTS)/6_final.def $(NEGATIVE_DIR)/lowered.def
+	$(call expect_miss,python3 tests/check_band.py $(NEGATIVE_DIR)/lowered.def $(CHECK_TILE_LEF) \
+	  --least $(BAND_LEAST),band)
 
 	@if [ -s $(NEGATIVE_DIR)/missed ]; then \
 	  echo "OWN CHECKS NEGATIVE FAIL: not caught: $$(tr '\n' ' ' < $(NEGATIVE_DIR)/missed)"; exit 1; fi

@@ -67,7 +67,7 @@ $(SYNTH_NETLIST): $(SYNTH_INPUTS)
 
 # Scripts that only read a finished layout are no layout inputs.
 LAYOUT_SCRIPTS = $(filter-out %/eco.tcl %/write_views.tcl %/picture_route.tcl, \
-                   $(wildcard flow/$(LEVEL)/*) $(wildcard flow/common/*.tcl))
+                   $(wildcard flow/$(LEVEL)/*) $(wildcard flow/common/*.tcl)) $(FLOW_HOOKS)
 
 synth: $(SYNTH_NETLIST)
 	mkdir -p $(RESULTS)

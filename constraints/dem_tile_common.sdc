@@ -53,6 +53,13 @@ if {![info exists port_drivers] || $port_drivers} {
 }
 set_load 4 [all_outputs]
 
+# A west tile's selection crosses the east tile on M6 to the east strip with
+# no repeater: about 150 um at 0.176 fF/um and the register's pin. The edge
+# at the port is held to 80 ps under that load, so that the far end stays
+# well inside the limit.
+set_load 27 [get_ports sel_data*]
+set_max_transition 80 [get_ports sel_data*]
+
 set_max_transition 250 [current_design]
 set_max_fanout     40  [current_design]
 

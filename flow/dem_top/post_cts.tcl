@@ -78,6 +78,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ============================================================================
+# Scan chains by clock leaf
+# ============================================================================
+source $::env(PROJECT_DIR)/flow/common/scan_regroup.tcl
+estimate_parasitics -placement
+
+# ============================================================================
 # Repair and legalization
 # ============================================================================
 repair_timing_helper

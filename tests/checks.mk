@@ -52,7 +52,7 @@ $(CHECKS_DIR)/views/dem_top_3_place.v $(CHECKS_DIR)/views/dem_top_3_place.spef &
 
 .PHONY: own-checks own-checks-negative check-scan check-reset check-flat-timing \
         check-skew check-utilization check-slvt check-chains check-ir-drop \
-        check-latency check-mbist
+        check-latency check-mbist repair-census
 
 # ============================================================================
 # Scan shift
@@ -183,6 +183,18 @@ check-mbist: $(MBIST_DIR)/files.f
 	  $(MBIST_DIR)/mbist.log "BENCH PASS" "BENCH FAIL" +test=mbist
 	$(if $(wildcard $(CHECK_TOP_RESULTS)/6_final.v),@echo "MBIST FINAL PASS", \
 	  @echo "MBIST FINAL FAIL: the top has no final netlist yet, its placed one passed"; exit 2)
+
+# ============================================================================
+# Repair census of the top
+# ============================================================================
+# The census reads the stage DEFs and the synthesized netlist as they are:
+# a missing file fails it, and the DEFs are not written anew from the
+# databases here.
+CENSUS_FILE    = $(CHECKS_DIR)/repair_census.txt
+CENSUS_NETLIST = build/dem_top/synth/dem_top.v
+
+repair-census:
+	python3 tests/repair_census.py --out $(CENSUS_FILE) $(CHECK_TOP_RESULTS) $(CENSUS_NETLIST)
 
 # ============================================================================
 # Every check

@@ -17,6 +17,8 @@ Kinds:
   late-log OUT                   workload log with a latency of 10 cycles
   stuck-sram MODEL OUT           SRAM model whose bit 5 of word 90 reads as 1 in every
                                  instance, with no plusarg that the bench reads
+  odd-prefix STAGE_DIR OUT_DIR   stage DEFs of the top with one hold buffer of the final
+                                 DEF renamed to a prefix that no step of the flow gives
 """
 
 import json
@@ -170,6 +172,24 @@ def stuck_sram(model, out):
     write(out, text.replace(start, "    stuck_mask = 32'h20;\n    stuck_word = 'h5A;"))
 
 
+def odd_prefix(stage_dir, out_dir):
+    stages = ["2_floorplan", "3_3_place_gp", "3_place", "4_cts", "5_1_grt", "5_route", "6_final"]
+    os.makedirs(out_dir, exist_ok=True)
+    for stage in stages[:-1]:
+        path = os.path.join(stage_dir, stage + ".def")
+        if not os.path.exists(path):
+            fail("no %s" % path)
+        shutil.copy(path, os.path.join(out_dir, stage + ".def"))
+    text = read(os.path.join(stage_dir, "6_final.def"))
+    match = re.search(r"^\s+- (hold\d+) ", text, re.M)
+    if not match:
+        fail("no hold buffer in the final DEF of %s" % stage_dir)
+    name = match.group(1)
+    text, count = re.subn(r"(?<=[\s(])%s(?=\s)" % name, "patch" + name[4:], text)
+    write(os.path.join(out_dir, "6_final.def"), text)
+    print("%s renamed patch%s in %d places" % (name, name[4:], count))
+
+
 KINDS = {
     "swap-cells": (swap_cells, 2),
     "cut-scan": (cut_scan, 3),
@@ -182,6 +202,7 @@ KINDS = {
     "resistive-clock": (resistive_clock, 2),
     "late-log": (late_log, 1),
     "stuck-sram": (stuck_sram, 2),
+    "odd-prefix": (odd_prefix, 2),
 }
 
 

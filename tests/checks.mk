@@ -52,7 +52,7 @@ $(CHECKS_DIR)/views/dem_top_3_place.v $(CHECKS_DIR)/views/dem_top_3_place.spef &
 
 .PHONY: own-checks own-checks-negative check-scan check-reset check-flat-timing \
         check-skew check-utilization check-slvt check-chains check-ir-drop \
-        check-latency check-mbist repair-census
+        check-latency check-mbist repair-census repair-census-negative
 
 # ============================================================================
 # Scan shift
@@ -195,6 +195,15 @@ CENSUS_NETLIST = build/dem_top/synth/dem_top.v
 
 repair-census:
 	python3 tests/repair_census.py --out $(CENSUS_FILE) $(CHECK_TOP_RESULTS) $(CENSUS_NETLIST)
+
+# The census refuses a cell whose name no step of the flow gives (exit 2),
+# which is what it must do with this copy.
+repair-census-negative:
+	python3 tests/bad_inputs.py odd-prefix $(CHECK_TOP_RESULTS) $(NEGATIVE_DIR)/census
+	status=0; python3 tests/repair_census.py $(NEGATIVE_DIR)/census $(CENSUS_NETLIST) \
+	  > $(NEGATIVE_DIR)/census.log 2>&1 || status=$$?; cat $(NEGATIVE_DIR)/census.log; \
+	if [ $$status -eq 2 ] && grep -q 'no step of the flow gives' $(NEGATIVE_DIR)/census.log; then \
+	  echo "caught: census-odd-prefix"; else echo "NOT CAUGHT: census-odd-prefix (exit $$status)"; exit 1; fi
 
 # ============================================================================
 # Every check

@@ -156,3 +156,73 @@ out equal to the committed one.
 
 The picture above was drawn from the routed top of run 8 with
 ``make runs-pictures``. The weak points named for run 6 remain.
+
+Repair census of run 8
+======================
+
+The census (``make repair-census``) was run on run 8's stage DEFs and
+synthesized netlist. It names the step behind every cell that the layout
+added, from the cell's prefix and the stage where it first appears, and
+traces each added buffer back to its first original driver and on to the
+original loads. The layout flow was not run again for it.
+
+The record's figures are corrected by the census. The 26,242 placed cells
+leave the 4,578 taps and end caps out (30,820 with them). The repair
+buffers number 17,446 in the routed top, the figure of the flow's own cell
+type report, and 17,597 after the ECO, not about 15,000.
+
+.. table:: Table 7. Cells of the top by stage, run 8, macros left out
+
+   ============  ========  ======  ======  =====  ==========
+   Stage         Original  Added   Logic   Taps   Fill/decap
+   ============  ========  ======  ======  =====  ==========
+   floorplan     17,225    87      17,312  4,578  0
+   global place  17,154    8,552   25,706  4,578  0
+   placed        17,154    9,088   26,242  4,578  0
+   clock tree    17,107    11,981  29,088  4,578  0
+   global route  17,082    18,101  35,183  4,578  0
+   final (ECO)   17,082    18,252  35,334  4,578  61,582
+   ============  ========  ======  ======  =====  ==========
+
+Synthesis wrote 17,231 cells; the flow removed 149 of them and added
+18,252, which gives the 35,334 logic cells of the final top.
+
+.. table:: Table 8. Added cells of the final top by net group, run 8
+
+   =========================  =====  ==========  =====  =====  ======
+   Group                      Ports  Slew/load   Setup  Hold   Total
+   =========================  =====  ==========  =====  =====  ======
+   selection, west tiles      0      2,281       291    0      2,572
+   selection, east tiles      0      25          0      737    762
+   scan hops, tiles           86     1,144       140    2      1,372
+   scan hops, top chains      0      175         9      3,503  3,715
+   capture and tag broadcast  0      1,453       70     0      1,547
+   residual fan-out           0      1,254       122    0      1,376
+   test controls              2      779         0      0      781
+   AHB, TAP and SRAM          46     1,228       55     203    1,537
+   data ports                 874    127         3      713    1,717
+   other                      0      1,963       323    76     2,362
+   =========================  =====  ==========  =====  =====  ======
+
+The table leaves out 511 clock tree cells, 28 scan lockups and port
+buffers and 29 tie cells.
+
+Hold on the top's scan hops is the largest single cause. Of the 6,284
+flop-to-flop hops, 3,741 join two different leaves of the dac_clk tree,
+and 2,491 of these carry 3,395 hold buffers; hops within one leaf carry
+2. The chains are stitched after global placement in serpentine order,
+before the tree exists. Stitching them again after the tree, leaf by
+leaf and from later to earlier leaves, would remove most of these.
+
+The selection wires of the west tiles take about 7 slew and load buffers
+each on their way east. 1,440 of the slew and load buffers of this group
+sit in the row channels of the east half and 333 in the east strip. The
+east tiles' selection needs no slew repair but 737 hold buffers, because
+it reaches ``u_out_regs`` over a short wire. Repeaters planned into the
+channels for the west tiles, and a stronger driver on the tile's
+``sel_data`` ports, would take the place of the repair.
+
+The broadcast of ``cap_tag``, ``res_tag``, ``res_valid`` and ``res_data``
+from ``u_sched`` and ``u_residual`` to all eight tiles takes up to 17
+buffers a bit. A planned fan-out tree of one branch per tile row would
+serve these nets.

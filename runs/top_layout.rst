@@ -195,17 +195,18 @@ Synthesis wrote 17,231 cells; the flow removed 149 of them and added
    selection, west tiles      0      2,281       291    0      2,572
    selection, east tiles      0      25          0      737    762
    scan hops, tiles           86     1,144       140    2      1,372
-   scan hops, top chains      0      175         9      3,503  3,715
-   capture and tag broadcast  0      1,453       70     0      1,547
+   scan hops, top chains      0      175         9      3,503  3,687
+   capture and tag broadcast  0      1,453       70     0      1,523
    residual fan-out           0      1,254       122    0      1,376
    test controls              2      779         0      0      781
-   AHB, TAP and SRAM          46     1,228       55     203    1,537
+   AHB, TAP and SRAM          46     1,228       55     203    1,532
    data ports                 874    127         3      713    1,717
    other                      0      1,963       323    76     2,362
    =========================  =====  ==========  =====  =====  ======
 
-The table leaves out 511 clock tree cells, 28 scan lockups and port
-buffers and 29 tie cells.
+The table leaves out 511 clock tree cells, the 28 scan lockups and port
+buffers of the top's chains and 29 tie cells (24 of them on the broadcast
+and 5 in the AHB, TAP and SRAM group).
 
 Hold on the top's scan hops is the largest single cause. Of the 6,284
 flop-to-flop hops, 3,741 join two different leaves of the dac_clk tree,

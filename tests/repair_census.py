@@ -66,7 +66,7 @@ PREFIX_STEPS = [
                              "6_final": "setup"}),
     (r"remap\d+",           {"3_place": "setup", "4_cts": "setup", "5_1_grt": "setup",
                              "6_final": "setup"}),
-    (r"hold\d+",            {"4_cts": "hold", "5_1_grt": "hold", "6_final": "hold"}),
+    (r"hold\d+",            {"3_place": "hold", "4_cts": "hold", "5_1_grt": "hold", "6_final": "hold"}),
     (r"clkbuf_\w+",         {"4_cts": "clock"}),
     (r"clkload\d+",         {"4_cts": "clock"}),
     (r"hclk_delay_\d+",     {"4_cts": "clock_delay"}),

@@ -18,6 +18,8 @@ Kinds:
   lower-band DEF OUT             every M6 wire of a routed top moved to M4
   stuck-sram MODEL OUT           SRAM model whose bit 5 of word 90 reads as 1 in every
                                  instance, with no plusarg that the bench reads
+  odd-prefix STAGE_DIR OUT_DIR   stage DEFs of the top with one hold buffer of the final
+                                 DEF renamed to a prefix that no step of the flow gives
 """
 
 import json
@@ -183,6 +185,24 @@ def lower_band(path, out):
     write(out, text[:start] + nets + text[end:])
 
 
+def odd_prefix(stage_dir, out_dir):
+    stages = ["2_floorplan", "3_3_place_gp", "3_place", "4_cts", "5_1_grt", "5_route", "6_final"]
+    os.makedirs(out_dir, exist_ok=True)
+    for stage in stages[:-1]:
+        path = os.path.join(stage_dir, stage + ".def")
+        if not os.path.exists(path):
+            fail("no %s" % path)
+        shutil.copy(path, os.path.join(out_dir, stage + ".def"))
+    text = read(os.path.join(stage_dir, "6_final.def"))
+    match = re.search(r"^\s+- (hold\d+) ", text, re.M)
+    if not match:
+        fail("no hold buffer in the final DEF of %s" % stage_dir)
+    name = match.group(1)
+    text, count = re.subn(r"(?<=[\s(])%s(?=\s)" % name, "patch" + name[4:], text)
+    write(os.path.join(out_dir, "6_final.def"), text)
+    print("%s renamed patch%s in %d places" % (name, name[4:], count))
+
+
 KINDS = {
     "swap-cells": (swap_cells, 2),
     "cut-scan": (cut_scan, 3),
@@ -196,6 +216,7 @@ KINDS = {
     "late-log": (late_log, 1),
     "lower-band": (lower_band, 2),
     "stuck-sram": (stuck_sram, 2),
+    "odd-prefix": (odd_prefix, 2),
 }
 
 

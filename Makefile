@@ -245,16 +245,26 @@ handoff:
 	ls $(HANDOFF_DIR)/*
 
 # Every level from its sources to GDS, then the sign-off of each, one at a
-# time, and the own checks. Each step runs even when an earlier one fails,
-# and the target fails if any did.
-SIGNOFF_JOBS ?= 4
+# time, with its figures recorded, and the own checks. Each step runs even
+# when an earlier one fails, and the target fails if any did. The bump file
+# written from the routed grid must equal the committed one that sign-off
+# reads. Each step's start and end are logged for the run record.
+SIGNOFF_JOBS ?= 8
+step_time = echo "== $(1) $$(date -u +%FT%TZ)"
 
 signoff:
 	status=0; \
+	$(call step_time,handoff start); \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	signoff run signoff/dem_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/dem_tile || status=1; \
-	signoff run signoff/dem_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/dem_top || status=1; \
+	$(call step_time,handoff end); \
+	cmp build/dem_top/results/$(PLATFORM)/dem_top/base/power_sources.toml signoff/dem_top_bumps.toml || status=1; \
+	$(call step_time,sign-off dem_tile start); \
+	signoff run signoff/dem_tile.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/dem_tile || status=1; \
+	$(call step_time,sign-off dem_top start); \
+	signoff run signoff/dem_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/dem_top || status=1; \
+	$(call step_time,own checks start); \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(call step_time,own checks end); \
 	exit $$status
 
 clean:

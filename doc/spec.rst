@@ -35,6 +35,10 @@ The ports and registers, and the outcome wherever requests meet, are given
 in the Carmel-DEM interface document. This document is the authority for
 the function and the implementation.
 
+The RTL is frozen at commit ``7907593``. A later change to it needs a reason
+from a report, a review finding or a failing test, named in its commit
+message and in the run record that follows it.
+
 The shared parameters are held in the package ``dem_pkg``. Every unit is
 written for any queue depth D from 8 to 24, and the rules of this document
 hold for any D in that range. The values below were set at the first
@@ -535,7 +539,12 @@ The design uses full scan with clock gating. Every flop outside the TAP is
 swapped to a scan flop in layout, and the clock gates take ``scan_en`` as
 test enable. The reset synchronizer is bypassed by ``test_mode``. In the RTL
 ``scan_out`` is tied to 0, and chains are stitched after the first global
-placement, in placement order.
+placement, in placement order. Once the top's clock tree is built, the
+inner flops of each run of a top chain between its lockup latches are put
+in order leaf by leaf of the tree. Each chain keeps its flops and its ends.
+A shift step inside one leaf meets hold without repair, while a step
+between leaves can need hold buffers where the capture leaf is clocked
+later.
 
 A chain holds at most 256 flops, and all chains of both levels are balanced
 within 4 flops of each other, because a tile chain is a chain of the top.
@@ -585,9 +594,11 @@ D           Cells    Registers  Cell area (um2)
 24          20,184   4,590      3,047.4
 ==========  =======  =========  ================
 
-The outline is derived from the synthesized netlist of D = 24, counted with
+The outline was derived from the synthesized netlist of D = 24, counted with
 the scan flops and lockup latches that the layout adds, at 54% utilization
-in a core of aspect 1:2. The long side runs east to west. Sizes are rounded
+in a core of aspect 1:2. At RTL freeze it is fixed at the values below,
+which the floorplan settings hold as figures, and the floorplan check
+refuses any other outline. The long side runs east to west. Sizes are rounded
 up to whole sites (0.054 um) and rows (0.27 um), and a margin of 1.08 um
 (four rows) between core and die leaves room for the pins and their
 buffers. The steps are given below.
@@ -656,10 +667,13 @@ own logic fills the rest of the west strip without placement regions. With
 every dac_clk port register a top flop, the top's tree can hold them near
 their mean arrival, and the tiles' clock pins need not be.
 
-The die is derived at the floorplan from the tile view and the synthesized
-area of each strip, counted with the scan flops that replace the plain
-ones. Each strip is sized for 50% utilization, and widths are rounded up to
-ten sites (0.54 um). The derivation is given below.
+The die was derived from the tile view and the synthesized area of each
+strip, counted with the scan flops that replace the plain ones. Each strip
+is sized for 50% utilization, and widths are rounded up to ten sites
+(0.54 um). At RTL freeze the die, the core and both strip widths are fixed
+at the values below. The floorplan reports the derivation against them,
+and the floorplan check refuses any other outline. The derivation is given
+below.
 
 =============  ==========  ===========================================================
 Dimension      Value (um)  Derivation
@@ -692,6 +706,16 @@ clock, reset and scan               channel below the row, south pins
 Over an east tile the band carries the 82 selection bits of its west
 neighbour, 27% of its 303 M6 tracks. Over a west tile it carries the 47
 input bits of its east neighbour, 16% of its tracks.
+
+A west tile's selection bit is one wire from the tile's port buffer to its
+receiving gate in the east strip, with no repeater. The tile sizes the
+buffer for the load budget of section 11.2. The top keeps repair off these
+328 nets, limits them to M5 and M6 so that they can cross a tile only in
+its band, and places the receiving gates in the east strip level with the
+band. A route that crosses in the band holds at least 70% of its length
+there, since it runs 114.2 um over the east tile against at most 9.2 um of
+channel, 5.4 um into the strip and 33.2 um to its row's output register.
+The layout check of the band asks that of every such connection.
 
 The top pins are placed on the edges below.
 
@@ -870,7 +894,13 @@ Tile ports                                                        Top end       
 ================================================================  ===================  ======  ========  ==========  ==========
 
 The tile part covers one buffer and the input or output register, which is
-ample because each tile port meets a register directly. The scan budgets
+ample because each tile port meets a register directly.
+
+Every output of the tile carries a load of 4 fF, except ``sel_data``. A
+west tile's selection crosses the east tile with no repeater, about 150 um
+of M6 at 0.176 fF/um and one gate pin, so ``sel_data`` carries 27 fF, and
+its edge at the port is held to 80 ps under that load. The far end then
+stays well inside the slew limit of 250 ps. The scan budgets
 pass on the top's own (1000 ps in shift, 20 ps in the other modes) with
 230 ps for the top's scan wiring, rounded up. Outside shift that leaves
 about 70 ps at the slow corner behind the lockup latch at the chain's end.

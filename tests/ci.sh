@@ -7,10 +7,14 @@ cd "$(dirname "$0")/.."
 
 CI_DIR=build/ci
 mkdir -p "$CI_DIR"
-# The top's bench and mutants take longest and run beside the other steps:
-# they take all cores but four, which the other steps share one at a time.
+# The function steps of both levels run in the background, the tile's on
+# four cores. The top's keeps all cores but four even so: it starts with
+# proofs of its surviving mutants, which use two cores and grow until the
+# kernel stops them for lack of memory, and its mutant runs come after the
+# other steps have ended.
 CORES=$(nproc)
 TOP_JOBS=${CI_TOP_JOBS:-$(( CORES > 8 ? CORES - 4 : 4 ))}
+TILE_JOBS=${CI_TILE_JOBS:-4}
 JOBS=${CI_JOBS:-4}
 passed=0
 failed=0
@@ -77,15 +81,16 @@ signoff_step() {
 }
 
 # ----------------------------------------------------------------------------
-# Sources, bench and mutants
+# Sources, bench, coverage and mutants
 # ----------------------------------------------------------------------------
-rm -f "$CI_DIR/function-top.status"
+rm -f "$CI_DIR/function-top.status" "$CI_DIR/function-tile.status"
 JOBS=$TOP_JOBS run_step function-top signoff_step signoff/dem_top.toml $CI_DIR/function_top \
-  --only lock,design,bench,mutants &
+  --only lock,design,bench,coverage,mutants &
 function_top=$!
 
-step function-tile signoff_step signoff/dem_tile.toml $CI_DIR/function_tile \
-  --only lock,design,bench
+JOBS=$TILE_JOBS run_step function-tile signoff_step signoff/dem_tile.toml $CI_DIR/function_tile \
+  --only lock,design,bench,coverage,mutants &
+function_tile=$!
 
 # ----------------------------------------------------------------------------
 # Tile through global placement
@@ -118,6 +123,8 @@ step synth-top make --no-print-directory LEVEL=dem_top synth
 step early-top signoff_step signoff/dem_top.toml $CI_DIR/early_top \
   --early build/dem_top/results/asap7/dem_top/base/1_synth.v
 
+wait $function_tile
+report function-tile
 wait $function_top
 report function-top
 

@@ -110,6 +110,16 @@ bad_floorplan() {
 }
 step_fails floorplan-bad-input bad_floorplan
 
+# The outline is fixed at RTL freeze: a tile whose die is ten sites wider
+# must be refused too.
+bad_outline() {
+  python3 tests/cases/move_die.py $TILE_RESULTS/3_3_place_gp.def $CI_DIR/bad_outline.def 0.54 &&
+  python3 tests/check_floorplan.py tile $CI_DIR/bad_outline.def flow/dem_tile/config.mk \
+    /opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef \
+    --chains $TILE_RESULTS/dem_tile.chains
+}
+step_fails outline-bad-input bad_outline
+
 # ----------------------------------------------------------------------------
 # Early sign-off of both levels
 # ----------------------------------------------------------------------------

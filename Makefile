@@ -52,7 +52,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
 .PHONY: all synth floorplan global-place place cts global-route route final \
-        eco views picture check clean ci handoff signoff runs-pictures
+        eco views write-views picture check clean ci handoff signoff runs-pictures
 all: final views
 
 # ----------------------------------------------------------------------------
@@ -145,14 +145,30 @@ eco:
 # ----------------------------------------------------------------------------
 # Views come from the routed database unless VIEWS_STAGE names an earlier
 # one (3_place for a first look). Each corner is written in its own session.
+# write-views writes them from the level as it stands, without its stages.
 VIEWS_STAGE   ?= 6_final
 VIEWS_CORNERS  = slow typical fast
+SRAM_VIEW      = $(FLOW_HOME)/platforms/$(PLATFORM)/lib/NLDM/fakeram7_256x32.lib
+
+# The tile's abstract keeps its band open. The top is timed on the SRAM's
+# only view, which is typical, and on the tile's view of the same corner.
+ifeq ($(LEVEL),dem_tile)
+VIEWS_BAND_LAYER = M6
+views_macro_libs =
+else
+VIEWS_BAND_LAYER =
+views_macro_libs = $(SRAM_VIEW) build/dem_tile/views/dem_tile_$(1).lib
+endif
 
 views: $(if $(filter 6_final,$(VIEWS_STAGE)),final,place)
+	$(MAKE) --no-print-directory write-views
+
+write-views:
 	mkdir -p $(VIEWS_DIR)
 	for corner in $(VIEWS_CORNERS); do \
 	  VIEWS_DB=$(RESULTS)/$(VIEWS_STAGE).odb VIEWS_SDC=$(VIEWS_SDC) \
 	    VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner \
+	    VIEWS_BAND_LAYER=$(VIEWS_BAND_LAYER) VIEWS_MACRO_LIBS="$(call views_macro_libs,$$corner)" \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
 	    $(PNR_CMD) flow/common/write_views.tcl > $(VIEWS_DIR)/$(LEVEL)_$$corner.log 2>&1 || \
 	    { tail -20 $(VIEWS_DIR)/$(LEVEL)_$$corner.log; exit 1; }; \

@@ -14,6 +14,11 @@ set views  $::env(VIEWS_DIR)
 # ----------------------------------------------------------------------------
 source [file dirname [info script]]/asap7_libs.tcl
 read_asap7_libraries $corner
+if {[info exists ::env(VIEWS_MACRO_LIBS)]} {
+  foreach library $::env(VIEWS_MACRO_LIBS) {
+    read_liberty $library
+  }
+}
 read_db $::env(VIEWS_DB)
 
 set block  [ord::get_db_block]
@@ -58,8 +63,14 @@ puts [format "views: %s setup WNS %.1f ps, hold WNS %.1f ps" $corner \
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
-# Every routing layer is blocked over the whole block, but for the M6 band
-# that the floorplan kept out: the top routes across the tile there.
+# Every routing layer is blocked over the whole block. A tile keeps the band
+# that its floorplan left out on VIEWS_BAND_LAYER open, since the top routes
+# across the tile there.
+set band_layer ""
+if {[info exists ::env(VIEWS_BAND_LAYER)]} {
+  set band_layer $::env(VIEWS_BAND_LAYER)
+}
+
 if {$corner eq "slow"} {
   set full_lef $views/${design}_full_obs.lef
   write_abstract_lef -bloat_occupied_layers $full_lef
@@ -69,9 +80,12 @@ if {$corner eq "slow"} {
   set band {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] eq "M6"} {
+    if {$band_layer ne "" && [[$box getTechLayer] getName] eq $band_layer} {
       set band [list [$box yMin] [$box yMax]]
     }
+  }
+  if {$band_layer ne "" && $band eq ""} {
+    error "views: no $band_layer obstruction in [$block getName]"
   }
 
   set file [open $full_lef]
@@ -82,12 +96,12 @@ if {$corner eq "slow"} {
     set height [expr {[$die yMax] / double($dbu)}]
     set low    [expr {[lindex $band 0] / double($dbu)}]
     set high   [expr {[lindex $band 1] / double($dbu)}]
-    set split [format "    LAYER M6 ;\n     RECT  0 0 %.3f %.3f ;\n     RECT  0 %.3f %.3f %.3f ;\n" \
-                 $width $low $high $width $height]
-    if {![regsub {    LAYER M6 ;\n     RECT  [^;]*;\n} $text $split text]} {
-      error "views: no M6 obstruction found in $full_lef"
+    set split [format "    LAYER %s ;\n     RECT  0 0 %.3f %.3f ;\n     RECT  0 %.3f %.3f %.3f ;\n" \
+                 $band_layer $width $low $high $width $height]
+    if {![regsub "    LAYER $band_layer ;\n     RECT  \[^;\]*;\n" $text $split text]} {
+      error "views: no $band_layer obstruction found in $full_lef"
     }
-    puts [format "views: M6 left open over y %.3f .. %.3f um" $low $high]
+    puts [format "views: %s left open over y %.3f .. %.3f um" $band_layer $low $high]
   }
   set file [open $views/$design.lef w]
   puts -nonewline $file $text

@@ -52,7 +52,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
 .PHONY: all synth floorplan global-place place cts global-route route final \
-        eco views write-views picture check clean ci handoff signoff runs-pictures
+        eco views write-views picture check clean ci handoff handoff-files handoff-level \
+        pin-order-docs signoff runs-pictures
 all: final views
 
 # ----------------------------------------------------------------------------
@@ -243,22 +244,75 @@ equiv: $(RESULTS)/$(EQUIV_STAGE).net.v
 # Hand-off and sign-off
 # ----------------------------------------------------------------------------
 # The tile is routed and its views written before the top is built on them.
-# The top's views come after its ECO stage.
-HANDOFF_DIR = build/handoff
+# The top's views come after its ECO stage. handoff-files then fills
+# build/handoff/LEVEL from the finished levels, and fails when a file of
+# the list is missing. Every hand-off names its run: HANDOFF_RUN=NAME.
+HANDOFF_DIR   = build/handoff
+HANDOFF_RUN  ?=
+LEVEL_HANDOFF = $(HANDOFF_DIR)/$(LEVEL)
+run_named     = @if [ -z "$(strip $(HANDOFF_RUN))" ]; then \
+                  echo "$(1): name the run on the command line, HANDOFF_RUN=NAME"; exit 1; fi
 
 handoff:
+	$(call run_named,handoff)
 	$(MAKE) --no-print-directory LEVEL=dem_tile views
 	$(MAKE) --no-print-directory LEVEL=dem_top final
 	$(MAKE) --no-print-directory LEVEL=dem_top eco
 	$(MAKE) --no-print-directory LEVEL=dem_top views
+	$(MAKE) --no-print-directory handoff-files
+
+handoff-files:
+	$(call run_named,handoff-files)
+	$(MAKE) --no-print-directory LEVEL=dem_tile handoff-level
+	$(MAKE) --no-print-directory LEVEL=dem_top handoff-level
+	ls -l $(HANDOFF_DIR)/*
+
+# Files of one level
+ifeq ($(LEVEL),dem_top)
+HANDOFF_MODES  = func shift capture bist
+HANDOFF_CHAINS = --tile-chains build/dem_tile/results/$(PLATFORM)/dem_tile/base/dem_tile.chains \
+                 --tile-def build/dem_tile/results/$(PLATFORM)/dem_tile/base/6_final.def
+HANDOFF_NOTES  = --note "the SRAM has a typical view only, so the slow and fast timing views rest on it, derated by 10%, and are estimates"
+else
+HANDOFF_MODES  = func shift capture
+HANDOFF_CHAINS =
+HANDOFF_NOTES  = --note "the tile has no bist mode: it holds no SRAM, and func, shift and capture cover all its paths"
+endif
+HANDOFF_NOTES += --note "each mode SDC sources $(LEVEL)_common.sdc beside it and /opt/signoff/sdc.tcl, the sign-off port budget helper"
+
+HANDOFF_FILES = $(LEVEL).gds $(LEVEL).lef $(LEVEL).v $(LEVEL)_supply.v \
+                $(foreach corner,$(VIEWS_CORNERS),$(LEVEL)_$(corner).lib $(LEVEL)_$(corner).spef) \
+                $(foreach mode,$(HANDOFF_MODES),$(LEVEL)_$(mode).sdc) $(LEVEL)_common.sdc \
+                $(LEVEL)_views.sdc $(LEVEL).sdc $(LEVEL)_chains.csv $(LEVEL)_pins.csv
+
+handoff-level:
+	$(call run_named,handoff-level)
+	rm -rf $(LEVEL_HANDOFF) && mkdir -p $(LEVEL_HANDOFF)
+
+	cp $(RESULTS)/6_final.gds $(LEVEL_HANDOFF)/$(LEVEL).gds
+	cp $(VIEWS_DIR)/$(LEVEL).lef $(VIEWS_DIR)/$(LEVEL)_*.lib $(VIEWS_DIR)/$(LEVEL)_*.spef $(LEVEL_HANDOFF)/
+	cp $(RESULTS)/6_final.v $(LEVEL_HANDOFF)/$(LEVEL).v
+	NETLIST_DB=$(RESULTS)/6_final.odb NETLIST_FILE=$(LEVEL_HANDOFF)/$(LEVEL)_supply.v \
+	  $(PNR_CMD) flow/handoff/write_supply_netlist.tcl > $(BUILD_DIR)/supply_netlist.log 2>&1 || \
+	  { tail -20 $(BUILD_DIR)/supply_netlist.log; exit 1; }
+	cp $(SDC) constraints/$(LEVEL)_*.sdc $(LEVEL_HANDOFF)/
+
+	python3 flow/handoff/scan_chains.py $(RESULTS)/$(LEVEL).chains $(RESULTS)/6_final.def \
+	  $(HANDOFF_CHAINS) --run '$(HANDOFF_RUN)' --out $(LEVEL_HANDOFF)/$(LEVEL)_chains.csv
+	python3 doc/pins/pin_order.py $(RESULTS)/6_final.def --run '$(HANDOFF_RUN)' \
+	  --out $(LEVEL_HANDOFF)/$(LEVEL)_pins.csv
+
+	python3 flow/handoff/manifest.py $(LEVEL_HANDOFF) $(LEVEL) --run '$(HANDOFF_RUN)' \
+	  --modes '$(HANDOFF_MODES)' $(HANDOFF_NOTES) $(HANDOFF_FILES)
+
+# The committed pin order of both levels, written again from their routed
+# DEFs. check-pins compares against these files.
+pin-order-docs:
+	$(call run_named,pin-order-docs)
 	for level in dem_tile dem_top; do \
-	  mkdir -p $(HANDOFF_DIR)/$$level; \
-	  cp build/$$level/views/* $(HANDOFF_DIR)/$$level/; \
-	  cp build/$$level/results/$(PLATFORM)/$$level/base/6_final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
-	  cp build/$$level/results/$(PLATFORM)/$$level/base/6_final.v $(HANDOFF_DIR)/$$level/$$level.v; \
-	  cp constraints/$${level}_*.sdc constraints/$$level.sdc $(HANDOFF_DIR)/$$level/; \
+	  python3 doc/pins/pin_order.py build/$$level/results/$(PLATFORM)/$$level/base/6_final.def \
+	    --run '$(HANDOFF_RUN)' --out doc/pins/$${level}_pins.csv || exit 1; \
 	done
-	ls $(HANDOFF_DIR)/*
 
 # Every level from its sources to GDS, then the sign-off of each, one at a
 # time, with its figures recorded, and the own checks. Each step runs even
@@ -269,6 +323,7 @@ SIGNOFF_JOBS ?= 8
 step_time = echo "== $(1) $$(date -u +%FT%TZ)"
 
 signoff:
+	$(call run_named,signoff)
 	status=0; \
 	$(call step_time,handoff start); \
 	$(MAKE) --no-print-directory handoff || status=1; \

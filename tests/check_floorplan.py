@@ -4,6 +4,10 @@
 # ----------------------------------------------------------------------------
 """Usage: check_floorplan.py LEVEL DEF CONFIG_MK LEF... [--chains FILE]
                                              [--peer-chains FILE]
+                                             [--pin-order FILE [--pins-only]]
+
+--pin-order compares every port of the DEF with a committed pin order file.
+--pins-only skips the floorplan targets, for a routed DEF with fill.
 
 Exit 0 when every target holds, 1 when one fails, 2 when the check cannot run.
 """
@@ -150,11 +154,14 @@ def read_def(path):
         if not match:
             continue
         place = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
-        layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
+        layers = re.findall(r"\+\s+LAYER\s+(\S+)", entry)
+        use = re.search(r"\+\s+USE\s+(\w+)", entry)
         design["pins"][match.group(1).replace("\\", "")] = {
             "x": int(place.group(2)) / scale if place else None,
             "y": int(place.group(3)) / scale if place else None,
-            "layer": layer.group(1) if layer else None,
+            "layer": layers[0] if layers else None,
+            "layers": set(layers),
+            "use": use.group(1).lower() if use else "signal",
         }
 
     blockages = section(text, "BLOCKAGES") or ""
@@ -414,39 +421,145 @@ def check_top(design, settings, sizes, chain_path, peer_path):
 
 
 # ----------------------------------------------------------------------------
+# Pin order against the committed file
+# ----------------------------------------------------------------------------
+PIN_COLUMNS = "pin,direction,use,side,order,layer,x_um,y_um"
+PIN_TOLERANCE = 0.001
+SIDE_NAMES = {"W": "west", "E": "east", "S": "south", "N": "north"}
+
+
+def read_pin_order(path):
+    pins = {}
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        stop("cannot read pin order %s: %s" % (path, error))
+    body = [line for line in lines if line.strip() and not line.startswith("#")]
+    if not body or body[0] != PIN_COLUMNS:
+        stop("%s does not start with the columns %s" % (path, PIN_COLUMNS))
+    for line in body[1:]:
+        fields = line.split(",")
+        if len(fields) != 8:
+            stop("line not understood in %s: %s" % (path, line))
+        name, _, _, side, order, layers, x, y = fields
+        try:
+            pins[name] = {"side": side, "order": order, "layers": set(layers.split()),
+                          "x": float(x), "y": float(y)}
+        except ValueError:
+            stop("line not understood in %s: %s" % (path, line))
+    if not pins:
+        stop("%s lists no pins" % path)
+    return pins
+
+
+def bit_key(name):
+    match = re.match(r"(.*?)\[(\d+)\]$", name)
+    return (match.group(1), int(match.group(2))) if match else (name, -1)
+
+
+def routed_pin_order(design):
+    """Side and order of each port as the pin order file gives them."""
+    found = {}
+    for name, pin in design["pins"].items():
+        if pin["x"] is None:
+            continue
+        if pin["use"] in ("power", "ground"):
+            side = "area"
+        else:
+            side = SIDE_NAMES[pin_side(pin, design["die"])]
+        found[name] = dict(pin, side=side, order="-")
+    for side in ("west", "east", "south", "north"):
+        along = "y" if side in ("west", "east") else "x"
+        edge = sorted((name for name in found if found[name]["side"] == side),
+                      key=lambda name: (found[name][along], bit_key(name)))
+        for order, name in enumerate(edge, 1):
+            found[name]["order"] = str(order)
+    return found
+
+
+def check_pin_order(design, path):
+    committed = read_pin_order(path)
+    routed = routed_pin_order(design)
+    unplaced = sorted(name for name, pin in design["pins"].items() if pin["x"] is None)
+
+    missing = sorted(set(committed) - set(routed))
+    extra = sorted(set(routed) - set(committed))
+    moved, layered, reordered = [], [], []
+    for name in sorted(set(committed) & set(routed)):
+        want, have = committed[name], routed[name]
+        dx, dy = have["x"] - want["x"], have["y"] - want["y"]
+        if abs(dx) > PIN_TOLERANCE + 1e-9 or abs(dy) > PIN_TOLERANCE + 1e-9 or have["side"] != want["side"]:
+            moved.append("%s from %s %.3f %.3f to %s %.3f %.3f" % (
+                name, want["side"], want["x"], want["y"], have["side"], have["x"], have["y"]))
+        elif have["order"] != want["order"]:
+            reordered.append("%s %s %s, committed %s" % (name, have["side"], have["order"], want["order"]))
+        if have["layers"] != want["layers"]:
+            layered.append("%s on %s, committed %s" % (
+                name, " ".join(sorted(have["layers"])), " ".join(sorted(want["layers"]))))
+
+    for label, names in (("unplaced", unplaced), ("missing", missing), ("extra", extra),
+                         ("moved", moved), ("out of order", reordered),
+                         ("on another layer", layered)):
+        if names:
+            fail("%d pins %s against %s (%s%s)" % (
+                len(names), label, path, "; ".join(names[:4]), " ..." if len(names) > 4 else ""))
+    if not (unplaced or missing or extra or moved or reordered or layered):
+        note("pin order as committed in %s (%d pins, within %.0f nm)" % (
+            path, len(committed), PIN_TOLERANCE * 1000))
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 def main(argv):
     chain_path = None
     peer_path = None
+    pin_order_path = None
+    pins_only = False
     words = []
     index = 0
     while index < len(argv):
+        if argv[index] in ("--chains", "--peer-chains", "--pin-order") and index + 1 >= len(argv):
+            stop("%s wants a file" % argv[index])
         if argv[index] == "--chains":
             chain_path = argv[index + 1]
             index += 2
         elif argv[index] == "--peer-chains":
             peer_path = argv[index + 1]
             index += 2
+        elif argv[index] == "--pin-order":
+            pin_order_path = argv[index + 1]
+            index += 2
+        elif argv[index] == "--pins-only":
+            pins_only = True
+            index += 1
         else:
             words.append(argv[index])
             index += 1
     if len(words) < 4 or words[0] not in ("tile", "top"):
         stop(__doc__.strip())
+    if pins_only and not pin_order_path:
+        stop("--pins-only wants --pin-order")
 
     level, def_path, config_path = words[0], words[1], words[2]
     sizes = read_lef_sizes(words[3:])
     design = read_def(def_path)
     settings = read_config(config_path)
-    if level == "tile":
+    if pins_only:
+        pass
+    elif level == "tile":
         check_tile(design, settings, sizes, chain_path, peer_path)
     else:
         check_top(design, settings, sizes, chain_path, peer_path)
+    if pin_order_path:
+        check_pin_order(design, pin_order_path)
 
+    label = "PIN ORDER" if pins_only else "FLOORPLAN"
     if failures:
-        print("FLOORPLAN FAIL: %d targets missed" % len(failures))
+        print("%s FAIL: %d targets missed" % (label, len(failures)))
         return 1
-    print("FLOORPLAN PASS")
+    print("%s PASS" % label)
     return 0
 
 

@@ -52,7 +52,7 @@ $(CHECKS_DIR)/views/dem_top_3_place.v $(CHECKS_DIR)/views/dem_top_3_place.spef &
 
 .PHONY: own-checks own-checks-negative check-scan check-reset check-flat-timing \
         check-skew check-utilization check-slvt check-chains check-ir-drop \
-        check-latency check-mbist check-band repair-census repair-census-negative
+        check-latency check-mbist check-band check-pins repair-census repair-census-negative
 
 # ============================================================================
 # Scan shift
@@ -199,6 +199,23 @@ check-band:
 	  --least $(BAND_LEAST) --report $(CHECKS_DIR)/band.txt
 
 # ============================================================================
+# Pin order of both routed levels
+# ============================================================================
+# Each routed DEF must hold exactly the ports of its committed pin order, on
+# the same layers and within 1 nm. Both levels are compared before the
+# target fails.
+PIN_ORDER_TILE = doc/pins/dem_tile_pins.csv
+PIN_ORDER_TOP  = doc/pins/dem_top_pins.csv
+
+check-pins:
+	status=0; \
+	python3 tests/check_floorplan.py tile $(CHECK_TILE_RESULTS)/6_final.def flow/dem_tile/config.mk \
+	  $(KIT_LEFS) --pin-order $(PIN_ORDER_TILE) --pins-only || status=$$?; \
+	python3 tests/check_floorplan.py top $(CHECK_TOP_RESULTS)/6_final.def flow/dem_top/config.mk \
+	  $(KIT_LEFS) --pin-order $(PIN_ORDER_TOP) --pins-only || status=$$?; \
+	exit $$status
+
+# ============================================================================
 # Repair census of the top
 # ============================================================================
 # The census reads the stage DEFs and the synthesized netlist as they are:
@@ -226,7 +243,7 @@ repair-census-negative:
 # the failures.
 OWN_CHECKS = check-scan-tile check-scan-top check-reset check-flat-timing check-skew \
              check-utilization-tile check-utilization-top check-slvt check-chains \
-             check-ir-drop check-latency check-mbist check-band
+             check-ir-drop check-latency check-mbist check-band check-pins
 
 own-checks:
 	@failed=""; for target in $(OWN_CHECKS); do \
@@ -328,6 +345,11 @@ own-checks-negative: $(TILE_NETLIST) $(TOP_NETLIST)
 	python3 tests/bad_inputs.py lower-band $(CHECK_TOP_RESULTS)/6_final.def $(NEGATIVE_DIR)/lowered.def
 	$(call expect_miss,python3 tests/check_band.py $(NEGATIVE_DIR)/lowered.def $(CHECK_TILE_LEF) \
 	  --least $(BAND_LEAST),band)
+
+	@echo "== pin order, one selection pin of the routed top moved to the west edge"
+	python3 tests/cases/move_pin.py $(CHECK_TOP_RESULTS)/6_final.def $(NEGATIVE_DIR)/moved_pin.def 'sel_data[5]' west
+	$(call expect_miss,python3 tests/check_floorplan.py top $(NEGATIVE_DIR)/moved_pin.def \
+	  flow/dem_top/config.mk $(KIT_LEFS) --pin-order $(PIN_ORDER_TOP) --pins-only,pin-order-moved)
 
 	@if [ -s $(NEGATIVE_DIR)/missed ]; then \
 	  echo "OWN CHECKS NEGATIVE FAIL: not caught: $$(tr '\n' ' ' < $(NEGATIVE_DIR)/missed)"; exit 1; fi

@@ -14,8 +14,167 @@ JTAG port. The block contains eight copies of the hard tile ``dem_tile``
 and four ``fakeram7_256x32`` macros. The function is given in the Carmel-DEM
 specification and the ports in the Carmel-DEM interface document.
 
+Figures in these notes name the run that made them. Runs 8 and 9 are the
+last signed-off layouts, and their figures are used wherever no later run
+has one. Trial x3 is a later layout of the top that was routed but not
+signed off. Its pins are the reference of section 3.
 
-2 Clocks
+
+2 Hand-off views
+================
+
+``make handoff HANDOFF_RUN=NAME`` builds both levels and fills one folder
+for each level under ``build/handoff``. The tile's folder is what the top
+is built from, and the top's folder is what the chip is built from. Each
+folder holds the files below, where LEVEL is ``dem_tile`` or ``dem_top``.
+
+=========================  ===================================================================
+File                       Contents
+=========================  ===================================================================
+LEVEL.gds                  routed layout, with the tiles merged into the top's
+LEVEL.lef                  abstract with every signal and supply pin (section 2.2)
+LEVEL_CORNER.lib           timing view at SS (slow), TT (typical) and FF (fast)
+LEVEL.v                    final netlist without supply pins
+LEVEL_supply.v             final netlist with VDD and VSS on every instance
+LEVEL_CORNER.spef          extracted parasitics, one file per corner
+LEVEL_MODE.sdc             constraints of the func, shift, capture and bist modes
+LEVEL_common.sdc           clocks, budgets and exceptions sourced by every mode file
+LEVEL_views.sdc            constraints the timing views were written from
+LEVEL.sdc                  constraints of layout
+LEVEL_chains.csv           scan chains (section 7.1)
+LEVEL_pins.csv             pin order (section 3)
+LEVEL_manifest.txt         size and SHA-256 of each file, run name, commit and notes
+=========================  ===================================================================
+
+The tile has no bist mode, because it holds no SRAM. Its manifest says so.
+The manifest gives the commit as ``git rev-parse HEAD`` and marks it dirty
+when the working tree had changes. Each mode file sources the common file
+beside it and the sign-off's port budget helper, ``/opt/signoff/sdc.tcl``,
+which sets the port budgets against the mean clock arrival at the port
+registers.
+
+2.1 Corners and estimates
+-------------------------
+
+Each timing view is written in a session of its own, with only that
+corner's libraries loaded, from an SDC without driving cells. The top's
+views are written with the SRAM's view and the tile's view of the same
+corner. The corners and what each view rests on are listed below.
+
+======  ===============  ======================  =========================================
+Corner  Conditions       Tile view               Top view
+======  ===============  ======================  =========================================
+SS      0.63 V, 100 C    tile cells at SS        cells and tiles at SS, SRAM typical x 1.10
+TT      0.70 V, 25 C     tile cells at TT        cells and tiles at TT, SRAM typical
+FF      0.77 V, 0 C      tile cells at FF        cells and tiles at FF, SRAM typical x 0.90
+======  ===============  ======================  =========================================
+
+The ``fakeram7_256x32`` macro has a typical view only. Every arc of the
+top's views that passes an SRAM is therefore an estimate at every corner,
+derated by 10% late and early as the top's constraints specify, and so are
+the SRAM power of 3 mW and the top's power figure. The tile's views do not
+depend on the SRAM.
+
+ASAP7 has one set of extraction rules, so the three SPEF files of a level
+hold the same parasitics. The view writer leaves out path exceptions given
+with ``-through`` or ``-to`` (it warned of this in the top's sessions of
+trial x3). Arcs of the top's views that cross the scan lockup latches or
+the AHB result crossing are then timed without their bound and may be
+tighter than in sign-off.
+
+2.2 Abstracts
+-------------
+
+The tile's abstract blocks every routing layer over the whole tile except
+its M6 band (y = 19.456 um to 38.848 um of the tile), where the top routes
+across it. The top's abstract, written by the same abstract writer, blocks
+M1 to M9 over the whole block. Its supply pins are the ends of the M7, M8
+and M9 straps at the die edge. The bump pads land on the M9 straps inside
+the blocked area, at the places given in section 8, and are joined there
+from the package and not through the LEF.
+
+
+3 Pins
+======
+
+The pin order of each level is written from its routed DEF into the pin
+order files, ``dem_top_pins.csv`` and ``dem_tile_pins.csv`` in the
+repository's ``doc/pins`` folder. Each line gives a port, its edge, its
+order along the edge, its layer and its position in um. Order counts from
+the south end of the west and east edges and from the west end of the
+south and north edges. The committed files were written from trial x3, and
+``make check-pins`` fails when a routed level differs from them by a moved,
+missing or extra pin, a changed layer, or more than 1 nm. The positions
+below are those of trial x3.
+
+3.1 East edge
+-------------
+
+The selection leaves on M4 along the east edge. Seen from the analog core,
+which faces that edge, the bits of ``sel_data`` run in index order from
+south to north at a pitch of 0.096 um. Row r of tiles drives bits 164r to
+164r + 163, that is phase 2r (west tile) followed by phase 2r + 1 (east
+tile), in a group level with the lower part of its row. Within a phase the
+bits are MSB cells 0 to 62, mid cells 0 to 14 and code bits 0 to 3, as the
+interface document gives them. The groups are listed below.
+
+=====  ============================================  ==========  ==================
+Row    Pins, south to north                          Order       y (um)
+=====  ============================================  ==========  ==================
+0      ``sel_data[0]`` to ``sel_data[163]``          1 to 164    16.332 to 31.980
+1      ``sel_data[164]`` to ``sel_data[327]``        165 to 328  80.748 to 96.396
+2      ``sel_data[328]`` to ``sel_data[491]``        329 to 492  147.564 to 163.212
+3      ``sel_data[492]`` to ``sel_data[655]``        493 to 656  215.820 to 231.468
+above  ``sel_capture``, ``sel_capture_tag[0..5]``    657 to 663  267.948 to 268.524
+=====  ============================================  ==========  ==================
+
+The analog core should keep this order, to avoid crossing 656 wires.
+
+3.2 West edge
+-------------
+
+The samples and the feedback enter on M4 in the gaps below the four SRAMs,
+one group for each row of tiles. Each group holds the samples of its two
+phases and their feedback, in index order from south to north.
+
+=====  ================================================================  ==========  ================
+Row    Pins, south to north                                              Order       y (um)
+=====  ================================================================  ==========  ================
+0      ``sample_data[0..27]``, ``fb_data[0..31]``, ``sample_valid``      1 to 61     9.900 to 15.660
+1      ``sample_data[28..55]``, ``fb_data[32..63]``                      62 to 121   72.204 to 77.868
+2      ``dac_clk``, ``dac_rst_n``, ``fb_valid``, ``fb_tag[0..5]``,       122 to 190  136.908 to 143.436
+       ``sample_data[56..83]``, ``fb_data[64..95]``
+3      ``sample_data[84..111]``, ``fb_data[96..127]``                    191 to 250  193.740 to 199.404
+=====  ================================================================  ==========  ================
+
+3.3 South and north edges
+-------------------------
+
+The bus, JTAG, slow clocks, their resets and the test controls are placed
+on M5 under the west strip, in the order of the table below. The scan
+ports of tiles 0 to 3 are on the south edge and those of tiles 4 to 7 on
+the north edge, each tile's ``scan_in`` bits before its ``scan_out`` bits,
+in index order. The scan ports of the top's own chains (bits 152 to 177)
+lie on the south edge next to the chain ends that the layout gave them,
+so their order is taken from the pin order file.
+
+=====  ==================================================================  ==========  ===================
+Edge   Pins, west to east                                                  Order       x (um)
+=====  ==================================================================  ==========  ===================
+south  35 of the top's own scan ports, from bits 152 to 169                1 to 35     1.644 to 18.924
+south  ``ahb_hsel``, ``ahb_haddr[0..15]``, ``ahb_htrans[0..1]``,           36 to 134   19.020 to 28.428
+       ``ahb_hwrite``, ``ahb_hsize[0..2]``, ``ahb_hwdata[0..31]``,
+       ``ahb_hready``, ``ahb_hrdata[0..31]``, ``ahb_hreadyout``,
+       ``ahb_hresp``, ``hclk``, ``hresetn``, ``jtag_tms``, ``jtag_tdi``,
+       ``jtag_tdo``, ``tck``, ``trst_n``, ``test_mode``, ``scan_en``
+south  12 of the top's own scan ports, from bits 169 to 175                135 to 146  28.524 to 29.580
+south  tiles 0 to 3, ``scan_in`` and ``scan_out`` bits 0 to 75             147 to 298  138.348 to 152.844
+south  the last 5 of the top's own scan ports, from bits 175 to 177        299 to 303  270.156 to 272.556
+north  tiles 4 to 7, ``scan_in`` and ``scan_out`` bits 76 to 151           1 to 152    147.468 to 161.964
+=====  ==================================================================  ==========  ===================
+
+
+4 Clocks
 ========
 
 The block has three clocks, which are mutually asynchronous:
@@ -28,14 +187,40 @@ The block has three clocks, which are mutually asynchronous:
 * ``hclk``, the AHB clock of 400 MHz.
 * ``tck``, the JTAG clock of 50 MHz.
 
-In scan shift the tester drives ``dac_clk`` and ``hclk`` from one clock of
-200 MHz. In at-speed capture ``dac_clk`` and ``hclk`` run at their
-functional rates. In both, the tester holds ``tck`` still. The TAP holds the
-test configuration and is not scanned, so ``tck`` keeps its 20 ns period in
-the timing of every mode.
+Every clock enters on its own pin (section 3). ``dac_clk`` enters on the
+west edge and its tree reaches the strips, the SRAMs and each tile's clock
+pin. ``hclk`` and ``tck`` enter on the south edge. The clock trees do not
+change between modes, so the insertion delays below hold in func, shift,
+capture and bist alike. They are the mean clock arrival at the port
+registers of each clock, from the sign-off clocks check of run 9, on the
+layouts of run 8.
+
+=========  =========  =========  =========  ==========================
+Clock      SS (ps)    TT (ps)    FF (ps)    Port registers
+=========  =========  =========  =========  ==========================
+dac_clk    397.4      296.9      241.1      957, within 16.9 ps
+hclk       452.5      331.1      259.8      73, within 1.8 ps
+tck        129.2      97.8       80.4       8, within 0.8 ps
+=========  =========  =========  =========  ==========================
+
+The tile's own insertion at its 219 port registers was 214.5 ps at SS,
+157.9 ps at TT and 126.2 ps at FF in the same check. ``hclk`` has a delay
+chain at its root, which brings it close to the late ``dac_clk`` tree, because
+shift mode clocks the two together (section 7.1).
 
 
-3 Reset sequencing
+5 Latency
+=========
+
+A sample word at the port in cycle n leaves on ``sel_data`` in cycle n + 8,
+for every phase. The 8 cycles are one top input register, the six stages
+T1 to T6 of the tile and one top output register, and the specification
+allows 9. The path is the same for all eight phases, so the latency is
+equal across phases. The bench's workload measured 8 cycles with a spread
+of 0 between phases in run 9.
+
+
+6 Reset sequencing
 ==================
 
 The three resets are independent, and any release order is allowed. A
@@ -52,26 +237,137 @@ power-up sequence that needs no further thought is as follows.
    after the quiet period given in the Carmel-DEM specification, section 3.2.
 
 Because every flop outside the TAP has a synchronous reset, ``dac_clk`` and
-``hclk`` must run while their resets are low. A dac_clk reset clears the
-configuration registers but keeps the SRAM contents, which the next drain
-rewrites. In test mode the dac_clk reset synchronizer is bypassed, and
-``dac_rst_n`` must then be driven from the tester clock.
+``hclk`` must run while their resets are low.
+
+Each reset can be asserted alone while the other domains run. The table
+below gives the effect of each and the first access after its release,
+where edge 4 is the fourth dac_clk edge after ``dac_rst_n`` is first
+sampled high.
+
+=============  ========================================  ==============================================
+Reset          Effect while asserted                     First access after release
+=============  ========================================  ==============================================
+``dac_rst_n``  ``sel_data`` all zero, ``sel_capture``    The sample word sampled at edge 4 is the first
+               0, samples and feedback ignored, every    processed and leaves in cycle 12. An AHB access
+               AHB access gets ERROR, a BIST run is      whose address phase ends at or after edge 4 is
+               aborted. SRAM contents are kept.          performed. No capture is issued for D x 32 + 16
+                                                         cycles (784 at D = 24).
+``hresetn``    the AHB slave answers OKAY with zero      An access in the first hclk cycle with
+               data and records nothing. The dac_clk     ``hresetn`` high is recorded and completed with
+               logic runs on with its configuration.     its own result.
+``trst_n``     TAP in Test-Logic-Reset with BYPASS, the  The TMS sequence is followed from the first
+               BIST run bit cleared, a running BIST      tck edge after the release.
+               aborted and the SRAMs returned to the
+               function.
+=============  ========================================  ==============================================
+
+A dac_clk reset clears the configuration registers but keeps the SRAM
+contents, which the next drain rewrites. In test mode the dac_clk reset
+synchronizer is bypassed, and ``dac_rst_n`` must then be driven from the
+tester clock.
 
 
-4 Pins
-======
+7 Test modes
+============
 
-The samples, the feedback, ``dac_clk`` and ``dac_rst_n`` enter on the west
-edge. The selection outputs leave on the east edge, facing the analog core.
-The AHB, JTAG, ``hclk``, ``hresetn``, ``tck``, ``trst_n`` and the test
-controls are on the south edge. The scan ports of tiles 0 to 3 and of the
-top's own chains are on the south edge, and those of tiles 4 to 7 on the
-north edge. The order of pins along each edge is written by the top's pin
-script and is part of the block's LEF. The analog core should keep the phase order
-of ``sel_data`` along the east edge to avoid crossing 656 wires.
+The block has three test modes besides normal operation, and the tester
+sets each one through the pins below. The sign-off times each mode with
+its own constraints file.
+
+=========  =============  ===========  ========  ========  ========  ====================================
+Mode       ``test_mode``  ``scan_en``  dac_clk   hclk      tck       Use
+=========  =============  ===========  ========  ========  ========  ====================================
+func       0              0            1.2 GHz   400 MHz   50 MHz    normal operation
+shift      1              1            200 MHz   200 MHz   held      scan load and unload
+capture    1              0            1.2 GHz   400 MHz   held      at-speed capture, each domain alone
+bist       0              0            1.2 GHz   400 MHz   50 MHz    memory BIST through the TAP
+=========  =============  ===========  ========  ========  ========  ====================================
+
+7.1 Scan shift and capture
+--------------------------
+
+The block has 178 scan chains. Bits 19t to 19t + 18 of ``scan_in`` and
+``scan_out`` serve the 19 chains of tile t, and bits 152 to 177 the 26
+chains of the top's own logic. Every chain holds 240 to 242 flops
+(check-chains, run 9). The scan chain file of the top's hand-off lists
+every chain with its ports and length, and every cell in shift order with
+lockup latches marked and the inversions before it, since each scan flop
+shifts out its inverted output.
+
+In shift the tester drives ``dac_clk`` and ``hclk`` from one clock of
+200 MHz (5 ns) with ``test_mode`` and ``scan_en`` at 1, and holds ``tck``
+still. The scan ports are budgeted at 1000 ps in and out against the mean
+port register arrival. Every tile chain ends in a lockup latch, and the
+top's own chains hold a latch at each change between dac_clk and hclk.
+
+The tester changes ``scan_en`` only between scan loads, with the clocks at
+the shift period. Capture then runs at the functional rates (833 ps on
+``dac_clk``, 2.5 ns on ``hclk``), each domain alone. The
+TAP is not scanned and keeps the test configuration, so ``tck`` stays
+still through shift and capture.
+
+7.2 Memory BIST
+---------------
+
+Memory BIST runs March C- on the four SRAMs in parallel at the full
+dac_clk rate, in about 2,600 dac_clk cycles. It is reached through the
+TAP, which has a 4-bit instruction register. The instructions are listed
+below.
+
+=======  ===============  ======  ===========================================================
+IR       Instruction      DR      Data register
+=======  ===============  ======  ===========================================================
+1000     ``BIST_CTRL``    1 bit   bit 0 run. Update-DR sets it to the shifted bit.
+1001     ``BIST_STATUS``  6 bits  bit 0 done, bits 4:1 fail[3:0], bit 5 run. Capture only.
+others   ``BYPASS``       1 bit   captures 0
+=======  ===============  ======  ===========================================================
+
+Capture-IR loads 0001, and ``jtag_tdo`` changes on the falling edge of
+``tck``. With ``dac_clk`` and ``tck`` running and ``test_mode`` and
+``scan_en`` at 0, a run goes as follows.
+
+1. Shift ``BIST_CTRL`` into the IR and a 1 into its DR. The run starts when
+   the synchronized run bit rises, and the BIST then owns the four SRAM
+   ports.
+2. Wait at least 2,600 dac_clk cycles.
+3. Shift ``BIST_STATUS`` into the IR and read its DR. Every SRAM passes
+   when done is 1 and fail[3:0] is 0.
+4. Shift ``BIST_CTRL`` and a 0, which ends the run, clears done and returns
+   the SRAMs to the function. The next drain writes every SRAM word again.
+
+A window read over AHB during a run gets ERROR. A run bit that is still set
+when a dac_clk reset ends does not start a new run, and must be cleared
+and set again.
 
 
-5 Routing over the tiles
+8 Supplies and bumps
+====================
+
+The block has one supply pair, ``VDD`` and ``VSS``, with no second domain.
+Bumps at a pitch of 50 um cover the die in a checkerboard of VDD and VSS
+centred on the die: 6 x 6 bumps, 18 of each net, with VDD where the column
+and row indices add up to an even number. Each bump has a 16 um pad on the
+M9 straps of its net, which gives 48 feed points of each net on M9. The
+package must provide every one of these bumps, because sign-off fed the
+supplies at exactly these points.
+
+The limit on static IR drop is 3% per rail at 1.25 times peak power, or
+2.4% at peak power. The drops of the two levels add, so the limit is
+shared as below, with the figures of run 9.
+
+==============  ========  =========================
+Level           Share     Drop at peak, run 9
+==============  ========  =========================
+tile            0.5%      0.40%
+top             1.9%      1.69%
+tile and top    2.4%      2.09% (2.61% at x 1.25)
+==============  ========  =========================
+
+Peak power in the workload at TT was 4.36 mW for one tile and 76.6 mW for
+the block (run 9), with each SRAM taken at 3 mW.
+
+
+9 Routing over the tiles
 ========================
 
 The top routes on M1 to M7, and M8 and M9 carry its power grid. A tile
@@ -89,31 +385,8 @@ vertical signal wires. A chip that places ``dem_top`` must keep its own
 wires off the block, apart from the bump connections.
 
 
-6 Hand-off views
-================
-
-The Makefile builds these views for each level. The tile's views are what
-the top is built from, and the top's views are what the chip is built from.
-
-=================  =========================================================================
-View               Contents
-=================  =========================================================================
-GDS                routed layout, with the tiles merged into the top's
-LEF                abstract with pins, M1 to M6 (tile) or M1 to M9 (top) obstructions, and
-                   the tile's M6 band left open
-Liberty            timing model at the slow and the fast corner, written from an SDC without
-                   driving-cell lines
-netlist            final Verilog netlist with the scan chains stitched
-SPEF               extracted parasitics of the routed level
-SDC                constraints by mode (func, shift, capture, and bist at the top)
-=================  =========================================================================
-
-The stitching step also writes the chain order of each level, which the
-scan shift simulation and the tester's patterns use.
-
-
-7 SRAM model
-============
+10 SRAM model
+=============
 
 The macro is ``fakeram7_256x32`` from the ASAP7 platform, 8.36 x 42 um with
 its pins on one edge. Its read data is registered at the rising clock edge
@@ -124,30 +397,51 @@ The platform's simulation model ORs each write into the old word, which
 fails March C- and corrupts every drain. Simulations of the block must use
 the project's model, ``tb/models/fakeram7_256x32.sv``, in which a write
 replaces the word. Its contents start unknown in a four-state simulation.
-The macro's timing and power views are abstract, so the SRAM power of 3 mW
-and every figure that rests on the macro's timing are estimates.
 
 
-8 What the integrator provides
-==============================
+11 What the integrator provides
+===============================
 
 The block relies on the following from its surroundings.
 
-* The three clocks and resets of sections 2 and 3, with ``test_mode`` and
+* The three clocks and resets of sections 4 and 6, with ``test_mode`` and
   ``scan_en`` held at 0 in normal operation.
 * A sample word in every cycle, with ``sample_valid`` low in cycles without
   data.
 * An analog core that samples ``sel_data`` in every cycle.
 * An observation ADC that samples the DAC output belonging to each
   ``sel_capture``, and returns it with the same tag within D x 32 dac_clk
-  cycles and at most once in 32 cycles.
-  The delay of the analog core between ``sel_data`` and the DAC output is
-  the integrator's to match.
+  cycles and at most once in 32 cycles. The delay of the analog core
+  between ``sel_data`` and the DAC output is the integrator's to match.
 * An AHB-Lite master with 32-bit word accesses, and a JTAG controller.
 * Interface timing that meets the port budgets of the Carmel-DEM
   specification, section 11.1.
-* Package bumps at a 50 um pitch in a VDD and VSS checkerboard centred on
-  the block, 6 x 6 bumps (18 VDD, 18 VSS) with 16 um pads landing on the
-  M9 straps.
-* A scan tester for the 178 chains of 241 or 242 flops, whose order is
-  listed with the netlist.
+* The bumps of section 8.
+* A scan tester for the 178 chains of section 7.1.
+
+
+12 Known weak points
+====================
+
+The points below are open at release 1.0.
+
+* The top holds about 17,600 repair buffers (repair census of run 8),
+  mostly for slew on long channel routes and for hold on the scan hops.
+  The scan hops are put in order by clock leaf in the layout scripts after
+  run 9, which trial x3 did not yet have, and no signed-off run has shown
+  the saving.
+* The west tiles' four binary selection outputs are weak drivers and took
+  10 to 12 buffers each to the east strip in run 6.
+* The tile's port budgets were derived for the planned 290 um die and are
+  pessimistic for the built 274.8 um one.
+* Hold at FF is thin at both levels (+8.4 ps top, +12.1 ps tile, run 9),
+  though met everywhere by sign-off and by flat timing.
+* Every top view that passes an SRAM rests on its typical view (section
+  2.1), and the views leave out exceptions given with ``-through`` or
+  ``-to``.
+* The pin order files come from trial x3, which was not signed off. A
+  release run whose pins differ fails ``make check-pins`` until the files
+  are written again with ``make pin-order-docs`` and the change is agreed
+  with the chip team.
+* Ten mutants of the sign-off survive. By reading the RTL none of them
+  changes an output, and no proof of them was completed.

@@ -272,7 +272,7 @@ ifeq ($(LEVEL),dem_top)
 HANDOFF_MODES  = func shift capture bist
 HANDOFF_CHAINS = --tile-chains build/dem_tile/results/$(PLATFORM)/dem_tile/base/dem_tile.chains \
                  --tile-def build/dem_tile/results/$(PLATFORM)/dem_tile/base/6_final.def
-HANDOFF_NOTES  = --note "the SRAM has a typical view only, so the slow and fast timing views rest on it, derated by 10%, and are estimates"
+HANDOFF_NOTES  = --note "the SRAM has a typical view only, derated by 10% early and late at every corner, so the arcs of the timing views that pass an SRAM are estimates"
 else
 HANDOFF_MODES  = func shift capture
 HANDOFF_CHAINS =

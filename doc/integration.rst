@@ -61,22 +61,22 @@ corner's libraries loaded, from an SDC without driving cells. The top's
 views are written with the SRAM's view and the tile's view of the same
 corner. The corners and what each view rests on are listed below.
 
-======  ===============  ======================  =========================================
-Corner  Conditions       Tile view               Top view
-======  ===============  ======================  =========================================
-SS      0.63 V, 100 C    tile cells at SS        cells and tiles at SS, SRAM typical x 1.10
-TT      0.70 V, 25 C     tile cells at TT        cells and tiles at TT, SRAM typical
-FF      0.77 V, 0 C      tile cells at FF        cells and tiles at FF, SRAM typical x 0.90
-======  ===============  ======================  =========================================
+======  ===============  ==================  ==========================================
+Corner  Conditions       Tile view           Top view
+======  ===============  ==================  ==========================================
+SS      0.63 V, 100 C    tile cells at SS    cells and tile view at SS, SRAM typical
+TT      0.70 V, 25 C     tile cells at TT    cells and tile view at TT, SRAM typical
+FF      0.77 V, 0 C      tile cells at FF    cells and tile view at FF, SRAM typical
+======  ===============  ==================  ==========================================
 
-The ``fakeram7_256x32`` macro has a typical view only. Every arc of the
-top's views that passes an SRAM is therefore an estimate at every corner,
-derated by 10% late and early as the top's constraints specify, and so are
-the SRAM power of 3 mW and the top's power figure. The tile's views do not
+The ``fakeram7_256x32`` macro has a typical view only, which the top's
+constraints derate by 10% early and late at every corner. Every arc of the
+top's views that passes an SRAM is therefore an estimate, and so are the
+SRAM power of 3 mW and the top's power figure. The tile's views do not
 depend on the SRAM.
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level
-hold the same parasitics. The view writer leaves out path exceptions given
+are extracted alike in each corner's session and differ only slightly. The view writer leaves out path exceptions given
 with ``-through`` or ``-to`` (it warned of this in the top's sessions of
 trial x3). Arcs of the top's views that cross the scan lockup latches or
 the AHB result crossing are then timed without their bound and may be

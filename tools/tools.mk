@@ -32,10 +32,11 @@ RUN_SYNTH      = SYNTH_TOP='$(LEVEL)' \
 # The stock flow runs every step in the place-and-route tool; its databases
 # are not readable by openroad, so each stage is also written as DEF.
 FLOW_TOOLS     = OPENROAD_EXE=$(PNR_EXE) \
-                 BAND_ROUTING_TCL=$(CURDIR)/tools/band_routing.tcl
+                 BAND_ROUTING_TCL=$(CURDIR)/tools/band_routing.tcl \
+                 REPAIR_SETTINGS_TCL=$(CURDIR)/tools/repair_settings.tcl
 
 # Hooks in the router's own commands, sourced by the layout scripts
-FLOW_HOOKS     = tools/band_routing.tcl
+FLOW_HOOKS     = tools/band_routing.tcl tools/repair_settings.tcl
 PNR_CMD        = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
 
 # ----------------------------------------------------------------------------

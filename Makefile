@@ -244,7 +244,9 @@ equiv: $(RESULTS)/$(EQUIV_STAGE).net.v
 # Hand-off and sign-off
 # ----------------------------------------------------------------------------
 # The tile is routed and its views written before the top is built on them.
-# The top's views come after its ECO stage. handoff-files then fills
+# The top's views come after its ECO stage, which runs on the flow's
+# constraints and then on the shift mode's, where dac_clk and hclk come from
+# one tester clock and the crossing registers are timed against each other. handoff-files then fills
 # build/handoff/LEVEL from the finished levels, and fails when a file of
 # the list is missing. Every hand-off names its run: HANDOFF_RUN=NAME.
 HANDOFF_DIR   = build/handoff
@@ -258,6 +260,7 @@ handoff:
 	$(MAKE) --no-print-directory LEVEL=dem_tile views
 	$(MAKE) --no-print-directory LEVEL=dem_top final
 	$(MAKE) --no-print-directory LEVEL=dem_top eco
+	ECO_SDC=constraints/dem_top_shift.sdc $(MAKE) --no-print-directory LEVEL=dem_top eco
 	$(MAKE) --no-print-directory LEVEL=dem_top views
 	$(MAKE) --no-print-directory handoff-files
 

@@ -10,3 +10,8 @@ read_sdc $::env(TOP_SDC_FILE)
 
 # West selection nets
 source $::env(TOP_FLOW_DIR)/band_nets.tcl
+
+# Repair settings that the later steps read from the database
+if {[info exists ::env(REPAIR_SETTINGS_TCL)] && $::env(REPAIR_SETTINGS_TCL) ne ""} {
+  source $::env(REPAIR_SETTINGS_TCL)
+}

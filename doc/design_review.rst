@@ -257,3 +257,67 @@ in shift (check-flat-timing), and the sign-off slack of both levels passed
 at FF; the top's port registers, all of them top flops, spread by 16.2 ps
 against 41.65 ps (sign-off clocks), and check-skew gave 42.9 ps across both
 levels at SS.
+
+
+5 Findings from the layout of run 8
+===================================
+
+The routed top of run 8, its picture and its records were read again at
+RTL freeze. Table 3 lists what was found, with the run or test that covers
+each fix. Runs 10 and 11 are recorded in ``runs/closure.rst``.
+
+.. list-table:: Table 3. Findings from the layout of run 8
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The M6 band over the east tiles is nearly unused. Repair prices a
+       wire at 32 ohm/um and cut each 125 um crossing into 4 to 16 nets,
+       whose buffers stand in the channels, so the 328 west selection
+       wires ran east in the horizontal channels. No connection had more
+       than a trace of its length in the band.
+     - moderate
+     - Repair is kept off the 328 nets, which are held to M5 and M6, and
+       their receiving gates stand in the east strip at band height. Each
+       connection is one wire from the tile's port buffer.
+     - check-band (at least 70% of each connection's length in the band;
+       run 8 fails it on all 328), runs 10 and 11
+   * - 2
+     - The top's flow added 18,252 cells to the 17,231 of synthesis, not
+       about 15,000, and 26,242 placed cells leave the taps out. The
+       largest groups were the top chains' scan hops (3,715, hold between
+       clock leaves) and the west selection (2,572).
+     - moderate
+     - The west selection is planned (finding 1), and the top's chains are
+       put in order leaf by leaf once the clock tree is built. The census
+       counts the added cells by step and net group.
+     - repair-census, runs 10 and 11
+   * - 3
+     - The west tiles' four binary selection outputs, like every
+       ``sel_data`` port, were driven by a BUFx2 and took 10 to 12 buffers
+       each to the east strip.
+     - minor
+     - ``sel_data`` carries a load budget of 27 fF with an 80 ps edge in
+       the tile's constraints, so the tile drives it with a BUFx12 or
+       larger.
+     - sign-off slack and electrical of both levels, check-band, run 11
+   * - 4
+     - Ten mutants survive (tile 17, 23, 26, 94; top 6, 96, 100, 103, 108,
+       109).
+     - minor
+     - None in the design. Nine break a clock enable or a reset value that
+       shows only inside the design, which the sign-off lets no bench reach,
+       and tile 17 changes a select bit that the simulator drops. The
+       reasons are listed in the README.
+     - sign-off mutants of both levels (bars met), run 11
+   * - 5
+     - Hold at FF is thin, +8.4 ps at the top and +12.1 ps in the tile.
+     - minor
+     - Kept met through fixes 1 to 3, with shift-mode hold across the
+       lockup latches checked in shift.
+     - sign-off slack in every mode at FF, check-flat-timing, run 11

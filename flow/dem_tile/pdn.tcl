@@ -19,7 +19,7 @@ define_pdn_grid -name tile -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0     -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0     -followpins
-add_pdn_stripe -grid tile -layer M5 -width 0.12  -pitch $::env(TILE_M5_PITCH) -offset 0.300 -spacing 0.072
+add_pdn_stripe -grid tile -layer M5 -width $::env(TILE_M5_WIDTH) -pitch $::env(TILE_M5_PITCH) -offset 0.300 -spacing 0.072
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -pitch 5.4  -offset 0.513 -spacing 0.096
 
 add_pdn_connect -grid tile -layers {M1 M2}

@@ -757,7 +757,7 @@ Layer  Level                      Width   Pitch  Use
 =====  =========================  ======  =====  ==========================
 M1     both                       0.018   0.54   rails
 M2     both                       0.018   0.54   rails
-M5     tile                       0.24    1.8    straps
+M5     tile                       0.312   1.8    straps
 M6     tile                       0.288   5.4    straps outside the band,
                                                  supply pins
 M5     top                        0.12    2.16   straps in the strips
@@ -783,7 +783,7 @@ M5 pitch      Static drop
 Once the ``sel_data`` port buffers were sized for their load budget of
 27 fF (section 11.2), they drew their current in the band at the tile's
 east edge, and the drop at a 1.8 um pitch rose to 0.59% (commit
-``2f1e9a4``). The M5 straps were then widened from 0.12 um to 0.24 um at
+``2f1e9a4``). The M5 straps were then widened from 0.12 um to 0.312 um at
 the same pitch.
 
 Peak load is a full-scale multitone with captures at the maximum rate. Its

@@ -50,9 +50,10 @@ export PDN_TCL             = $(PROJECT_DIR)/flow/dem_tile/pdn.tcl
 # the band's edges. At a 5.4 um pitch the workload dropped 1.02% there, at
 # 2.7 um 0.48% and at 1.8 um 0.38%, against the tile's 0.5%. The sel_data
 # port buffers sized for 27 fF raised it to 0.59% at the east edge of the
-# band (commit 2f1e9a4), so the straps are twice as wide.
+# band (commit 2f1e9a4), so the straps are 0.312 um wide, one of the widths
+# that the M5 rules allow, in place of 0.12 um.
 export TILE_M5_PITCH       = 1.8
-export TILE_M5_WIDTH       = 0.24
+export TILE_M5_WIDTH       = 0.312
 
 # ----------------------------------------------------------------------------
 # Placement

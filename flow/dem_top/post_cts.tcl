@@ -10,7 +10,37 @@ set dbu   [$block getDbUnitsPerMicron]
 # SRAM clock pins
 # ============================================================================
 # Each SRAM joins the leaf net of the dac_clk tree whose buffer stands
-# nearest to its clock pin.
+# nearest to its clock pin. Leaves behind a clock gate are passed over: the
+# SRAM would be clocked only while that gate is open.
+proc ungated_dac_leaf {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [expr {[$bterm getName] eq "dac_clk"}]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 set leaf_nets {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -34,7 +64,7 @@ foreach iterm $::sram_clock_pins {
   set best ""
   dict for {name entry} $leaf_nets {
     lassign $entry net buffer
-    if {[clock_net_root $net] ne "dac_clk"} {
+    if {![ungated_dac_leaf $net]} {
       continue
     }
     lassign [$buffer getLocation] x y

@@ -804,7 +804,9 @@ The dac_clk tree starts at the west edge, drives the strip's registers and
 the SRAMs, and reaches each tile's clock pin from the channel below its row.
 The SRAM clock pins are taken off the clock net while the tree is built and
 then hang on the register tree, to avoid a macro tree of their own that
-would clock them well before the registers around them.
+would clock them well before the registers around them. Each joins the
+nearest leaf that the dac_clk port reaches through buffers and inverters
+alone, never a leaf behind a clock gate.
 
 The tile's own insertion delay comes from its timing view, and the top's
 tree delivers the tile pins that much earlier, so tile flops and top flops

@@ -3,32 +3,32 @@ dem_tile,bench_feedback_interval_cycles,32
 dem_tile,bench_latency_cycles,8
 dem_tile,bench_latency_spread_cycles,0
 dem_tile,bench_sample_words_per_kcycle,1000
-dem_tile,cell_area_um2,3723.79
+dem_tile,cell_area_um2,3767.62
 dem_tile,core_area_um2,6289.7
 dem_tile,die_area_um2,6657.58
 dem_tile,excepted_endpoints,0
 dem_tile,exceptions,2
-dem_tile,hold_slack_ns,0.012149
+dem_tile,hold_slack_ns,0.012687
 dem_tile,period_ns,0.833
-dem_tile,power_mw,4.35757
-dem_tile,setup_slack_ns,0.033098
-dem_tile,synth_cells,20184
+dem_tile,power_mw,4.59695
+dem_tile,setup_slack_ns,0.030496
+dem_tile,synth_cells,20170
 dem_tile,timed_endpoints,28287
-dem_tile,wire_length_um,111806
+dem_tile,wire_length_um,113014
 dem_top,bench_feedback_interval_cycles,32
 dem_top,bench_latency_cycles,8
 dem_top,bench_latency_spread_cycles,0
 dem_top,bench_sample_words_per_kcycle,1000
-dem_top,cell_area_um2,4935.34
+dem_top,cell_area_um2,4624.92
 dem_top,core_area_um2,74630.2
 dem_top,die_area_um2,75815.1
 dem_top,excepted_endpoints,706
 dem_top,exceptions,21
-dem_top,hold_slack_ns,0.008373
+dem_top,hold_slack_ns,0.009406
 dem_top,max_delays_ns,10.833
 dem_top,period_ns,0.833
-dem_top,power_mw,76.5689
-dem_top,setup_slack_ns,0.05249
-dem_top,synth_cells,17231
+dem_top,power_mw,77.4508
+dem_top,setup_slack_ns,0.046646
+dem_top,synth_cells,17804
 dem_top,timed_endpoints,57056
-dem_top,wire_length_um,391294
+dem_top,wire_length_um,368140

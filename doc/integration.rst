@@ -14,10 +14,10 @@ JTAG port. The block contains eight copies of the hard tile ``dem_tile``
 and four ``fakeram7_256x32`` macros. The function is given in the Carmel-DEM
 specification and the ports in the Carmel-DEM interface document.
 
-Figures in these notes name the run that made them. Runs 8 and 9 are the
-last signed-off layouts, and their figures are used wherever no later run
-has one. Trial x3 is a later layout of the top that was routed but not
-signed off. Its pins are the reference of section 3.
+Figures in these notes name the run that made them. Run 12 is the last
+signed-off layout, and figures of runs 8 and 9 are used where run 12 has
+none. Trial x3 is an earlier layout of the top that was routed but not
+signed off, and the pin positions quoted in section 3 are its own.
 
 
 2 Hand-off views
@@ -102,10 +102,14 @@ order files, ``dem_top_pins.csv`` and ``dem_tile_pins.csv`` in the
 repository's ``doc/pins`` folder. Each line gives a port, its edge, its
 order along the edge, its layer and its position in um. Order counts from
 the south end of the west and east edges and from the west end of the
-south and north edges. The committed files were written from trial x3, and
+south and north edges. The committed files were written from run 12, and
 ``make check-pins`` fails when a routed level differs from them by a moved,
 missing or extra pin, a changed layer, or more than 1 nm. The positions
-below are those of trial x3.
+below are those of trial x3. In run 12 the pins keep their edges, layers
+and groups, but 117 of the top's pins took another place in the order of
+their edge (mostly scan ports, which follow the chain ends), and pins
+moved by up to 9.9 um along an edge. The committed files are the
+reference.
 
 3.1 East edge
 -------------
@@ -425,23 +429,20 @@ The block relies on the following from its surroundings.
 
 The points below are open at release 1.0.
 
-* The top holds about 17,600 repair buffers (repair census of run 8),
-  mostly for slew on long channel routes and for hold on the scan hops.
-  The scan hops are put in order by clock leaf in the layout scripts after
-  run 9, which trial x3 did not yet have, and no signed-off run has shown
-  the saving.
-* The west tiles' four binary selection outputs are weak drivers and took
-  10 to 12 buffers each to the east strip in run 6.
+* The top's layout flow adds 13,838 cells to its own logic in run 12
+  (``make repair-census``), against 18,252 in run 8. The broadcast of the
+  capture and residual tags to all eight tiles, the residual fan-out and
+  the hold buffers in front of the ``sample_*`` and ``fb_*`` input
+  registers are the largest groups left.
 * The tile's port budgets were derived for the planned 290 um die and are
   pessimistic for the built 274.8 um one.
-* Hold at FF is thin at both levels (+8.4 ps top, +12.1 ps tile, run 9),
-  though met everywhere by sign-off and by flat timing.
+* Hold at FF is thin at both levels (+9.4 ps top, +12.7 ps tile, run 12),
+  though met everywhere by sign-off.
 * Every top view that passes an SRAM rests on its typical view (section
   2.1), and the views leave out exceptions given with ``-through`` or
   ``-to``.
-* The pin order files come from trial x3, which was not signed off. A
-  release run whose pins differ fails ``make check-pins`` until the files
-  are written again with ``make pin-order-docs`` and the change is agreed
-  with the chip team.
+* The pin order files were written from run 12 after its sign-off, and
+  ``make check-pins`` passed on them there, but the comparison is not yet
+  one of the own checks.
 * Ten mutants of the sign-off survive. By reading the RTL none of them
   changes an output, and no proof of them was completed.

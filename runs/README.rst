@@ -26,6 +26,13 @@ produce the figure.
    8     ce15712   top    sign-off     +52.5     0         +8.4      2 edges   0      4,935        top_layout.rst
    9     7907593   tile   sign-off     +33.1     0         +12.1     3 edges   0      3,724        bench_speed.rst
    9     7907593   top    sign-off     +52.5     0         +8.4      2 edges   0      4,935        bench_speed.rst
+   10    4868b64   top    routed (x1)  +11.5     0         +8.1      -         -      -            closure.rst
+   10    4868b64   top    routed (x2)  +24.7     0         +8.6      -         -      -            closure.rst
+   10    b3edeb8   top    routed (x3)  +44.7     0         +9.6      2 edges   -      -            closure.rst
+   11    2f1e9a4   tile   sign-off     -         -         -         -         0      -            closure.rst
+   11    2f1e9a4   top    sign-off     -         -         -         -         -      -            closure.rst
+   12    d8c0d9e   tile   sign-off     +30.5     0         +12.7     6 edges   0      3,768        closure.rst
+   12    d8c0d9e   top    sign-off     +46.6     0         +9.4      2 edges   0      4,625        closure.rst
    ====  ========  =====  ===========  ========  ========  ========  ========  =====  ===========  ==========================
 
 Run 7 of the top failed two sign-off checks (ir and exceptions) and its
@@ -38,4 +45,10 @@ Run 9 signed off the layouts of run 8 again, after an RTL change that left
 both netlists the same byte for byte and cut the bench's time from 76 s to
 13 s; both levels ended in SIGNOFF PASS. ``signoff.csv`` holds the figures
 written by the sign-off command's ``--record``; runs 8 and 9 wrote the
-same figures.
+same figures, and run 12 wrote the present ones.
+
+Run 10 routed trial variants of the top (x1 to x3) without sign-off, with
+the flow's own figures at the final stage. Run 11 failed its tile's ir and
+its top's equiv, gatesim and rtl checks, and its slack figures were not
+kept. Run 12 is the clean ``make signoff`` that ended in SIGNOFF PASS on
+both levels. All three are recorded in ``closure.rst``.

@@ -866,6 +866,12 @@ falling edge of tck. Outside shift the scan ports carry no function, and
 their budgets are kept small because a tile chain ends on a lockup latch
 that launches half a period late.
 
+Layout asks 30 ps more hold than these budgets at the scan outputs of the
+top's own chains (``scan_out[152]`` to ``scan_out[177]``). Timing both
+levels flat takes the outside register of those ports among the tiles'
+registers, which the tree clocks about 50 ps after the ends of the top's
+chains at FF.
+
 11.2 Ports of the tile
 ----------------------
 

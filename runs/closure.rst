@@ -57,8 +57,10 @@ Three changes were tried in turn.
 
 The check asks at least 70% of each connection's routed length on M6 inside
 the band over its row's east tile. Run 8's routed top fails it on all 328
-connections, and a copy of a routed top with its M6 wires moved to M4
-fails it in ``make own-checks-negative``.
+connections. A copy of run 12's routed top with its M6 wires moved to M4
+fails it on all 328 as well, with the commands of the band case of
+``make own-checks-negative`` run by hand; the whole negative target was
+not run in this session.
 
 Repair buffers by cause
 -----------------------

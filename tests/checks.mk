@@ -240,11 +240,11 @@ repair-census-negative:
 # Every check
 # ============================================================================
 # Every check runs even when an earlier one fails, and the summary lists
-# the failures. check-pins joins them once the committed pin order comes
-# from a signed-off run; until then it runs on its own.
+# the failures. check-pins compares the routed pins with the pin order
+# committed from run 12, which sign-off passed.
 OWN_CHECKS = check-scan-tile check-scan-top check-reset check-flat-timing check-skew \
              check-utilization-tile check-utilization-top check-slvt check-chains \
-             check-ir-drop check-latency check-mbist check-band
+             check-ir-drop check-latency check-mbist check-band check-pins
 
 own-checks:
 	@failed=""; for target in $(OWN_CHECKS); do \

@@ -286,7 +286,7 @@ each fix. Runs 10 to 12 are recorded in ``runs/closure.rst``.
        their receiving gates stand in the east strip at band height. Each
        connection is one wire from the tile's port buffer.
      - check-band (at least 70% of each connection's length in the band;
-       run 8 fails it on all 328), runs 10 to 12
+       run 8 fails it on all 328), runs 10 to 13
    * - 2
      - The top's flow added 18,252 cells to the 17,231 of synthesis, not
        about 15,000, and 26,242 placed cells leave the taps out. The
@@ -296,7 +296,7 @@ each fix. Runs 10 to 12 are recorded in ``runs/closure.rst``.
      - The west selection is planned (finding 1), and the top's chains are
        put in order leaf by leaf once the clock tree is built. The census
        counts the added cells by step and net group.
-     - repair-census, runs 10 to 12
+     - repair-census, runs 10 to 13
    * - 3
      - The west tiles' four binary selection outputs, like every
        ``sel_data`` port, were driven by a BUFx2 and took 10 to 12 buffers
@@ -305,7 +305,8 @@ each fix. Runs 10 to 12 are recorded in ``runs/closure.rst``.
      - ``sel_data`` carries a load budget of 27 fF with an 80 ps edge in
        the tile's constraints, so the tile drives it with a BUFx12 or
        larger.
-     - sign-off slack and electrical of both levels, check-band, run 12
+     - sign-off slack and electrical of both levels, check-band, runs 12
+       and 13
    * - 4
      - Ten mutants survive (tile 17, 23, 26, 94; top 6, 96, 100, 103, 108,
        109).
@@ -314,10 +315,12 @@ each fix. Runs 10 to 12 are recorded in ``runs/closure.rst``.
        shows only inside the design, which the sign-off lets no bench reach,
        and tile 17 changes a select bit that the simulator drops. The
        reasons are listed in the README.
-     - sign-off mutants of both levels (bars met), run 12
+     - sign-off mutants of both levels (bars met), runs 12 and 13
    * - 5
      - Hold at FF is thin, +8.4 ps at the top and +12.1 ps in the tile.
      - minor
      - Kept met through fixes 1 to 3, with shift-mode hold across the
        lockup latches checked in shift.
-     - sign-off slack in every mode at FF, check-flat-timing, run 12
+     - sign-off slack in every mode at FF (+8.5 ps top, +12.7 ps tile),
+       check-flat-timing (+9.2 ps, passed in run 13, missed by 7.1 ps in
+       run 12), runs 12 and 13

@@ -14,10 +14,10 @@ JTAG port. The block contains eight copies of the hard tile ``dem_tile``
 and four ``fakeram7_256x32`` macros. The function is given in the Carmel-DEM
 specification and the ports in the Carmel-DEM interface document.
 
-Figures in these notes name the run that made them. Run 12 is the last
-signed-off layout, and figures of runs 8 and 9 are used where run 12 has
-none. Trial x3 is an earlier layout of the top that was routed but not
-signed off, and the pin positions quoted in section 3 are its own.
+Figures in these notes name the run that made them. Run 13 is the
+sign-off of release 1.0 (commit ``644c748``), and its layouts are the ones
+handed off. Trial x3 is an earlier layout of the top that was routed but
+not signed off.
 
 
 2 Hand-off views
@@ -77,8 +77,8 @@ depend on the SRAM.
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level
 are extracted alike in each corner's session and differ only slightly. The view writer leaves out path exceptions given
-with ``-through`` or ``-to`` (it warned of this in the top's sessions of
-trial x3). Arcs of the top's views that cross the scan lockup latches or
+with ``-through`` or ``-to`` (it warned of this in each of the top's
+sessions of run 13). Arcs of the top's views that cross the scan lockup latches or
 the AHB result crossing are then timed without their bound and may be
 tighter than in sign-off.
 
@@ -102,14 +102,11 @@ order files, ``dem_top_pins.csv`` and ``dem_tile_pins.csv`` in the
 repository's ``doc/pins`` folder. Each line gives a port, its edge, its
 order along the edge, its layer and its position in um. Order counts from
 the south end of the west and east edges and from the west end of the
-south and north edges. The committed files were written from run 12, and
+south and north edges. The committed files were written from run 12, the
+pins of run 13 equal them (check-pins, run 13), and
 ``make check-pins`` fails when a routed level differs from them by a moved,
-missing or extra pin, a changed layer, or more than 1 nm. The positions
-below are those of trial x3. In run 12 the pins keep their edges, layers
-and groups, but 117 of the top's pins took another place in the order of
-their edge (mostly scan ports, which follow the chain ends), and pins
-moved by up to 9.9 um along an edge. The committed files are the
-reference.
+missing or extra pin, a changed layer, or more than 1 nm. The tables below
+are taken from the committed files, which are the reference.
 
 3.1 East edge
 -------------
@@ -125,11 +122,11 @@ interface document gives them. The groups are listed below.
 =====  ============================================  ==========  ==================
 Row    Pins, south to north                          Order       y (um)
 =====  ============================================  ==========  ==================
-0      ``sel_data[0]`` to ``sel_data[163]``          1 to 164    16.332 to 31.980
-1      ``sel_data[164]`` to ``sel_data[327]``        165 to 328  80.748 to 96.396
-2      ``sel_data[328]`` to ``sel_data[491]``        329 to 492  147.564 to 163.212
-3      ``sel_data[492]`` to ``sel_data[655]``        493 to 656  215.820 to 231.468
-above  ``sel_capture``, ``sel_capture_tag[0..5]``    657 to 663  267.948 to 268.524
+0      ``sel_data[0]`` to ``sel_data[163]``          1 to 164    16.908 to 32.556
+1      ``sel_data[164]`` to ``sel_data[327]``        165 to 328  81.708 to 97.356
+2      ``sel_data[328]`` to ``sel_data[491]``        329 to 492  146.316 to 161.964
+3      ``sel_data[492]`` to ``sel_data[655]``        493 to 656  216.108 to 231.756
+above  ``sel_capture``, ``sel_capture_tag[0..5]``    657 to 663  267.276 to 267.852
 =====  ============================================  ==========  ==================
 
 The analog core should keep this order, to avoid crossing 656 wires.
@@ -145,8 +142,8 @@ phases and their feedback, in index order from south to north.
 Row    Pins, south to north                                              Order       y (um)
 =====  ================================================================  ==========  ================
 0      ``sample_data[0..27]``, ``fb_data[0..31]``, ``sample_valid``      1 to 61     9.900 to 15.660
-1      ``sample_data[28..55]``, ``fb_data[32..63]``                      62 to 121   72.204 to 77.868
-2      ``dac_clk``, ``dac_rst_n``, ``fb_valid``, ``fb_tag[0..5]``,       122 to 190  136.908 to 143.436
+1      ``sample_data[28..55]``, ``fb_data[32..63]``                      62 to 121   72.300 to 77.964
+2      ``dac_clk``, ``dac_rst_n``, ``fb_valid``, ``fb_tag[0..5]``,       122 to 190  130.956 to 137.484
        ``sample_data[56..83]``, ``fb_data[64..95]``
 3      ``sample_data[84..111]``, ``fb_data[96..127]``                    191 to 250  193.740 to 199.404
 =====  ================================================================  ==========  ================
@@ -165,16 +162,16 @@ so their order is taken from the pin order file.
 =====  ==================================================================  ==========  ===================
 Edge   Pins, west to east                                                  Order       x (um)
 =====  ==================================================================  ==========  ===================
-south  35 of the top's own scan ports, from bits 152 to 169                1 to 35     1.644 to 18.924
-south  ``ahb_hsel``, ``ahb_haddr[0..15]``, ``ahb_htrans[0..1]``,           36 to 134   19.020 to 28.428
+south  34 of the top's own scan ports, bits 152 to 168                     1 to 34     1.644 to 18.732
+south  ``ahb_hsel``, ``ahb_haddr[0..15]``, ``ahb_htrans[0..1]``,           35 to 133   18.828 to 28.236
        ``ahb_hwrite``, ``ahb_hsize[0..2]``, ``ahb_hwdata[0..31]``,
        ``ahb_hready``, ``ahb_hrdata[0..31]``, ``ahb_hreadyout``,
        ``ahb_hresp``, ``hclk``, ``hresetn``, ``jtag_tms``, ``jtag_tdi``,
        ``jtag_tdo``, ``tck``, ``trst_n``, ``test_mode``, ``scan_en``
-south  12 of the top's own scan ports, from bits 169 to 175                135 to 146  28.524 to 29.580
-south  tiles 0 to 3, ``scan_in`` and ``scan_out`` bits 0 to 75             147 to 298  138.348 to 152.844
-south  the last 5 of the top's own scan ports, from bits 175 to 177        299 to 303  270.156 to 272.556
-north  tiles 4 to 7, ``scan_in`` and ``scan_out`` bits 76 to 151           1 to 152    147.468 to 161.964
+south  13 of the top's own scan ports, from bits 169 to 175                134 to 146  28.332 to 29.676
+south  tiles 0 to 3, ``scan_in`` and ``scan_out`` bits 0 to 75             147 to 298  138.636 to 153.132
+south  the last 5 of the top's own scan ports, from bits 175 to 177        299 to 303  270.252 to 272.556
+north  tiles 4 to 7, ``scan_in`` and ``scan_out`` bits 76 to 151           1 to 152    147.660 to 162.156
 =====  ==================================================================  ==========  ===================
 
 
@@ -196,19 +193,18 @@ west edge and its tree reaches the strips, the SRAMs and each tile's clock
 pin. ``hclk`` and ``tck`` enter on the south edge. The clock trees do not
 change between modes, so the insertion delays below hold in func, shift,
 capture and bist alike. They are the mean clock arrival at the port
-registers of each clock, from the sign-off clocks check of run 9, on the
-layouts of run 8.
+registers of each clock, from the sign-off clocks check of run 13.
 
 =========  =========  =========  =========  ==========================
 Clock      SS (ps)    TT (ps)    FF (ps)    Port registers
 =========  =========  =========  =========  ==========================
-dac_clk    397.4      296.9      241.1      957, within 16.9 ps
-hclk       452.5      331.1      259.8      73, within 1.8 ps
-tck        129.2      97.8       80.4       8, within 0.8 ps
+dac_clk    394.3      297.1      242.7      958, within 12.6 ps
+hclk       440.6      321.4      251.7      73, within 1.3 ps
+tck        129.9      97.1       78.7       8, within 0.6 ps
 =========  =========  =========  =========  ==========================
 
-The tile's own insertion at its 219 port registers was 214.5 ps at SS,
-157.9 ps at TT and 126.2 ps at FF in the same check. ``hclk`` has a delay
+The tile's own insertion at its 219 port registers was 222.4 ps at SS,
+164.2 ps at TT and 131.6 ps at FF in the tile's clocks check of run 13. ``hclk`` has a delay
 chain at its root, which brings it close to the late ``dac_clk`` tree, because
 shift mode clocks the two together (section 7.1).
 
@@ -221,7 +217,8 @@ for every phase. The 8 cycles are one top input register, the six stages
 T1 to T6 of the tile and one top output register, and the specification
 allows 9. The path is the same for all eight phases, so the latency is
 equal across phases. The bench's workload measured 8 cycles with a spread
-of 0 between phases in run 9.
+of 0 between phases in the sign-off of run 13, and the own latency check
+of the same run found the same.
 
 
 6 Reset sequencing
@@ -292,8 +289,8 @@ bist       0              0            1.2 GHz   400 MHz   50 MHz    memory BIST
 
 The block has 178 scan chains. Bits 19t to 19t + 18 of ``scan_in`` and
 ``scan_out`` serve the 19 chains of tile t, and bits 152 to 177 the 26
-chains of the top's own logic. Every chain holds 240 to 242 flops
-(check-chains, run 9). The scan chain file of the top's hand-off lists
+chains of the top's own logic. Every chain holds 240 to 243 flops
+(check-chains, run 13). The scan chain file of the top's hand-off lists
 every chain with its ports and length, and every cell in shift order with
 lockup latches marked and the inversions before it, since each scan flop
 shifts out its inverted output.
@@ -357,18 +354,18 @@ supplies at exactly these points.
 
 The limit on static IR drop is 3% per rail at 1.25 times peak power, or
 2.4% at peak power. The drops of the two levels add, so the limit is
-shared as below, with the figures of run 9.
+shared as below, with the figures of run 13.
 
 ==============  ========  =========================
-Level           Share     Drop at peak, run 9
+Level           Share     Drop at peak, run 13
 ==============  ========  =========================
-tile            0.5%      0.40%
-top             1.9%      1.69%
-tile and top    2.4%      2.09% (2.61% at x 1.25)
+tile            0.5%      0.28%
+top             1.9%      1.66%
+tile and top    2.4%      1.94% (2.42% at x 1.25)
 ==============  ========  =========================
 
-Peak power in the workload at TT was 4.36 mW for one tile and 76.6 mW for
-the block (run 9), with each SRAM taken at 3 mW.
+Peak power in the workload at TT was 4.60 mW for one tile and 77.3 mW for
+the block (run 13), with each SRAM taken at 3 mW.
 
 
 9 Routing over the tiles
@@ -429,20 +426,18 @@ The block relies on the following from its surroundings.
 
 The points below are open at release 1.0.
 
-* The top's layout flow adds 13,838 cells to its own logic in run 12
-  (``make repair-census``), against 18,252 in run 8. The broadcast of the
-  capture and residual tags to all eight tiles, the residual fan-out and
-  the hold buffers in front of the ``sample_*`` and ``fb_*`` input
-  registers are the largest groups left.
+* The top's layout flow adds 14,492 cells to its own logic in run 13
+  (``make repair-census``), against 18,252 in run 8. The hold buffers in
+  front of the ``sample_*`` and ``fb_*`` input registers (2,447 cells, up
+  from 1,962 in run 12, cause not traced), the broadcast of the capture
+  and residual tags to all eight tiles and the residual fan-out are the
+  largest groups left.
 * The tile's port budgets were derived for the planned 290 um die and are
   pessimistic for the built 274.8 um one.
-* Hold at FF is thin at both levels (+9.4 ps top, +12.7 ps tile, run 12),
+* Hold at FF is thin at both levels (+8.5 ps top, +12.7 ps tile, run 13),
   though met everywhere by sign-off.
 * Every top view that passes an SRAM rests on its typical view (section
   2.1), and the views leave out exceptions given with ``-through`` or
   ``-to``.
-* The pin order files were written from run 12 after its sign-off, and
-  ``make check-pins`` passed on them there, but the comparison is not yet
-  one of the own checks.
 * Ten mutants of the sign-off survive. By reading the RTL none of them
   changes an output, and no proof of them was completed.

@@ -33,6 +33,8 @@ produce the figure.
    11    2f1e9a4   top    sign-off     -         -         -         -         -      -            closure.rst
    12    d8c0d9e   tile   sign-off     +30.5     0         +12.7     6 edges   0      3,768        closure.rst
    12    d8c0d9e   top    sign-off     +46.6     0         +9.4      2 edges   0      4,625        closure.rst
+   13    644c748   tile   sign-off     +30.5     0         +12.7     6 edges   0      3,768        release_1_0.rst
+   13    644c748   top    sign-off     +52.1     0         +8.5      4 edges   0      4,642        release_1_0.rst
    ====  ========  =====  ===========  ========  ========  ========  ========  =====  ===========  ==========================
 
 Run 7 of the top failed two sign-off checks (ir and exceptions) and its
@@ -45,10 +47,16 @@ Run 9 signed off the layouts of run 8 again, after an RTL change that left
 both netlists the same byte for byte and cut the bench's time from 76 s to
 13 s; both levels ended in SIGNOFF PASS. ``signoff.csv`` holds the figures
 written by the sign-off command's ``--record``; runs 8 and 9 wrote the
-same figures, and run 12 wrote the present ones.
+same figures, and runs 12 and 13 wrote theirs in turn.
 
 Run 10 routed trial variants of the top (x1 to x3) without sign-off, with
 the flow's own figures at the final stage. Run 11 failed its tile's ir and
 its top's equiv, gatesim and rtl checks, and its slack figures were not
 kept. Run 12 is the clean ``make signoff`` that ended in SIGNOFF PASS on
 both levels. All three are recorded in ``closure.rst``.
+
+Run 13 is the sign-off of release 1.0: a clean ``make signoff`` of commit
+``644c748`` that ended in SIGNOFF PASS on both levels with every own check
+passing, followed by ``signoff run --release`` on each level. It is
+recorded in ``release_1_0.rst``, and ``signoff.csv`` now holds its
+figures.

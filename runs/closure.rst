@@ -318,3 +318,8 @@ before the session's landing.
 The pin order in ``doc/pins`` was written from run 12 after the run, and
 ``check-pins`` passed on it there, but the comparison is not yet one of
 the own checks.
+
+Run 13, the clean ``make signoff`` of commit ``644c748``, which holds
+``de68ed7``, passed every own check, the flat timing (+9.2 ps of hold at
+FF) and ``check-pins`` among them. It is recorded with release 1.0 in
+``release_1_0.rst``.

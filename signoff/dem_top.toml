@@ -32,6 +32,21 @@ mode     = "func"
 workload = "test=workload"
 
 # ============================================================================
+# Release 1.1 goals
+# ============================================================================
+# Run 13 signed off 4,641.6 um2 of cells and 77.29 mW.
+
+# Standard cells of the top, without fill, decap, taps and macros
+[[goal]]
+figure = "cell_area_um2"
+max    = 4410
+
+# Workload power at TT, tiles and SRAMs included
+[[goal]]
+figure = "power_mw"
+max    = 75.5
+
+# ============================================================================
 # Timing modes
 # ============================================================================
 

@@ -20,6 +20,9 @@ Kinds:
                                  instance, with no plusarg that the bench reads
   odd-prefix STAGE_DIR OUT_DIR   stage DEFs of the top with one hold buffer of the final
                                  DEF renamed to a prefix that no step of the flow gives
+  extra-holds STAGE_DIR COUNT OUT_DIR
+                                 stage DEFs of the top with COUNT more hold buffers in the
+                                 final DEF, each a copy of its first hold buffer
 """
 
 import json
@@ -203,6 +206,38 @@ def odd_prefix(stage_dir, out_dir):
     print("%s renamed patch%s in %d places" % (name, name[4:], count))
 
 
+def extra_holds(stage_dir, count, out_dir):
+    stages = ["2_floorplan", "3_3_place_gp", "3_place", "4_cts", "5_1_grt", "5_route", "6_final"]
+    if not count.isdigit() or int(count) == 0:
+        fail("the count of added hold buffers must be a positive whole number, not %s" % count)
+    os.makedirs(out_dir, exist_ok=True)
+    highest = -1
+    for stage in stages:
+        path = os.path.join(stage_dir, stage + ".def")
+        text = read(path)
+        numbers = [int(number) for number in re.findall(r"^[ \t]+- hold(\d+) ", text, re.M)]
+        highest = max(numbers + [highest])
+        if stage != "6_final":
+            write(os.path.join(out_dir, stage + ".def"), text)
+
+    # Copies of the first hold buffer, unconnected and on its place
+    header = re.search(r"^COMPONENTS (\d+) ;$", text, re.M)
+    end = text.find("\nEND COMPONENTS")
+    first = re.search(r"^[ \t]+- hold\d+ [^;]*;\n", text, re.M)
+    if not header or end < 0 or not first or first.start() > end:
+        fail("no hold buffer in the COMPONENTS of the final DEF of %s" % stage_dir)
+    model = first.group(0)
+    name = re.match(r"[ \t]+- (hold\d+) ", model).group(1)
+    copies = "".join(model.replace("- %s " % name, "- hold%d " % (highest + k), 1)
+                     for k in range(1, int(count) + 1))
+    total = int(header.group(1)) + int(count)
+    text = text[:header.start()] + "COMPONENTS %d ;" % total + text[header.end():end + 1] \
+        + copies + text[end + 1:]
+    write(os.path.join(out_dir, "6_final.def"), text)
+    print("%s hold buffers added as copies of %s, hold%d to hold%d"
+          % (count, name, highest + 1, highest + int(count)))
+
+
 KINDS = {
     "swap-cells": (swap_cells, 2),
     "cut-scan": (cut_scan, 3),
@@ -217,6 +252,7 @@ KINDS = {
     "lower-band": (lower_band, 2),
     "stuck-sram": (stuck_sram, 2),
     "odd-prefix": (odd_prefix, 2),
+    "extra-holds": (extra_holds, 3),
 }
 
 

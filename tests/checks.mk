@@ -52,7 +52,8 @@ $(CHECKS_DIR)/views/dem_top_3_place.v $(CHECKS_DIR)/views/dem_top_3_place.spef &
 
 .PHONY: own-checks own-checks-negative check-scan check-reset check-flat-timing \
         check-skew check-utilization check-slvt check-chains check-ir-drop \
-        check-latency check-mbist check-band check-pins repair-census repair-census-negative
+        check-latency check-mbist check-band check-pins repair-census repair-census-negative \
+        repair-census-bound-negative
 
 # ============================================================================
 # Scan shift
@@ -221,11 +222,16 @@ check-pins:
 # The census reads the stage DEFs and the synthesized netlist as they are:
 # a missing file fails it, and the DEFs are not written anew from the
 # databases here.
+#
+# Release 1.1 allows half the 14,492 cells that run 13's flow added to the
+# top (7,246), rounded up to 7,250. Taps, fill and decap are not counted.
 CENSUS_FILE    = $(CHECKS_DIR)/repair_census.txt
 CENSUS_NETLIST = build/dem_top/synth/dem_top.v
+CENSUS_MOST    = 7250
 
 repair-census:
-	python3 tests/repair_census.py --out $(CENSUS_FILE) $(CHECK_TOP_RESULTS) $(CENSUS_NETLIST)
+	python3 tests/repair_census.py --most $(CENSUS_MOST) --out $(CENSUS_FILE) \
+	  $(CHECK_TOP_RESULTS) $(CENSUS_NETLIST)
 
 # The census refuses a cell whose name no step of the flow gives (exit 2),
 # which is what it must do with this copy.
@@ -236,6 +242,19 @@ repair-census-negative:
 	if [ $$status -eq 2 ] && grep -q 'no step of the flow gives' $(NEGATIVE_DIR)/census.log; then \
 	  echo "caught: census-odd-prefix"; else echo "NOT CAUGHT: census-odd-prefix (exit $$status)"; exit 1; fi
 
+# A copy of the top with the bound's number of hold buffers and one more
+# added to its final DEF must fail the bound (exit 1), whatever the layout
+# had added before.
+repair-census-bound-negative:
+	mkdir -p $(NEGATIVE_DIR)
+	python3 tests/bad_inputs.py extra-holds $(CHECK_TOP_RESULTS) $$(( $(CENSUS_MOST) + 1 )) \
+	  $(NEGATIVE_DIR)/census_bound
+	status=0; python3 tests/repair_census.py --most $(CENSUS_MOST) $(NEGATIVE_DIR)/census_bound \
+	  $(CENSUS_NETLIST) > $(NEGATIVE_DIR)/census_bound.log 2>&1 || status=$$?; \
+	tail -1 $(NEGATIVE_DIR)/census_bound.log; \
+	if [ $$status -eq 1 ] && grep -q 'over the bound of $(CENSUS_MOST)$$' $(NEGATIVE_DIR)/census_bound.log; then \
+	  echo "caught: census-bound"; else echo "NOT CAUGHT: census-bound (exit $$status)"; exit 1; fi
+
 # ============================================================================
 # Every check
 # ============================================================================
@@ -244,7 +263,7 @@ repair-census-negative:
 # committed from run 12, which sign-off passed.
 OWN_CHECKS = check-scan-tile check-scan-top check-reset check-flat-timing check-skew \
              check-utilization-tile check-utilization-top check-slvt check-chains \
-             check-ir-drop check-latency check-mbist check-band check-pins
+             check-ir-drop check-latency check-mbist check-band check-pins repair-census
 
 own-checks:
 	@failed=""; for target in $(OWN_CHECKS); do \
@@ -351,6 +370,9 @@ own-checks-negative: $(TILE_NETLIST) $(TOP_NETLIST)
 	python3 tests/cases/move_pin.py $(CHECK_TOP_RESULTS)/6_final.def $(NEGATIVE_DIR)/moved_pin.def 'sel_data[5]' west
 	$(call expect_miss,python3 tests/check_floorplan.py top $(NEGATIVE_DIR)/moved_pin.def \
 	  flow/dem_top/config.mk $(KIT_LEFS) --pin-order $(PIN_ORDER_TOP) --pins-only,pin-order-moved)
+
+	@echo "== repair census, the bound's number of hold buffers and one more added to the final top"
+	$(MAKE) --no-print-directory repair-census-bound-negative || echo census-bound >> $(NEGATIVE_DIR)/missed
 
 	@if [ -s $(NEGATIVE_DIR)/missed ]; then \
 	  echo "OWN CHECKS NEGATIVE FAIL: not caught: $$(tr '\n' ' ' < $(NEGATIVE_DIR)/missed)"; exit 1; fi

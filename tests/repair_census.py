@@ -2,10 +2,12 @@
 # ----------------------------------------------------------------------------
 # repair_census.py  Cells added by the top's layout, by step and net
 # ----------------------------------------------------------------------------
-"""Usage: repair_census.py [--out FILE] STAGE_DIR SYNTH_NETLIST
+"""Usage: repair_census.py [--out FILE] [--most CELLS] STAGE_DIR SYNTH_NETLIST
 
 Compares the synthesized netlist of the top with the DEF of each layout
 stage in STAGE_DIR and prints the added cells by step, stage and net group.
+With --most, exit 1 if the cells added in the final top, taps, fill and
+decap left out, number more than CELLS.
 Exit 2 if an input is missing, a line can't be parsed or an added cell has
 a name that no step of the flow gives.
 """
@@ -461,27 +463,31 @@ def group_of(layout, inst, step, memo):
 # ============================================================================
 # Census
 # ============================================================================
-def census(stage_dir, netlist):
-    synthesized = read_netlist(netlist)
-    macros = {name for name, master in synthesized.items() if not master.endswith(tuple(
-        "_ASAP7_75t_" + vt for vt in ("L", "R", "SL")))}
-    stages = {}
-    for stage in STAGES:
-        stages[stage] = read_components(os.path.join(stage_dir, stage + ".def"))
-    final = stages["6_final"]
-    nets, ports = read_nets(os.path.join(stage_dir, "6_final.def"))
+def read_stages(stage_dir):
+    return {stage: read_components(os.path.join(stage_dir, stage + ".def")) for stage in STAGES}
 
-    # First stage and step of every cell that synthesis did not write
+
+def added_cells(stages, synthesized):
+    """Returns the first stage and the step of every cell that synthesis did not write."""
     first = {}
     steps = {}
-    masters = {}
     for stage in STAGES:
         for name, master in stages[stage].items():
             if name in synthesized or name in first:
                 continue
             first[name] = stage
-            masters[name] = master
             steps[name] = step_of(name, master, stage, synthesized)
+    return first, steps
+
+
+def census(stage_dir, netlist):
+    synthesized = read_netlist(netlist)
+    macros = {name for name, master in synthesized.items() if not master.endswith(tuple(
+        "_ASAP7_75t_" + vt for vt in ("L", "R", "SL")))}
+    stages = read_stages(stage_dir)
+    final = stages["6_final"]
+    nets, ports = read_nets(os.path.join(stage_dir, "6_final.def"))
+    first, steps = added_cells(stages, synthesized)
 
     layout = Layout(final, nets, ports, set(synthesized))
     layout.index_cells()
@@ -634,32 +640,50 @@ def report(result):
         balance, result["routed"], "balanced" if balance == result["routed"] else "NOT BALANCED"))
     lines.append("  removed synthesized cells by stage: " + ", ".join(
         "%s %d" % (stage, result["lost"][stage]) for stage in STAGES if result["lost"][stage]))
-    return "\n".join(lines) + "\n", balance == result["routed"]
+    return "\n".join(lines) + "\n", balance == result["routed"], added
 
 
 def main(argv):
-    out = None
-    if len(argv) >= 2 and argv[0] == "--out":
-        out = argv[1]
+    options = {"--out": None, "--most": None}
+    while len(argv) >= 2 and argv[0] in options:
+        options[argv[0]] = argv[1]
         argv = argv[2:]
     if len(argv) != 2:
         print(__doc__.strip())
         return 2
+    most = options["--most"]
+    if most is not None:
+        if not re.fullmatch(r"\d+", most):
+            print("repair census: ERROR --most takes a whole number of cells, not %s" % most)
+            return 2
+        most = int(most)
     try:
         result = census(argv[0], argv[1])
     except CensusError as error:
         print("repair census: ERROR %s" % error)
         return 2
-    text, balanced = report(result)
-    if out:
+    text, balanced, added = report(result)
+
+    # A bound is judged only on counts that balance
+    status = 0
+    if not balanced:
+        text += "repair census: ERROR the counts do not balance\n"
+        status = 2
+    elif most is not None and added > most:
+        text += "repair census: FAIL %d cells added by the layout flow, over the bound of %d\n" \
+            % (added, most)
+        status = 1
+    elif most is not None:
+        text += "repair census: PASS %d cells added by the layout flow, within the bound of %d\n" \
+            % (added, most)
+
+    if options["--out"]:
+        out = options["--out"]
         os.makedirs(os.path.dirname(os.path.abspath(out)), exist_ok=True)
         with open(out, "w") as handle:
             handle.write(text)
     sys.stdout.write(text)
-    if not balanced:
-        print("repair census: ERROR the counts do not balance")
-        return 2
-    return 0
+    return status
 
 
 if __name__ == "__main__":

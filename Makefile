@@ -281,12 +281,16 @@ HANDOFF_MODES  = func shift capture
 HANDOFF_CHAINS =
 HANDOFF_NOTES  = --note "the tile has no bist mode: it holds no SRAM, and func, shift and capture cover all its paths"
 endif
-HANDOFF_NOTES += --note "each mode SDC sources $(LEVEL)_common.sdc beside it and /opt/signoff/sdc.tcl, the sign-off port budget helper"
+HANDOFF_NOTES += --note "each mode SDC sources $(LEVEL)_common.sdc beside it and /opt/signoff/sdc.tcl, the sign-off port budget helper, which is not handed off"
+HANDOFF_NOTES += --note "$(LEVEL)_MODE_CORNER.sdc need no other file: they hold the helper's port budgets as figures of this layout at each corner"
 
+# Each mode SDC is also written stand-alone for every corner, timed on the
+# netlist and parasitics of the hand-off.
+STANDALONE_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEWS_CORNERS),$(LEVEL)_$(mode)_$(corner).sdc))
 HANDOFF_FILES = $(LEVEL).gds $(LEVEL).lef $(LEVEL).v $(LEVEL)_supply.v \
                 $(foreach corner,$(VIEWS_CORNERS),$(LEVEL)_$(corner).lib $(LEVEL)_$(corner).spef) \
                 $(foreach mode,$(HANDOFF_MODES),$(LEVEL)_$(mode).sdc) $(LEVEL)_common.sdc \
-                $(LEVEL)_views.sdc $(LEVEL).sdc $(LEVEL)_chains.csv $(LEVEL)_pins.csv
+                $(STANDALONE_SDCS) $(LEVEL)_views.sdc $(LEVEL).sdc $(LEVEL)_chains.csv $(LEVEL)_pins.csv
 
 handoff-level:
 	$(call run_named,handoff-level)
@@ -299,6 +303,17 @@ handoff-level:
 	  $(PNR_CMD) flow/handoff/write_supply_netlist.tcl > $(BUILD_DIR)/supply_netlist.log 2>&1 || \
 	  { tail -20 $(BUILD_DIR)/supply_netlist.log; exit 1; }
 	cp $(SDC) constraints/$(LEVEL)_*.sdc $(LEVEL_HANDOFF)/
+
+	mkdir -p $(BUILD_DIR)/handoff_sdc
+	for mode in $(HANDOFF_MODES); do for corner in $(VIEWS_CORNERS); do \
+	  log=$(BUILD_DIR)/handoff_sdc/$${mode}_$$corner.log; \
+	  STANDALONE_DESIGN=$(LEVEL) STANDALONE_MODE=$$mode STANDALONE_CORNER=$$corner \
+	    STANDALONE_NETLIST=$(LEVEL_HANDOFF)/$(LEVEL).v STANDALONE_SPEF=$(LEVEL_HANDOFF)/$(LEVEL)_$$corner.spef \
+	    STANDALONE_MACRO_LIBS="$(call views_macro_libs,$$corner)" STANDALONE_SDC=constraints/$(LEVEL)_$$mode.sdc \
+	    STANDALONE_OUT=$(LEVEL_HANDOFF)/$(LEVEL)_$${mode}_$$corner.sdc STANDALONE_RUN='$(HANDOFF_RUN)' \
+	    $(TIMER_CMD) flow/handoff/write_standalone_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  tail -1 $$log; \
+	done; done
 
 	python3 flow/handoff/scan_chains.py $(RESULTS)/$(LEVEL).chains $(RESULTS)/6_final.def \
 	  $(HANDOFF_CHAINS) --run '$(HANDOFF_RUN)' --out $(LEVEL_HANDOFF)/$(LEVEL)_chains.csv

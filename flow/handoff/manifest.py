@@ -21,11 +21,13 @@ import sys
 KINDS = [
     (r"\.gds$", "routed layout"),
     (r"\.lef$", "abstract"),
-    (r"_(slow|typical|fast)\.lib$", "timing view, {corner}"),
+    (r"_(?P<corner>slow|typical|fast)\.lib$", "timing view, {corner}"),
     (r"_supply\.v$", "final netlist with supply pins"),
     (r"\.v$", "final netlist"),
-    (r"_(slow|typical|fast)\.spef$", "parasitics, {corner} extraction"),
-    (r"_(func|shift|capture|bist)\.sdc$", "constraints, {mode} mode"),
+    (r"_(?P<corner>slow|typical|fast)\.spef$", "parasitics, {corner} extraction"),
+    (r"_(?P<mode>func|shift|capture|bist)_(?P<corner>slow|typical|fast)\.sdc$",
+     "stand-alone constraints, {mode} mode at {corner}"),
+    (r"_(?P<mode>func|shift|capture|bist)\.sdc$", "constraints, {mode} mode, with the sign-off helper"),
     (r"_common\.sdc$", "clocks and budgets sourced by every mode"),
     (r"_views\.sdc$", "constraints the timing views were written from"),
     (r"\.sdc$", "layout constraints"),
@@ -44,8 +46,8 @@ def kind_of(name):
     for pattern, text in KINDS:
         match = re.search(pattern, name)
         if match:
-            word = match.group(1) if match.groups() else ""
-            return text.format(corner=CORNERS.get(word, word), mode=word)
+            fields = match.groupdict("")
+            return text.format(corner=CORNERS.get(fields.get("corner"), ""), mode=fields.get("mode", ""))
     return "other"
 
 

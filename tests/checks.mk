@@ -52,8 +52,8 @@ $(CHECKS_DIR)/views/dem_top_3_place.v $(CHECKS_DIR)/views/dem_top_3_place.spef &
 
 .PHONY: own-checks own-checks-negative check-scan check-reset check-flat-timing \
         check-skew check-utilization check-slvt check-chains check-ir-drop \
-        check-latency check-mbist check-band check-pins repair-census repair-census-negative \
-        repair-census-bound-negative
+        check-latency check-mbist check-band check-pins check-handoff-sdc handoff-sdc-level \
+        repair-census repair-census-negative repair-census-bound-negative
 
 # ============================================================================
 # Scan shift
@@ -217,6 +217,39 @@ check-pins:
 	exit $$status
 
 # ============================================================================
+# Stand-alone constraints of the hand-off
+# ============================================================================
+# Each mode and corner of a level is timed twice on the handed-off netlist
+# and parasitics: with the project's mode SDC and with the stand-alone SDC
+# written from it. The worst setup and hold slack of every port must agree
+# within 0.5 ps. A session that stops leaves no table, and the comparison
+# then fails. The top takes the tile and the SRAM by their Liberty views.
+HANDOFF_SDC_DIR   = $(CHECKS_DIR)/handoff_sdc
+HANDOFF_SDC_LIMIT = 0.5
+
+# $(call port_slacks,LEVEL,CORNER,SDC,TABLE), logged beside the table
+port_slacks = $(VIEWS_ENV) SLACK_DESIGN=$(1) SLACK_CORNER=$(2) \
+              SLACK_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v SLACK_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef \
+              SLACK_MACRO_LIBS="$(if $(filter dem_top,$(1)),$(CHECK_SRAM_LIB) build/dem_tile/views/dem_tile_$(2).lib)" \
+              SLACK_SDC=$(3) SLACK_OUT=$(4) $(TIMER_CMD) tests/port_slacks.tcl > $(basename $(4)).log 2>&1 \
+              || tail -3 $(basename $(4)).log
+
+handoff-sdc-level:
+	rm -rf $(HANDOFF_SDC_DIR)/$(LEVEL) && mkdir -p $(HANDOFF_SDC_DIR)/$(LEVEL)
+	for mode in $(HANDOFF_MODES); do for corner in $(VIEWS_CORNERS); do \
+	  $(call port_slacks,$(LEVEL),$$corner,constraints/$(LEVEL)_$$mode.sdc,$(HANDOFF_SDC_DIR)/$(LEVEL)/project_$${mode}_$$corner.txt); \
+	  $(call port_slacks,$(LEVEL),$$corner,$(LEVEL_HANDOFF)/$(LEVEL)_$${mode}_$$corner.sdc,$(HANDOFF_SDC_DIR)/$(LEVEL)/standalone_$${mode}_$$corner.txt); \
+	done; done
+	python3 tests/compare_port_slacks.py $(HANDOFF_SDC_DIR)/$(LEVEL) --modes $(HANDOFF_MODES) \
+	  --corners $(VIEWS_CORNERS) --limit $(HANDOFF_SDC_LIMIT)
+
+check-handoff-sdc:
+	status=0; \
+	$(MAKE) --no-print-directory LEVEL=dem_tile handoff-sdc-level || status=1; \
+	$(MAKE) --no-print-directory LEVEL=dem_top handoff-sdc-level || status=1; \
+	exit $$status
+
+# ============================================================================
 # Repair census of the top
 # ============================================================================
 # The census reads the stage DEFs and the synthesized netlist as they are:
@@ -263,7 +296,8 @@ repair-census-bound-negative:
 # committed from run 12, which sign-off passed.
 OWN_CHECKS = check-scan-tile check-scan-top check-reset check-flat-timing check-skew \
              check-utilization-tile check-utilization-top check-slvt check-chains \
-             check-ir-drop check-latency check-mbist check-band check-pins repair-census
+             check-ir-drop check-latency check-mbist check-band check-pins repair-census \
+             check-handoff-sdc
 
 own-checks:
 	@failed=""; for target in $(OWN_CHECKS); do \

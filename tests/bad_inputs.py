@@ -23,6 +23,8 @@ Kinds:
   extra-holds STAGE_DIR COUNT OUT_DIR
                                  stage DEFs of the top with COUNT more hold buffers in the
                                  final DEF, each a copy of its first hold buffer
+  late-budget SDC OUT            stand-alone SDC whose first -max input delay of a sample
+                                 port is 5 ps later
 """
 
 import json
@@ -238,6 +240,18 @@ def extra_holds(stage_dir, count, out_dir):
           % (count, name, highest + 1, highest + int(count)))
 
 
+def late_budget(sdc, out):
+    pattern = re.compile(r"^set_input_delay (-?\d+(?:\.\d+)?) (.* -max \[get_ports \{(sample_[^}]*)\}\])$", re.M)
+    text = read(sdc)
+    match = pattern.search(text)
+    if not match:
+        fail("no -max input delay of a sample port in %s" % sdc)
+    figure = float(match.group(1)) + 5.0
+    text = text[:match.start()] + "set_input_delay %.4f %s" % (figure, match.group(2)) + text[match.end():]
+    write(out, text)
+    print("-max input delay of %s moved from %s to %.4f" % (match.group(3), match.group(1), figure))
+
+
 KINDS = {
     "swap-cells": (swap_cells, 2),
     "cut-scan": (cut_scan, 3),
@@ -253,6 +267,7 @@ KINDS = {
     "stuck-sram": (stuck_sram, 2),
     "odd-prefix": (odd_prefix, 2),
     "extra-holds": (extra_holds, 3),
+    "late-budget": (late_budget, 2),
 }
 
 

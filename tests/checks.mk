@@ -408,6 +408,14 @@ own-checks-negative: $(TILE_NETLIST) $(TOP_NETLIST)
 	@echo "== repair census, the bound's number of hold buffers and one more added to the final top"
 	$(MAKE) --no-print-directory repair-census-bound-negative || echo census-bound >> $(NEGATIVE_DIR)/missed
 
+	@echo "== hand-off constraints, one sample input budget of the tile's func mode at SS 5 ps later"
+	python3 tests/bad_inputs.py late-budget $(HANDOFF_DIR)/dem_tile/dem_tile_func_slow.sdc \
+	  $(NEGATIVE_DIR)/handoff_sdc/dem_tile_func_slow.sdc
+	$(call port_slacks,dem_tile,slow,constraints/dem_tile_func.sdc,$(NEGATIVE_DIR)/handoff_sdc/project_func_slow.txt)
+	$(call port_slacks,dem_tile,slow,$(NEGATIVE_DIR)/handoff_sdc/dem_tile_func_slow.sdc,$(NEGATIVE_DIR)/handoff_sdc/standalone_func_slow.txt)
+	$(call expect_miss,python3 tests/compare_port_slacks.py $(NEGATIVE_DIR)/handoff_sdc --modes func \
+	  --corners slow --limit $(HANDOFF_SDC_LIMIT),handoff-sdc-late-budget)
+
 	@if [ -s $(NEGATIVE_DIR)/missed ]; then \
 	  echo "OWN CHECKS NEGATIVE FAIL: not caught: $$(tr '\n' ' ' < $(NEGATIVE_DIR)/missed)"; exit 1; fi
 	@echo "OWN CHECKS NEGATIVE PASS: every check failed on its bad input"

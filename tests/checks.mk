@@ -222,7 +222,8 @@ check-pins:
 # Each mode and corner of a level is timed twice on the handed-off netlist
 # and parasitics: with the project's mode SDC and with the stand-alone SDC
 # written from it. The worst setup and hold slack of every port must agree
-# within 0.5 ps. A session that stops leaves no table, and the comparison
+# within 0.5 ps, and the stand-alone SDC may source nothing nor name a
+# reference pin. A session that stops leaves no table, and the comparison
 # then fails. The top takes the tile and the SRAM by their Liberty views.
 HANDOFF_SDC_DIR   = $(CHECKS_DIR)/handoff_sdc
 HANDOFF_SDC_LIMIT = 0.5
@@ -241,7 +242,7 @@ handoff-sdc-level:
 	  $(call port_slacks,$(LEVEL),$$corner,$(LEVEL_HANDOFF)/$(LEVEL)_$${mode}_$$corner.sdc,$(HANDOFF_SDC_DIR)/$(LEVEL)/standalone_$${mode}_$$corner.txt); \
 	done; done
 	python3 tests/compare_port_slacks.py $(HANDOFF_SDC_DIR)/$(LEVEL) --modes $(HANDOFF_MODES) \
-	  --corners $(VIEWS_CORNERS) --limit $(HANDOFF_SDC_LIMIT)
+	  --corners $(VIEWS_CORNERS) --level $(LEVEL) --sdc-dir $(LEVEL_HANDOFF) --limit $(HANDOFF_SDC_LIMIT)
 
 check-handoff-sdc:
 	status=0; \
@@ -414,7 +415,7 @@ own-checks-negative: $(TILE_NETLIST) $(TOP_NETLIST)
 	$(call port_slacks,dem_tile,slow,constraints/dem_tile_func.sdc,$(NEGATIVE_DIR)/handoff_sdc/project_func_slow.txt)
 	$(call port_slacks,dem_tile,slow,$(NEGATIVE_DIR)/handoff_sdc/dem_tile_func_slow.sdc,$(NEGATIVE_DIR)/handoff_sdc/standalone_func_slow.txt)
 	$(call expect_miss,python3 tests/compare_port_slacks.py $(NEGATIVE_DIR)/handoff_sdc --modes func \
-	  --corners slow --limit $(HANDOFF_SDC_LIMIT),handoff-sdc-late-budget)
+	  --corners slow --level dem_tile --sdc-dir $(NEGATIVE_DIR)/handoff_sdc --limit $(HANDOFF_SDC_LIMIT),handoff-sdc-late-budget)
 
 	@if [ -s $(NEGATIVE_DIR)/missed ]; then \
 	  echo "OWN CHECKS NEGATIVE FAIL: not caught: $$(tr '\n' ' ' < $(NEGATIVE_DIR)/missed)"; exit 1; fi

@@ -2,20 +2,25 @@
 # ----------------------------------------------------------------------------
 # compare_port_slacks.py  Port slacks of project and stand-alone SDCs
 # ----------------------------------------------------------------------------
-"""Usage: compare_port_slacks.py DIR --modes M... --corners C... [--limit PS]
+"""Usage: compare_port_slacks.py DIR --modes M... --corners C... --level LEVEL
+                               --sdc-dir SDC_DIR [--limit PS]
 
 Compares the tables project_MODE_CORNER.txt and standalone_MODE_CORNER.txt
 of DIR, written by tests/port_slacks.tcl: the worst setup and hold slack of
-every port, and of the whole design.
-Exit 0 when every slack agrees within the limit, 1 on a larger difference
-or a port that only one table holds, 2 when a table is missing or unread.
+every port, and of the whole design. Each SDC_DIR/LEVEL_MODE_CORNER.sdc must
+also stand alone: no source command, reference pin or port budget helper.
+Exit 0 when every slack agrees within the limit, 1 on a larger difference,
+a port that only one table holds or an SDC that needs another file, 2 when
+a table or SDC is missing or unread.
 """
 
 import argparse
 import os
+import re
 import sys
 
 SHOWN = 12
+OUTSIDE = re.compile(r"^\s*source\b|-reference_pin\b|\bat_mean_arrival\b|\bmean_clock_arrival\b|clock_arrival::")
 
 
 class CannotRun(Exception):
@@ -45,6 +50,16 @@ def read_table(path):
     return rows
 
 
+def outside_lines(path):
+    """Lines of an SDC that need a file or proc from outside it."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise CannotRun(str(error))
+    return [line.strip() for line in lines if not line.lstrip().startswith("#") and OUTSIDE.search(line)]
+
+
 def difference(project, standalone):
     """Absolute difference in ps; infinite where only one side is timed."""
     if project is None and standalone is None:
@@ -63,6 +78,8 @@ def main():
     parser.add_argument("dir")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--sdc-dir", required=True)
     parser.add_argument("--limit", type=float, default=0.5)
     args = parser.parse_args()
 
@@ -74,6 +91,10 @@ def main():
         for mode in args.modes:
             for corner in args.corners:
                 tag = "%s_%s" % (mode, corner)
+                sdc = os.path.join(args.sdc_dir, "%s_%s.sdc" % (args.level, tag))
+                for line in outside_lines(sdc):
+                    failures.append("%s %s: %s does not stand alone: %s" % (mode, corner, os.path.basename(sdc),
+                                                                              line[:80]))
                 project = read_table(os.path.join(args.dir, "project_%s.txt" % tag))
                 standalone = read_table(os.path.join(args.dir, "standalone_%s.txt" % tag))
                 for key in sorted(set(project) ^ set(standalone)):
@@ -106,7 +127,7 @@ def main():
     if len(failures) > SHOWN:
         print("  ... and %d more" % (len(failures) - SHOWN))
     if failures:
-        print("HANDOFF SDC FAIL: %d differences" % len(failures))
+        print("HANDOFF SDC FAIL: %d fault%s" % (len(failures), "" if len(failures) == 1 else "s"))
         return 1
     print("HANDOFF SDC PASS")
     return 0

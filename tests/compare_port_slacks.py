@@ -47,6 +47,8 @@ def read_table(path):
             raise CannotRun("unread slack in %s: %s" % (path, " ".join(words)))
     if int(lines[-1][1]) != len(rows):
         raise CannotRun("%s holds %d rows, its end line says %s" % (path, len(rows), lines[-1][1]))
+    if all(kind == "design" for kind, _ in rows):
+        raise CannotRun("%s holds no port" % path)
     return rows
 
 
@@ -92,7 +94,8 @@ def main():
             for corner in args.corners:
                 tag = "%s_%s" % (mode, corner)
                 sdc = os.path.join(args.sdc_dir, "%s_%s.sdc" % (args.level, tag))
-                for line in outside_lines(sdc):
+                outside = outside_lines(sdc)
+                for line in outside:
                     failures.append("%s %s: %s does not stand alone: %s" % (mode, corner, os.path.basename(sdc),
                                                                               line[:80]))
                 project = read_table(os.path.join(args.dir, "project_%s.txt" % tag))
@@ -112,7 +115,7 @@ def main():
                                 show(standalone[key][index])))
                 design = project.get(("design", "all"), (None, None))
                 ports = len([key for key in shared if key[0] != "design"])
-                miss = any(gap > args.limit for gap in largest) or set(project) != set(standalone)
+                miss = any(gap > args.limit for gap in largest) or set(project) != set(standalone) or outside
                 print("  %-8s %-8s %6d %11s %11s %11.3f %11.3f%s" % (mode, corner, ports, show(design[0]),
                                                                    show(design[1]), largest[0], largest[1],
                                                                    "  miss" if miss else ""))

@@ -25,6 +25,9 @@ Kinds:
                                  final DEF, each a copy of its first hold buffer
   late-budget SDC OUT            stand-alone SDC whose first -max input delay of a sample
                                  port is 5 ps later
+  cut-power-row SIGNOFF_DIR OUT_DIR
+                                 a sign-off run's report and power/instances.tsv with the
+                                 last field of one instance's row cut off
 """
 
 import json
@@ -252,6 +255,19 @@ def late_budget(sdc, out):
     print("-max input delay of %s moved from %s to %.4f" % (match.group(3), match.group(1), figure))
 
 
+def cut_power_row(signoff_dir, out_dir):
+    lines = read(os.path.join(signoff_dir, "power", "instances.tsv")).splitlines()
+    rows = [number for number, line in enumerate(lines) if line.count("\t") == 5]
+    if len(rows) < 2:
+        fail("no instance rows in the power run of %s" % signoff_dir)
+    number = rows[len(rows) // 2]
+    lines[number] = lines[number].rsplit("\t", 1)[0]
+    write(os.path.join(out_dir, "power", "instances.tsv"), "\n".join(lines) + "\n")
+    write(os.path.join(out_dir, "report.json"), read(os.path.join(signoff_dir, "report.json")))
+    print("row of %s cut to %d fields"
+          % (lines[number].split("\t")[0], lines[number].count("\t") + 1))
+
+
 KINDS = {
     "swap-cells": (swap_cells, 2),
     "cut-scan": (cut_scan, 3),
@@ -268,6 +284,7 @@ KINDS = {
     "odd-prefix": (odd_prefix, 2),
     "extra-holds": (extra_holds, 3),
     "late-budget": (late_budget, 2),
+    "cut-power-row": (cut_power_row, 2),
 }
 
 

@@ -53,7 +53,8 @@ $(CHECKS_DIR)/views/dem_top_3_place.v $(CHECKS_DIR)/views/dem_top_3_place.spef &
 .PHONY: own-checks own-checks-negative check-scan check-reset check-flat-timing \
         check-skew check-utilization check-slvt check-chains check-ir-drop \
         check-latency check-mbist check-band check-pins check-handoff-sdc handoff-sdc-level \
-        repair-census repair-census-negative repair-census-bound-negative
+        repair-census repair-census-negative repair-census-bound-negative \
+        power-split power-split-negative
 
 # ============================================================================
 # Scan shift
@@ -288,6 +289,30 @@ repair-census-bound-negative:
 	tail -1 $(NEGATIVE_DIR)/census_bound.log; \
 	if [ $$status -eq 1 ] && grep -q 'over the bound of $(CENSUS_MOST)$$' $(NEGATIVE_DIR)/census_bound.log; then \
 	  echo "caught: census-bound"; else echo "NOT CAUGHT: census-bound (exit $$status)"; exit 1; fi
+
+# ============================================================================
+# Power of the top by cell group
+# ============================================================================
+# The split reads the sign-off's own power run of the top, not a power
+# analysis of its own. Each tile counts at the power of the tile's own
+# run. A top run made with --only counted the tiles at 0 mW, and the
+# split then adds them.
+POWER_TOP_RUN     ?= build/signoff/dem_top
+POWER_TILE_REPORT ?= build/signoff/dem_tile/report.json
+POWER_SPLIT_FILE   = $(CHECKS_DIR)/power_split.txt
+POWER_SPLIT_INPUTS = $(POWER_TILE_REPORT) $(CHECK_TOP_RESULTS) $(CENSUS_NETLIST) signoff/dem_top.toml
+
+power-split:
+	python3 tests/power_split.py --out $(POWER_SPLIT_FILE) $(POWER_TOP_RUN) $(POWER_SPLIT_INPUTS)
+
+# A power run whose instance table has a row cut short must be refused (exit 2).
+power-split-negative:
+	mkdir -p $(NEGATIVE_DIR)
+	python3 tests/bad_inputs.py cut-power-row $(POWER_TOP_RUN) $(NEGATIVE_DIR)/power_run
+	status=0; python3 tests/power_split.py $(NEGATIVE_DIR)/power_run $(POWER_SPLIT_INPUTS) \
+	  > $(NEGATIVE_DIR)/power_split.log 2>&1 || status=$$?; cat $(NEGATIVE_DIR)/power_split.log; \
+	if [ $$status -eq 2 ] && grep -q 'line not understood' $(NEGATIVE_DIR)/power_split.log; then \
+	  echo "caught: power-split-cut-row"; else echo "NOT CAUGHT: power-split-cut-row (exit $$status)"; exit 1; fi
 
 # ============================================================================
 # Every check

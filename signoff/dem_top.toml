@@ -41,7 +41,8 @@ workload = "test=workload"
 figure = "cell_area_um2"
 max    = 4410
 
-# Workload power at TT, tiles and SRAMs included
+# Workload power at TT, tiles and SRAMs included. The top's runs made with
+# --only counted the tiles at 0 mW, so only a whole run judges this goal.
 [[goal]]
 figure = "power_mw"
 max    = 75.5

@@ -33,10 +33,15 @@ RUN_SYNTH      = SYNTH_TOP='$(LEVEL)' \
 # are not readable by openroad, so each stage is also written as DEF.
 FLOW_TOOLS     = OPENROAD_EXE=$(PNR_EXE) \
                  BAND_ROUTING_TCL=$(CURDIR)/tools/band_routing.tcl \
-                 REPAIR_SETTINGS_TCL=$(CURDIR)/tools/repair_settings.tcl
+                 REPAIR_SETTINGS_TCL=$(CURDIR)/tools/repair_settings.tcl \
+                 HOLD_REPAIR_TCL=$(CURDIR)/tools/hold_repair.tcl \
+                 CTS_TOOL_ARGS=-latency_as_skew
 
 # Hooks in the router's own commands, sourced by the layout scripts
 FLOW_HOOKS     = tools/band_routing.tcl tools/repair_settings.tcl
+ifeq ($(LEVEL),dem_top)
+FLOW_HOOKS    += tools/hold_repair.tcl
+endif
 PNR_CMD        = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
 
 # ----------------------------------------------------------------------------

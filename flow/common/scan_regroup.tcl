@@ -5,8 +5,11 @@
 # A shift hop between two leaves of the tree needs hold buffers wherever the
 # capture leaf is clocked later, and a hop inside one leaf needs none. Each
 # run of a chain between lockup latches keeps its flops and its two ends,
-# and its inner flops are put in order leaf by leaf. A synchronizer's first
-# stage keeps its second stage right behind it.
+# and its inner flops are put in order leaf by leaf, preferring to step onto
+# a leaf clocked no later. A synchronizer's first stage keeps its second
+# stage right behind it. Arrivals come from clock_levels.tcl, sourced
+# before, and SCAN_REGROUP_RISE is the wire in um that a hop onto a later
+# leaf must save.
 set block [ord::get_db_block]
 
 proc regroup_inst {name} {
@@ -40,8 +43,30 @@ proc regroup_partner {name} {
   return ""
 }
 
-# Inner flops of one run in leaf order, between the fixed head and tail
-proc regroup_run {run} {
+# Leaf arrival at the slow corner, midway between early and late, of
+# whichever clock the leaf carries
+proc regroup_arrival {leaf name} {
+  if {![info exists ::regroup_arrivals($leaf)]} {
+    set pin [get_pins "$name/CLK"]
+    foreach clock {dac_clk hclk} {
+      if {![catch {clock_pin_arrival $pin $clock slow} arrival]} {
+        set ::regroup_arrivals($leaf) $arrival
+        break
+      }
+    }
+    if {![info exists ::regroup_arrivals($leaf)]} {
+      error "scan regroup: no clock arrival at $name/CLK"
+    }
+  }
+  return $::regroup_arrivals($leaf)
+}
+
+# Inner flops of one run, between the fixed head and tail. Each flop takes
+# the nearest one left in its own leaf while that has flops, and the tail's
+# leaf comes last. Between leaves the nearest flop is taken, but a hop onto
+# a leaf clocked later costs the given distance in database units more, so
+# that it is taken only where it saves that much wire.
+proc regroup_run {run rise_cost} {
   set head [list [lindex $run 0]]
   set tail [list [lindex $run end]]
   set inner [lrange $run 1 end-1]
@@ -67,6 +92,7 @@ proc regroup_run {run} {
   }
 
   set leaf [regroup_leaf [lindex $head end]]
+  set arrival [regroup_arrival $leaf [lindex $head end]]
   set here [regroup_place [lindex $head end]]
   set last_leaf [regroup_leaf [lindex $tail 0]]
   set order {}
@@ -81,14 +107,18 @@ proc regroup_run {run} {
     set best_cost ""
     set k 0
     foreach unit $units {
-      set unit_leaf [regroup_leaf [lindex $unit 0]]
-      set cost [regroup_distance $here [regroup_place [lindex $unit 0]]]
+      set name [lindex $unit 0]
+      set unit_leaf [regroup_leaf $name]
+      set cost [regroup_distance $here [regroup_place $name]]
       if {$unit_leaf ne $leaf} {
         if {$unit_leaf eq $last_leaf && $others_left} {
           incr k
           continue
         }
         set cost [expr {$cost + 1000000000}]
+        if {[regroup_arrival $unit_leaf $name] > $arrival} {
+          set cost [expr {$cost + $rise_cost}]
+        }
       }
       if {$best_cost eq "" || $cost < $best_cost} {
         set best $k
@@ -100,6 +130,7 @@ proc regroup_run {run} {
     set units [lreplace $units $best $best]
     lappend order {*}$unit
     set leaf [regroup_leaf [lindex $unit 0]]
+    set arrival [regroup_arrival $leaf [lindex $unit 0]]
     set here [regroup_place [lindex $unit end]]
   }
   return [concat $head $order $tail]
@@ -115,6 +146,21 @@ proc regroup_hops {names} {
   return $hops
 }
 
+# Hops onto a leaf clocked later than the one they leave
+proc regroup_later_hops {names} {
+  set hops 0
+  for {set k 1} {$k < [llength $names]} {incr k} {
+    set from [lindex $names [expr {$k - 1}]]
+    set to [lindex $names $k]
+    set from_leaf [regroup_leaf $from]
+    set to_leaf [regroup_leaf $to]
+    if {$from_leaf ne $to_leaf && [regroup_arrival $to_leaf $to] > [regroup_arrival $from_leaf $from]} {
+      incr hops
+    }
+  }
+  return $hops
+}
+
 # ============================================================================
 # Chains
 # ============================================================================
@@ -124,6 +170,8 @@ close $chain_file
 
 set before 0
 set after 0
+set later_before 0
+set later_after 0
 set rewired 0
 set written {}
 foreach line $lines {
@@ -141,8 +189,10 @@ foreach line $lines {
     }
     if {[llength $run] > 3} {
       incr before [regroup_hops $run]
-      set ordered [regroup_run $run]
+      incr later_before [regroup_later_hops $run]
+      set ordered [regroup_run $run [expr {round($::env(SCAN_REGROUP_RISE) * [$block getDbUnitsPerMicron])}]]
       incr after [regroup_hops $ordered]
+      incr later_after [regroup_later_hops $ordered]
       if {[lsort $ordered] ne [lsort $run]} {
         error "scan regroup: a run lost or gained flops"
       }
@@ -174,3 +224,4 @@ set chain_file [open $::env(SCAN_CHAIN_FILE) w]
 puts $chain_file [join $written "\n"]
 close $chain_file
 puts "scan regroup: hops between clock leaves $before before, $after after; $rewired scan inputs rewired"
+puts "scan regroup: hops onto a later leaf $later_before before, $later_after after"

@@ -85,7 +85,11 @@ export TOP_BUMP_PAD   = 16.0
 # ============================================================================
 # Placement
 # ============================================================================
+# Timing-driven placement keeps none of its own buffers. Those it put in at
+# an overflow of 0.3 sat where the cells were still piled up, and later steps
+# took 2,260 of them out again.
 export PLACE_DENSITY         = 0.55
+export GPL_KEEP_OVERFLOW     = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/post_detail_place.tcl
 export MIN_ROUTING_LAYER     = M2
@@ -106,6 +110,7 @@ export SCAN_END_LOCKUP  = 0
 export SCAN_PORT_CLOCK  = dac_clk
 export SCAN_SKIP        = u_tap.*
 export SCAN_NO_END      = *sync_0*
+export SCAN_REGROUP_RISE = 40
 export SCAN_CHAIN_FILE  = $(RESULTS_DIR)/dem_top.chains
 
 # ============================================================================
@@ -113,9 +118,14 @@ export SCAN_CHAIN_FILE  = $(RESULTS_DIR)/dem_top.chains
 # ============================================================================
 # The SRAM clock pins leave the dac_clk net for the tree build and join the
 # register tree after it. The tiles stay on the tree, which delivers their
-# pins early by the insertion delay of the tile's timing view.
-export CTS_ARGS               = -buf_list BUFx12f_ASAP7_75t_L -max_skew 30
+# pins early by the insertion delay of the tile's timing view. The input
+# registers are built TOP_INPUT_CLOCK_LEAD ps ahead of the tree and the
+# output registers TOP_OUTPUT_CLOCK_LAG ps behind it, as pin latencies that
+# the tree builder turns into skew (CTS_TOOL_ARGS).
+export CTS_ARGS               = -buf_list BUFx12f_ASAP7_75t_L -max_skew 30 $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_INPUT_CLOCK_LEAD   = 20
+export TOP_OUTPUT_CLOCK_LAG   = 15
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_SDC_FILE           = $(FLOW_SDC)
@@ -123,14 +133,19 @@ export TOP_SDC_FILE           = $(FLOW_SDC)
 # ============================================================================
 # Repair
 # ============================================================================
+# Hold is repaired to 4 ps beyond the specified uncertainty on estimated
+# wires, and the routed ECO stage keeps 3 ps on extracted ones. A margin of
+# 10 ps padded most scan hops between leaves of the tree.
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN  = 10
+export HOLD_SLACK_MARGIN  = 4
 
 # ============================================================================
 # Routing
 # ============================================================================
-export MIN_CLK_ROUTING_LAYER = M4
-export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
-export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW_DIR)/pre_final.tcl
-export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/post_final.tcl
+# The stock repair on global routes is replaced by post_global_route.tcl.
+export MIN_CLK_ROUTING_LAYER   = M4
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/post_global_route.tcl
+export PRE_FINAL_REPORT_TCL    = $(TOP_FLOW_DIR)/pre_final.tcl
+export POST_FINAL_REPORT_TCL   = $(TOP_FLOW_DIR)/post_final.tcl
 

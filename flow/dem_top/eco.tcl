@@ -30,6 +30,10 @@ if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
 set_propagated_clock [all_clocks]
 source $::env(PROJECT_DIR)/flow/common/asap7_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+set ::hold_repair_options {}
+if {[info exists ::env(HOLD_REPAIR_TCL)] && $::env(HOLD_REPAIR_TCL) ne ""} {
+  source $::env(HOLD_REPAIR_TCL)
+}
 
 # make eco-top ECO_PARASITICS=build/signoff/NAME/parasitics repairs on the
 # parasitics of a sign-off run on this same database, so that the repair
@@ -73,17 +77,16 @@ foreach net [$block getNets] {
 # ============================================================================
 # Repair
 # ============================================================================
-# Hold is repaired with no margin: the flow's own margin of 10 ps would pad
-# about a thousand more paths and cost 15 ps of setup. repair_design is left
-# out because it buffers the selection wires across the east tiles against
-# crosstalk, which cost 60 ps on them, and sign-off finds no slew or load to
-# repair.
+# Hold is repaired to 3 ps on the extracted wires, which sign-off has read
+# about a picosecond thinner. repair_design is left out because it buffers
+# the selection wires across the east tiles against crosstalk, which cost
+# 60 ps on them, and sign-off finds no slew or load to repair.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 remove_fillers
 global_route -start_incremental
 
-repair_timing -setup_margin 5 -hold_margin 0
+repair_timing -setup_margin 5 -hold_margin 3 {*}$::hold_repair_options
 detailed_placement
 check_placement
 

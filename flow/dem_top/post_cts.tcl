@@ -116,7 +116,11 @@ estimate_parasitics -placement
 # ============================================================================
 # Repair and legalization
 # ============================================================================
-repair_timing_helper
+set ::hold_repair_options {}
+if {[info exists ::env(HOLD_REPAIR_TCL)] && $::env(HOLD_REPAIR_TCL) ne ""} {
+  source $::env(HOLD_REPAIR_TCL)
+}
+repair_timing_helper {*}$::hold_repair_options
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -16,3 +16,25 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 puts "pre_cts: [llength $::sram_clock_pins] SRAM clock pins taken off the clock net"
+
+# ============================================================================
+# Input registers ahead of the mean
+# ============================================================================
+# The sample and feedback budgets count from a register near the mean clock
+# arrival, whose early clock path meets the input register's late one with
+# no common path credited, so a minimum input delay of 0 left about 40 ps of
+# hold to pad on every bit. The input registers are built this much ahead
+# of the tree instead, well within the port registers' skew limit of 5% of
+# the period. The tree builder turns the latency into skew and removes it.
+set input_register_pins [get_pins -of_objects [get_cells {u_in_regs.sample_* u_in_regs.fb_*}] \
+  -filter "name == CLK"]
+set_clock_latency -$::env(TOP_INPUT_CLOCK_LEAD) $input_register_pins
+puts "pre_cts: [llength $input_register_pins] input registers asked $::env(TOP_INPUT_CLOCK_LEAD) ps ahead"
+
+# The output registers are built a little behind the tree for the same
+# reason: an output budget's minimum delay of 0 counts from the reference
+# register's late arrival, and the selection of the east tiles arrives
+# over a short wire.
+set output_register_pins [get_pins -of_objects [get_cells u_out_regs.*] -filter "name == CLK"]
+set_clock_latency $::env(TOP_OUTPUT_CLOCK_LAG) $output_register_pins
+puts "pre_cts: [llength $output_register_pins] output registers asked $::env(TOP_OUTPUT_CLOCK_LAG) ps behind"

@@ -43,6 +43,7 @@ class CensusError(Exception):
 # therefore looked up by the name and the stage where the cell first appears.
 STEP_NAMES = [
     ("ports",      "port buffers"),
+    ("planned",    "planned repeaters"),
     ("slew_place", "slew and load, placement"),
     ("slew_route", "slew and load, global route"),
     ("setup",      "setup repair"),
@@ -74,6 +75,7 @@ PREFIX_STEPS = [
     (r"hclk_delay_\d+",     {"4_cts": "clock_delay"}),
     (r"clock_skew_\w+",     {"4_cts": "clock_delay"}),
     (r"scan_lockup_\w+",    {"3_3_place_gp": "scan"}),
+    (r"scan_enable_\d+_\d+", {"3_3_place_gp": "planned"}),
     (r"scan_out_buffer_\d+", {"3_3_place_gp": "scan"}),
     (r"PHY_EDGE_ROW_\w+",   {"2_floorplan": "taps"}),
     (r"TAP_TAPCELL_ROW_\w+", {"2_floorplan": "taps"}),
@@ -563,7 +565,7 @@ def census(stage_dir, netlist):
 def report(result):
     lines = []
     step_keys = [key for key, _ in STEP_NAMES]
-    short = {"ports": "ports", "slew_place": "slew pl", "slew_route": "slew grt",
+    short = {"ports": "ports", "planned": "planned", "slew_place": "slew pl", "slew_route": "slew grt",
              "setup": "setup", "hold": "hold", "clock": "clock", "clock_delay": "delay",
              "scan": "scan", "ties": "ties"}
     table = result["table"]

@@ -102,16 +102,19 @@ export MAX_ROUTING_LAYER     = M7
 # chains take the ports after them, start and end on dac_clk flops, and
 # change clock group only through lockup latches. The TAP holds the test
 # configuration and is not scanned.
-export SCAN_ENABLE_PORT = scan_en
-export SCAN_CHAINS      = 26
-export SCAN_FIRST_PORT  = 152
-export SCAN_MAX_LENGTH  = 256
-export SCAN_END_LOCKUP  = 0
-export SCAN_PORT_CLOCK  = dac_clk
-export SCAN_SKIP        = u_tap.*
-export SCAN_NO_END      = *sync_0*
-export SCAN_REGROUP_RISE = 40
-export SCAN_CHAIN_FILE  = $(RESULTS_DIR)/dem_top.chains
+export SCAN_ENABLE_PORT   = scan_en
+export SCAN_CHAINS        = 26
+export SCAN_FIRST_PORT    = 152
+export SCAN_MAX_LENGTH    = 256
+export SCAN_END_LOCKUP    = 0
+export SCAN_PORT_CLOCK    = dac_clk
+export SCAN_SKIP          = u_tap.*
+export SCAN_NO_END        = *sync_0*
+export SCAN_REGROUP_RISE  = 40
+export SCAN_ENABLE_FANOUT = 32
+export SCAN_ENABLE_LEAF   = BUFx4f_ASAP7_75t_R
+export SCAN_ENABLE_TRUNK  = BUFx12f_ASAP7_75t_R
+export SCAN_CHAIN_FILE    = $(RESULTS_DIR)/dem_top.chains
 
 # ============================================================================
 # Clock tree
@@ -133,11 +136,11 @@ export TOP_SDC_FILE           = $(FLOW_SDC)
 # ============================================================================
 # Repair
 # ============================================================================
-# Hold is repaired to 4 ps beyond the specified uncertainty on estimated
+# Hold is repaired to 2 ps beyond the specified uncertainty on estimated
 # wires, and the routed ECO stage keeps 3 ps on extracted ones. A margin of
 # 10 ps padded most scan hops between leaves of the tree.
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN  = 4
+export HOLD_SLACK_MARGIN  = 2
 
 # ============================================================================
 # Routing

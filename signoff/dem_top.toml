@@ -217,3 +217,15 @@ names  = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]",
           "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]",
           "ahb_hwdata[31]"]
 reason = "the slave treats SEQ like NONSEQ, so HTRANS[0] is not needed, and no writable register is wider than 16 bits"
+
+# ============================================================================
+# Mutants
+# ============================================================================
+# The proof of a survivor builds the whole top with eight flattened tiles
+# twice at once, and the rounding tables of the split trees took 21 to
+# 22 GB in each, so the machine's 47 GB ran out during constant folding.
+# The tile's own sign-off draws its mutants over this module.
+
+[[mutants.keep]]
+module = "dem_split_subtree"
+reason = "the rounding tables of eight tiles expand to 22 GB in the top's proof model, and the tile's own sign-off draws its mutants over this module"

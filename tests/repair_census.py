@@ -46,6 +46,7 @@ STEP_NAMES = [
     ("planned",    "planned repeaters"),
     ("slew_place", "slew and load, placement"),
     ("slew_route", "slew and load, global route"),
+    ("slew_eco",   "slew and load, ECO"),
     ("setup",      "setup repair"),
     ("hold",       "hold repair"),
     ("clock",      "clock tree"),
@@ -69,6 +70,7 @@ PREFIX_STEPS = [
                              "6_final": "setup"}),
     (r"remap\d+",           {"3_place": "setup", "4_cts": "setup", "5_1_grt": "setup",
                              "6_final": "setup"}),
+    (r"eco_limit\d+",       {"6_final": "slew_eco"}),
     (r"hold\d+",            {"3_place": "hold", "4_cts": "hold", "5_1_grt": "hold", "6_final": "hold"}),
     (r"clkbuf_\w+",         {"4_cts": "clock"}),
     (r"clkload\d+",         {"4_cts": "clock"}),
@@ -565,7 +567,7 @@ def census(stage_dir, netlist):
 def report(result):
     lines = []
     step_keys = [key for key, _ in STEP_NAMES]
-    short = {"ports": "ports", "planned": "planned", "slew_place": "slew pl", "slew_route": "slew grt",
+    short = {"ports": "ports", "planned": "planned", "slew_place": "slew pl", "slew_route": "slew grt", "slew_eco": "slew eco",
              "setup": "setup", "hold": "hold", "clock": "clock", "clock_delay": "delay",
              "scan": "scan", "ties": "ties"}
     table = result["table"]

@@ -112,7 +112,7 @@ export SCAN_SKIP          = u_tap.*
 export SCAN_NO_END        = *sync_0*
 export SCAN_REGROUP_RISE  = 40
 export SCAN_ENABLE_FANOUT = 32
-export SCAN_ENABLE_LEAF   = BUFx4f_ASAP7_75t_R
+export SCAN_ENABLE_LEAF   = BUFx6f_ASAP7_75t_R
 export SCAN_ENABLE_TRUNK  = BUFx12f_ASAP7_75t_R
 export SCAN_CHAIN_FILE    = $(RESULTS_DIR)/dem_top.chains
 
@@ -124,8 +124,9 @@ export SCAN_CHAIN_FILE    = $(RESULTS_DIR)/dem_top.chains
 # pins early by the insertion delay of the tile's timing view. The input
 # registers are built TOP_INPUT_CLOCK_LEAD ps ahead of the tree and the
 # output registers TOP_OUTPUT_CLOCK_LAG ps behind it, as pin latencies that
-# the tree builder turns into skew (CTS_TOOL_ARGS).
-export CTS_ARGS               = -buf_list BUFx12f_ASAP7_75t_L -max_skew 30 $(CTS_TOOL_ARGS)
+# the tree builder turns into skew (CTS_TOOL_ARGS). The builder sizes each
+# cell by its load; a tree of BUFx12f alone took 0.4 mW more in a trial.
+export CTS_ARGS               = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 30 $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_INPUT_CLOCK_LEAD   = 20
 export TOP_OUTPUT_CLOCK_LAG   = 15

@@ -30,6 +30,15 @@ if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
 set_propagated_clock [all_clocks]
 source $::env(PROJECT_DIR)/flow/common/asap7_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Sample and feedback inputs
+# Sign-off's timer takes another register near the mean as the budgets'
+# reference, which arrives about 4 ps later at FF than the one taken here,
+# so it reads hold on these inputs that much thinner (a trial build with
+# 3.3 ps here missed by 0.4 ps on sample_data[95] at sign-off). The ECO
+# asks 4 ps more hold on them.
+set input_reference [at_mean_arrival dac_clk]
+set_input_delay {*}$input_reference -min -4 [get_ports {sample_* fb_*}]
 set ::hold_repair_options {}
 if {[info exists ::env(HOLD_REPAIR_TCL)] && $::env(HOLD_REPAIR_TCL) ne ""} {
   source $::env(HOLD_REPAIR_TCL)
@@ -67,6 +76,7 @@ proc net_signature {net} {
 }
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 set before [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK}} {
@@ -85,6 +95,58 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 remove_fillers
 global_route -start_incremental
+
+# ============================================================================
+# Slew and load on the extracted wires
+# ============================================================================
+# The stock repair on global routes is skipped (config.mk), and a few long
+# nets, such as scan steps driven by a flop's QN, break a slew or load
+# limit only once routed. Each such net gets one buffer at the centre of its
+# pins, behind its driver. Nets kept from repair are left alone and listed.
+# Slew is held to 225 ps here against the constraints' 250 ps, because
+# sign-off read some slews 2 to 3% higher than this stage.
+proc eco_limit_pins {} {
+  set_max_transition 225 [current_design]
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set limit_nets {}
+foreach pin [eco_limit_pins] {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  if {$net ne ""} {
+    lappend limit_nets [get_full_name $net]
+  }
+}
+set limit_nets [lsort -unique $limit_nets]
+set buffered 0
+foreach name $limit_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+    puts "eco: $name breaks a limit and is kept from repair"
+    continue
+  }
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  set location [list [expr {$x / double($count) / $dbu}] [expr {$y / double($count) / $dbu}]]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets $name] \
+    -location $location -buffer_name eco_limit -net_name eco_limit
+  incr buffered
+}
+puts "eco: [llength $limit_nets] nets over a slew or load limit, $buffered buffered"
 
 repair_timing -setup_margin 5 -hold_margin 3 {*}$::hold_repair_options
 detailed_placement

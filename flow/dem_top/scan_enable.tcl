@@ -8,7 +8,8 @@
 # at most SCAN_ENABLE_FANOUT as will do, each with a buffer at its centre,
 # and those buffers in turn into groups of at most eight, until eight or
 # fewer are left on the port buffer's net, which repair then finishes. The
-# planned nets are kept from repair.
+# nets of the lowest level are kept from repair, and repair may buffer the
+# longer nets above them.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -80,7 +81,9 @@ while {[llength $items] > 8} {
     set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap item $group {lindex $item 2}] \
       -location [scan_enable_center $group] -buffer_name $name -net_name $name]
     set buffer [$block findInst [get_full_name $buffer]]
-    [[$buffer findITerm Y] getNet] setDoNotTouch 1
+    if {$level == 0} {
+      [[$buffer findITerm Y] getNet] setDoNotTouch 1
+    }
     lassign [scan_enable_center $group] x y
     lappend next [list $x $y [get_pins [$buffer getName]/A]]
     incr added

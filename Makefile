@@ -52,7 +52,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
 .PHONY: all synth floorplan global-place place cts global-route route final \
-        eco views write-views picture check clean ci handoff handoff-files handoff-level \
+        eco views write-views picture check clean ci handoff handoff-files handoff-level standalone-sdcs \
         pin-order-docs signoff runs-pictures
 all: final views
 
@@ -284,13 +284,30 @@ endif
 HANDOFF_NOTES += --note "each mode SDC sources $(LEVEL)_common.sdc beside it and /opt/signoff/sdc.tcl, the sign-off port budget helper, which is not handed off"
 HANDOFF_NOTES += --note "$(LEVEL)_MODE_CORNER.sdc need no other file: they hold the helper's port budgets as figures of this layout at each corner"
 
-# Each mode SDC is also written stand-alone for every corner, timed on the
-# netlist and parasitics of the hand-off.
+# Each mode SDC is also written stand-alone for every corner, timed in
+# OpenROAD on the netlist and parasitics of the hand-off, which links the
+# netlist against LEF.
 STANDALONE_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEWS_CORNERS),$(LEVEL)_$(mode)_$(corner).sdc))
+STANDALONE_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef \
+                  $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(if $(filter dem_top,$(LEVEL)),$(LEF_DIR)/fakeram7_256x32.lef build/dem_tile/views/dem_tile.lef)
 HANDOFF_FILES = $(LEVEL).gds $(LEVEL).lef $(LEVEL).v $(LEVEL)_supply.v \
                 $(foreach corner,$(VIEWS_CORNERS),$(LEVEL)_$(corner).lib $(LEVEL)_$(corner).spef) \
                 $(foreach mode,$(HANDOFF_MODES),$(LEVEL)_$(mode).sdc) $(LEVEL)_common.sdc \
                 $(STANDALONE_SDCS) $(LEVEL)_views.sdc $(LEVEL).sdc $(LEVEL)_chains.csv $(LEVEL)_pins.csv
+
+standalone-sdcs: $(addprefix $(LEVEL_HANDOFF)/,$(STANDALONE_SDCS))
+
+$(addprefix $(LEVEL_HANDOFF)/,$(STANDALONE_SDCS)): $(LEVEL_HANDOFF)/$(LEVEL)_%.sdc:
+	@log=$(BUILD_DIR)/handoff_sdc/$*.log; \
+	corner=$(lastword $(subst _, ,$*)); \
+	STANDALONE_DESIGN=$(LEVEL) STANDALONE_MODE=$(firstword $(subst _, ,$*)) STANDALONE_CORNER=$$corner \
+	  STANDALONE_NETLIST=$(LEVEL_HANDOFF)/$(LEVEL).v STANDALONE_SPEF=$(LEVEL_HANDOFF)/$(LEVEL)_$$corner.spef \
+	  STANDALONE_LEFS="$(STANDALONE_LEFS)" STANDALONE_MACRO_LIBS="$(call views_macro_libs,$$corner)" \
+	  STANDALONE_SDC=constraints/$(LEVEL)_$(firstword $(subst _, ,$*)).sdc STANDALONE_OUT=$@ \
+	  STANDALONE_RUN='$(HANDOFF_RUN)' $(OPEN_TIMER_CMD) flow/handoff/write_standalone_sdc.tcl > $$log 2>&1 \
+	  || { tail -20 $$log; exit 1; }; \
+	tail -1 $$log
 
 handoff-level:
 	$(call run_named,handoff-level)
@@ -305,15 +322,9 @@ handoff-level:
 	cp $(SDC) constraints/$(LEVEL)_*.sdc $(LEVEL_HANDOFF)/
 
 	mkdir -p $(BUILD_DIR)/handoff_sdc
-	for mode in $(HANDOFF_MODES); do for corner in $(VIEWS_CORNERS); do \
-	  log=$(BUILD_DIR)/handoff_sdc/$${mode}_$$corner.log; \
-	  STANDALONE_DESIGN=$(LEVEL) STANDALONE_MODE=$$mode STANDALONE_CORNER=$$corner \
-	    STANDALONE_NETLIST=$(LEVEL_HANDOFF)/$(LEVEL).v STANDALONE_SPEF=$(LEVEL_HANDOFF)/$(LEVEL)_$$corner.spef \
-	    STANDALONE_MACRO_LIBS="$(call views_macro_libs,$$corner)" STANDALONE_SDC=constraints/$(LEVEL)_$$mode.sdc \
-	    STANDALONE_OUT=$(LEVEL_HANDOFF)/$(LEVEL)_$${mode}_$$corner.sdc STANDALONE_RUN='$(HANDOFF_RUN)' \
-	    $(TIMER_CMD) flow/handoff/write_standalone_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	  tail -1 $$log; \
-	done; done
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(OPEN_TIMER_JOBS) LEVEL=$(LEVEL) standalone-sdcs || exit 1; \
+	echo "standalone: $(words $(STANDALONE_SDCS)) sessions of $(LEVEL), $(OPEN_TIMER_JOBS) at once, $$(( $$(date +%s) - start )) s"
 
 	python3 flow/handoff/scan_chains.py $(RESULTS)/$(LEVEL).chains $(RESULTS)/6_final.def \
 	  $(HANDOFF_CHAINS) --run '$(HANDOFF_RUN)' --out $(LEVEL_HANDOFF)/$(LEVEL)_chains.csv

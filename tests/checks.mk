@@ -4,6 +4,18 @@
 
 include tools/checks.mk
 
+# Open timer of the stand-alone hand-off constraints, which must carry the
+# port budgets as sign-off reads them. The router's timer applies a
+# reference pin otherwise (output -max on the early arrival plus a
+# common-path pessimism credit, -min on the late one less it), and
+# stand-alone func SDCs written in it gave the outputs 27.6 to 37.2 ps (tile
+# routed at 01:17) and 5.2 to 51.7 ps (top routed at 01:24) less slack at SS
+# in OpenROAD than the project's SDC. OpenROAD rather than sta, because the
+# sign-off's sdc.tcl leaves macros out of the choice of reference register
+# only where their LEF is read. Sessions run on one thread, four at once.
+OPEN_TIMER_CMD     = openroad -exit -no_init -threads 1
+OPEN_TIMER_JOBS    = 4
+
 CHECKS_DIR         = build/checks
 CHECK_TILE_RESULTS = build/dem_tile/results/$(PLATFORM)/dem_tile/base
 CHECK_TOP_RESULTS  = build/dem_top/results/$(PLATFORM)/dem_top/base

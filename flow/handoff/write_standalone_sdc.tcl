@@ -12,19 +12,21 @@
 # repeated. It loses the project's comments and lists objects one by one,
 # but the commented mode SDCs go into the hand-off beside it.
 #
-# The timer applies a reference pin as found on the routed tile:
+# The script runs in OpenROAD, the timer of sign-off. It applies a
+# reference pin with no common-path pessimism credit between the reference
+# register and the register at the other end of the path:
 #
-#   delay            arrival at the reference pin      pessimism credit
-#   input  -max      late (derated 1.05)               none
-#   input  -min      early (derated 0.95)              none
-#   output -max      early                             added to required
-#   output -min      late                              taken off required
+#   delay            arrival at the reference pin
+#   input  -max      late
+#   input  -min      early
+#   output -max      late
+#   output -min      early
 #
-# The credit of an output is the common-path pessimism between the
-# reference pin's clock path and that of the launching register, and it
-# differs from port to port. Each figure therefore takes the credit of its
-# port's worst path, so every port delay is written on a line of its own.
+# Both arrivals carry the clock path derates of the mode SDC. OpenROAD links
+# the netlist against the LEF of every cell, and the sign-off's sdc.tcl
+# leaves the macros it finds there out of the choice of reference register.
 
+set started [clock milliseconds]
 source [file join [file dirname [info script]] .. common asap7_libs.tcl]
 
 set design $::env(STANDALONE_DESIGN)
@@ -35,6 +37,9 @@ set out    $::env(STANDALONE_OUT)
 # ============================================================================
 # Libraries, netlist and project constraints
 # ============================================================================
+foreach lef $::env(STANDALONE_LEFS) {
+  read_lef $lef
+}
 read_asap7_libraries $corner
 foreach library $::env(STANDALONE_MACRO_LIBS) {
   read_liberty $library
@@ -58,37 +63,31 @@ close $channel
 file delete $held_file
 
 # ============================================================================
-# Reference arrivals and pessimism credits
+# Reference arrivals
 # ============================================================================
+# Early and late arrival of the rising clock edge at a register's clock
+# pin, in ps. OpenROAD prints report_arrival through its logger, where
+# with_output_to_variable cannot catch it, so the arrivals are read from
+# the paths at the pin, whose tags name the clock and its edge. A worst
+# slack query times the whole design first.
 proc reference_arrival {pin clock} {
-  set head "($clock ^) r "
-  with_output_to_variable text { report_arrival -digits 6 [get_pins $pin] }
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+  worst_slack -max
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set arrivals {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock } [$path tag] -> name] && $name eq $clock} {
+        dict lappend arrivals $side [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+  }
+  if {![dict exists $arrivals min] || ![dict exists $arrivals max]} {
     error "standalone: no rising $clock arrival at $pin"
   }
-  return [list $early $late]
-}
-
-# Credit of the worst path through a port for a clock, in ps, signed as it
-# is added to the required time; 0 where no path is timed
-proc port_credit {direction port clock side} {
-  set found 0.0
-  set worst ""
-  set end_side [expr {$direction eq "input" ? "-from" : "-to"}]
-  foreach path_end [find_timing_paths $end_side [get_ports $port] -path_delay $side \
-                      -group_path_count 1 -endpoint_path_count 1] {
-    set path_clock [expr {$direction eq "input" ? [$path_end startpoint_clock] : [$path_end target_clk]}]
-    if {$path_clock eq "NULL" || $path_clock eq "" || [get_name $path_clock] ne $clock} {
-      continue
-    }
-    set slack [$path_end slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-      set found [sta::time_sta_ui [$path_end check_crpr]]
-    }
-  }
-  return $found
+  return [list [tcl::mathfunc::min {*}[dict get $arrivals min]] [tcl::mathfunc::max {*}[dict get $arrivals max]]]
 }
 
 # ============================================================================
@@ -96,7 +95,6 @@ proc port_credit {direction port clock side} {
 # ============================================================================
 set reference_pattern {^set_(input|output)_delay (\S+) (.*) -reference_pin \[get_pins \{([^\}]*)\}\] (\[get_ports \{([^\}]*)\}\])$}
 set arrivals {}
-set credits {}
 set body {}
 set rewritten 0
 
@@ -136,14 +134,11 @@ foreach line $held_lines {
   }
 
   foreach side $sides {
-    set credit [port_credit $direction $port $clock $side]
-    dict lappend credits $direction $credit
+    set arrival [expr {$side eq "max" ? $late : $early}]
     if {$direction eq "input"} {
-      set arrival [expr {$side eq "max" ? $late : $early}]
-      set figure [expr {$budget + $arrival - $credit}]
+      set figure [expr {$budget + $arrival}]
     } else {
-      set arrival [expr {$side eq "max" ? $early : $late}]
-      set figure [expr {$budget - $arrival - $credit}]
+      set figure [expr {$budget - $arrival}]
     }
     lappend body [format "set_%s_delay %.4f %s -%s %s" $direction $figure $kept $side $ports]
     incr rewritten
@@ -160,13 +155,12 @@ if {!$rewritten} {
 set title "[file tail $out]  Stand-alone constraints, $mode mode at $corner"
 set rule "# [string repeat - 76]"
 set header [list $rule "# $title" $rule \
-  "# Written by flow/handoff/write_standalone_sdc.tcl for run $::env(STANDALONE_RUN) from" \
-  "# [file tail $::env(STANDALONE_SDC)] on [file tail $::env(STANDALONE_NETLIST)] and [file tail $::env(STANDALONE_SPEF)]." \
+  "# Written by flow/handoff/write_standalone_sdc.tcl in OpenROAD for run $::env(STANDALONE_RUN)" \
+  "# from [file tail $::env(STANDALONE_SDC)] on [file tail $::env(STANDALONE_NETLIST)] and [file tail $::env(STANDALONE_SPEF)]." \
   "# Port delays count from the clock edge and hold the clock arrival at the" \
-  "# reference register below (ps). Inputs add the late arrival to -max and the" \
-  "# early one to -min. Outputs take off the early arrival plus the port's" \
-  "# common-path pessimism credit from -max, and the late arrival less that" \
-  "# credit from -min." \
+  "# reference register below (ps), as OpenROAD applies a reference pin. Each" \
+  "# -max delay holds the late arrival and each -min delay the early one," \
+  "# added on inputs and taken off on outputs, with no pessimism credit." \
   "#" \
   [format "#   %-8s %9s %9s  %s" clock early late "reference register clock pin"]]
 dict for {clock values} $arrivals {
@@ -180,9 +174,5 @@ puts $channel [join $header "\n"]
 puts -nonewline $channel [join $body "\n"]
 close $channel
 
-dict for {direction values} $credits {
-  set values [lsort -real $values]
-  puts [format "standalone: %d %s delays, credit %.3f to %.3f ps" [llength $values] $direction \
-    [lindex $values 0] [lindex $values end]]
-}
-puts "standalone: $rewritten port delays written as figures to $out"
+puts [format "standalone: %d port delays written as figures to %s in %.1f s" $rewritten $out \
+  [expr {([clock milliseconds] - $started) / 1000.0}]]

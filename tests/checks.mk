@@ -21,6 +21,7 @@ CHECK_TILE_RESULTS = build/dem_tile/results/$(PLATFORM)/dem_tile/base
 CHECK_TOP_RESULTS  = build/dem_top/results/$(PLATFORM)/dem_top/base
 KIT_DIR            = $(FLOW_HOME)/platforms/$(PLATFORM)
 KIT_CELL_DIR       = $(KIT_DIR)/verilog/stdcell
+KIT_TECH_LEF       = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 KIT_LEFS           = $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CHECK_SRAM_LEF     = $(KIT_DIR)/lef/fakeram7_256x32.lef
 CHECK_SRAM_LIB     = $(KIT_DIR)/lib/NLDM/fakeram7_256x32.lib
@@ -232,30 +233,44 @@ check-pins:
 # ============================================================================
 # Stand-alone constraints of the hand-off
 # ============================================================================
-# Each mode and corner of a level is timed twice on the handed-off netlist
-# and parasitics: with the project's mode SDC and with the stand-alone SDC
-# written from it. The worst setup and hold slack of every port must agree
-# within 0.5 ps, and the stand-alone SDC may source nothing nor name a
-# reference pin. A session that stops leaves no table, and the comparison
-# then fails. The top takes the tile and the SRAM by their Liberty views.
-HANDOFF_SDC_DIR   = $(CHECKS_DIR)/handoff_sdc
-HANDOFF_SDC_LIMIT = 0.5
+# Each mode and corner of a level is timed twice in OpenROAD on the
+# handed-off netlist and parasitics: with the project's mode SDC and with
+# the stand-alone SDC written from it. The worst setup and hold slack of
+# every port must agree within 0.5 ps, and the stand-alone SDC may source
+# nothing nor name a reference pin. A session that stops leaves no table,
+# and the comparison then fails. The top takes the tile and the SRAM by
+# their LEF and Liberty views.
+HANDOFF_SDC_DIR    = $(CHECKS_DIR)/handoff_sdc
+HANDOFF_SDC_LIMIT  = 0.5
+HANDOFF_SDC_TABLES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEWS_CORNERS), \
+                       $(HANDOFF_SDC_DIR)/$(LEVEL)/project_$(mode)_$(corner).txt \
+                       $(HANDOFF_SDC_DIR)/$(LEVEL)/standalone_$(mode)_$(corner).txt))
 
 # $(call port_slacks,LEVEL,CORNER,SDC,TABLE), logged beside the table
 port_slacks = $(VIEWS_ENV) SLACK_DESIGN=$(1) SLACK_CORNER=$(2) \
               SLACK_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v SLACK_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef \
+              SLACK_LEFS="$(KIT_TECH_LEF) $(KIT_LEFS) $(if $(filter dem_top,$(1)),$(CHECK_SRAM_LEF) $(CHECK_TILE_LEF))" \
               SLACK_MACRO_LIBS="$(if $(filter dem_top,$(1)),$(CHECK_SRAM_LIB) build/dem_tile/views/dem_tile_$(2).lib)" \
-              SLACK_SDC=$(3) SLACK_OUT=$(4) $(TIMER_CMD) tests/port_slacks.tcl > $(basename $(4)).log 2>&1 \
+              SLACK_SDC=$(3) SLACK_OUT=$(4) $(OPEN_TIMER_CMD) tests/port_slacks.tcl > $(basename $(4)).log 2>&1 \
               || tail -3 $(basename $(4)).log
+
+# Mode and corner of a table, from the stem MODE_CORNER of its name
+stem_mode   = $(firstword $(subst _, ,$(1)))
+stem_corner = $(lastword $(subst _, ,$(1)))
 
 handoff-sdc-level:
 	rm -rf $(HANDOFF_SDC_DIR)/$(LEVEL) && mkdir -p $(HANDOFF_SDC_DIR)/$(LEVEL)
-	for mode in $(HANDOFF_MODES); do for corner in $(VIEWS_CORNERS); do \
-	  $(call port_slacks,$(LEVEL),$$corner,constraints/$(LEVEL)_$$mode.sdc,$(HANDOFF_SDC_DIR)/$(LEVEL)/project_$${mode}_$$corner.txt); \
-	  $(call port_slacks,$(LEVEL),$$corner,$(LEVEL_HANDOFF)/$(LEVEL)_$${mode}_$$corner.sdc,$(HANDOFF_SDC_DIR)/$(LEVEL)/standalone_$${mode}_$$corner.txt); \
-	done; done
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(OPEN_TIMER_JOBS) LEVEL=$(LEVEL) $(HANDOFF_SDC_TABLES); \
+	echo "handoff sdc: $(words $(HANDOFF_SDC_TABLES)) sessions of $(LEVEL), $(OPEN_TIMER_JOBS) at once, $$(( $$(date +%s) - start )) s"
 	python3 tests/compare_port_slacks.py $(HANDOFF_SDC_DIR)/$(LEVEL) --modes $(HANDOFF_MODES) \
 	  --corners $(VIEWS_CORNERS) --level $(LEVEL) --sdc-dir $(LEVEL_HANDOFF) --limit $(HANDOFF_SDC_LIMIT)
+
+$(HANDOFF_SDC_DIR)/$(LEVEL)/project_%.txt:
+	@$(call port_slacks,$(LEVEL),$(call stem_corner,$*),constraints/$(LEVEL)_$(call stem_mode,$*).sdc,$@)
+
+$(HANDOFF_SDC_DIR)/$(LEVEL)/standalone_%.txt:
+	@$(call port_slacks,$(LEVEL),$(call stem_corner,$*),$(LEVEL_HANDOFF)/$(LEVEL)_$*.sdc,$@)
 
 check-handoff-sdc:
 	status=0; \
@@ -449,8 +464,9 @@ own-checks-negative: $(TILE_NETLIST) $(TOP_NETLIST)
 	@echo "== hand-off constraints, one sample input budget of the tile's func mode at SS 5 ps later"
 	python3 tests/bad_inputs.py late-budget $(HANDOFF_DIR)/dem_tile/dem_tile_func_slow.sdc \
 	  $(NEGATIVE_DIR)/handoff_sdc/dem_tile_func_slow.sdc
-	$(call port_slacks,dem_tile,slow,constraints/dem_tile_func.sdc,$(NEGATIVE_DIR)/handoff_sdc/project_func_slow.txt)
-	$(call port_slacks,dem_tile,slow,$(NEGATIVE_DIR)/handoff_sdc/dem_tile_func_slow.sdc,$(NEGATIVE_DIR)/handoff_sdc/standalone_func_slow.txt)
+	{ $(call port_slacks,dem_tile,slow,constraints/dem_tile_func.sdc,$(NEGATIVE_DIR)/handoff_sdc/project_func_slow.txt); } & \
+	{ $(call port_slacks,dem_tile,slow,$(NEGATIVE_DIR)/handoff_sdc/dem_tile_func_slow.sdc,$(NEGATIVE_DIR)/handoff_sdc/standalone_func_slow.txt); } & \
+	wait
 	$(call expect_miss,python3 tests/compare_port_slacks.py $(NEGATIVE_DIR)/handoff_sdc --modes func \
 	  --corners slow --level dem_tile --sdc-dir $(NEGATIVE_DIR)/handoff_sdc --limit $(HANDOFF_SDC_LIMIT),handoff-sdc-late-budget)
 

@@ -282,7 +282,7 @@ HANDOFF_CHAINS =
 HANDOFF_NOTES  = --note "the tile has no bist mode: it holds no SRAM, and func, shift and capture cover all its paths"
 endif
 HANDOFF_NOTES += --note "each mode SDC sources $(LEVEL)_common.sdc beside it and /opt/signoff/sdc.tcl, the sign-off port budget helper, which is not handed off"
-HANDOFF_NOTES += --note "$(LEVEL)_MODE_CORNER.sdc need no other file: they hold the helper's port budgets as figures of this layout at each corner"
+HANDOFF_NOTES += --note "$(LEVEL)_MODE_CORNER.sdc need no other file: each holds a mode SDC as OpenROAD, the timer of sign-off, applies it to this layout at that corner, with the port budgets written as figures against the clock edge. check-handoff-sdc times every port with both files in OpenROAD and allows 0.5 ps of difference in setup and hold slack"
 
 # Each mode SDC is also written stand-alone for every corner, timed in
 # OpenROAD on the netlist and parasitics of the hand-off, which links the

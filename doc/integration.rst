@@ -39,6 +39,7 @@ LEVEL_supply.v             final netlist with VDD and VSS on every instance
 LEVEL_CORNER.spef          extracted parasitics, one file per corner
 LEVEL_MODE.sdc             constraints of the func, shift, capture and bist modes
 LEVEL_common.sdc           clocks, budgets and exceptions sourced by every mode file
+LEVEL_MODE_CORNER.sdc      stand-alone constraints of each mode at SS, TT and FF (section 2.3)
 LEVEL_views.sdc            constraints the timing views were written from
 LEVEL.sdc                  constraints of layout
 LEVEL_chains.csv           scan chains (section 7.1)
@@ -92,6 +93,35 @@ M1 to M9 over the whole block. Its supply pins are the ends of the M7, M8
 and M9 straps at the die edge. The bump pads land on the M9 straps inside
 the blocked area, at the places given in section 8, and are joined there
 from the package and not through the LEF.
+
+
+2.3 Stand-alone constraints
+---------------------------
+
+A timer without ``/opt/signoff/sdc.tcl`` cannot read the mode files. Each
+mode is therefore also handed off as one file for each corner,
+``LEVEL_MODE_CORNER.sdc``, which sources no file and names no reference
+pin. It holds the mode's constraints as OpenROAD, the timer of sign-off,
+applied them to the handed-off netlist and parasitics at that corner, and
+each port budget is written as a delay against the clock edge. The delay
+adds the clock arrival at the reference register to an input budget and
+takes it off an output budget, the late arrival for ``-max`` and the early
+one for ``-min``, which is how OpenSTA applies a reference pin. No
+common-path pessimism credit is taken across the reference pin. The head of
+each file names the reference register and its arrivals. The delays hold
+for the handed-off layout only.
+
+Timers differ in how they apply a reference pin. The router's own timer,
+for one, takes the early arrival for an output's ``-max`` budget and the
+late one for ``-min``, and gives a common-path pessimism credit. The
+stand-alone files leave a timer no such choice.
+
+``make check-handoff-sdc`` times each mode and corner of both levels twice
+in OpenROAD on the handed-off netlist and parasitics, with the mode file and
+with the stand-alone file. It fails when the worst setup or hold slack of a
+port differs by more than 0.5 ps between the two, when a port is timed with
+one file only, or when a stand-alone file sources a file or names a
+reference pin.
 
 
 3 Pins

@@ -102,11 +102,12 @@ global_route -start_incremental
 # The stock repair on global routes is skipped (config.mk), and a few long
 # nets, such as scan steps driven by a flop's QN, break a slew or load
 # limit only once routed. Each such net gets one buffer at the centre of its
-# pins, behind its driver. Nets kept from repair are left alone and listed.
-# Slew is held to 225 ps here against the constraints' 250 ps, because
-# sign-off read some slews 2 to 3% higher than this stage.
+# pins, behind its driver. A net kept from repair, such as a leaf of the
+# planned scan enable tree, gets the strongest buffer as its driver instead.
+# Slew is held to 200 ps here against the constraints' 250 ps, because
+# sign-off read some slews up to 12% higher than this stage.
 proc eco_limit_pins {} {
-  set_max_transition 225 [current_design]
+  set_max_transition 200 [current_design]
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
   set pins {}
   foreach line [split $text "\n"] {
@@ -126,10 +127,25 @@ foreach pin [eco_limit_pins] {
 }
 set limit_nets [lsort -unique $limit_nets]
 set buffered 0
+set resized 0
 foreach name $limit_nets {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
-    puts "eco: $name breaks a limit and is kept from repair"
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[$net isDoNotTouch]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      replace_cell [get_cells [$driver getName]] BUFx12f_ASAP7_75t_R
+      incr resized
+    } else {
+      puts "eco: $name breaks a limit and is kept from repair"
+    }
     continue
   }
   set x 0
@@ -146,7 +162,7 @@ foreach name $limit_nets {
     -location $location -buffer_name eco_limit -net_name eco_limit
   incr buffered
 }
-puts "eco: [llength $limit_nets] nets over a slew or load limit, $buffered buffered"
+puts "eco: [llength $limit_nets] nets near a slew or over a load limit, $buffered buffered, $resized drivers resized"
 
 repair_timing -setup_margin 5 -hold_margin 3 {*}$::hold_repair_options
 detailed_placement

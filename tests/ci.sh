@@ -8,10 +8,8 @@ cd "$(dirname "$0")/.."
 CI_DIR=build/ci
 mkdir -p "$CI_DIR"
 # The function steps of both levels run in the background, the tile's on
-# four cores. The top's keeps all cores but four even so: it spends most of
-# its time on two proofs of its surviving mutants, which use two cores and
-# end only when memory runs out or at the sign-off's 15-minute limit, and
-# its mutant runs come last.
+# four cores. The top's keeps all cores but four: its mutant runs are the
+# longest part of CI and come last.
 CORES=$(nproc)
 TOP_JOBS=${CI_TOP_JOBS:-$(( CORES > 8 ? CORES - 4 : 4 ))}
 TILE_JOBS=${CI_TILE_JOBS:-4}

@@ -43,7 +43,6 @@ class CensusError(Exception):
 # therefore looked up by the name and the stage where the cell first appears.
 STEP_NAMES = [
     ("ports",      "port buffers"),
-    ("planned",    "planned repeaters"),
     ("slew_place", "slew and load, placement"),
     ("slew_route", "slew and load, global route"),
     ("slew_eco",   "slew and load, ECO"),
@@ -77,7 +76,6 @@ PREFIX_STEPS = [
     (r"hclk_delay_\d+",     {"4_cts": "clock_delay"}),
     (r"clock_skew_\w+",     {"4_cts": "clock_delay"}),
     (r"scan_lockup_\w+",    {"3_3_place_gp": "scan"}),
-    (r"scan_enable_\d+_\d+", {"3_3_place_gp": "planned"}),
     (r"scan_out_buffer_\d+", {"3_3_place_gp": "scan"}),
     (r"PHY_EDGE_ROW_\w+",   {"2_floorplan": "taps"}),
     (r"TAP_TAPCELL_ROW_\w+", {"2_floorplan": "taps"}),
@@ -567,7 +565,7 @@ def census(stage_dir, netlist):
 def report(result):
     lines = []
     step_keys = [key for key, _ in STEP_NAMES]
-    short = {"ports": "ports", "planned": "planned", "slew_place": "slew pl", "slew_route": "slew grt", "slew_eco": "slew eco",
+    short = {"ports": "ports", "slew_place": "slew pl", "slew_route": "slew grt", "slew_eco": "slew eco",
              "setup": "setup", "hold": "hold", "clock": "clock", "clock_delay": "delay",
              "scan": "scan", "ties": "ties"}
     table = result["table"]

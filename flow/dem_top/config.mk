@@ -111,9 +111,6 @@ export SCAN_PORT_CLOCK    = dac_clk
 export SCAN_SKIP          = u_tap.*
 export SCAN_NO_END        = *sync_0*
 export SCAN_REGROUP_RISE  = 40
-export SCAN_ENABLE_FANOUT = 32
-export SCAN_ENABLE_LEAF   = BUFx6f_ASAP7_75t_R
-export SCAN_ENABLE_TRUNK  = BUFx12f_ASAP7_75t_R
 export SCAN_CHAIN_FILE    = $(RESULTS_DIR)/dem_top.chains
 
 # ============================================================================

@@ -9,8 +9,6 @@ source $::env(PROJECT_DIR)/flow/common/scan_stitch.tcl
 # floorplan.
 place_pins -hor_layers $::env(TOP_PIN_LAYER_H) -ver_layers $::env(TOP_PIN_LAYER_V)
 
-source $::env(TOP_FLOW_DIR)/scan_enable.tcl
-
 # The scan hops between hclk and dac_clk get their bounds once the lockup
 # latches exist.
 read_sdc $::env(TOP_SDC_FILE)

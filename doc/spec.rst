@@ -544,7 +544,12 @@ inner flops of each run of a top chain between its lockup latches are put
 in order leaf by leaf of the tree. Each chain keeps its flops and its ends.
 A shift step inside one leaf meets hold without repair, while a step
 between leaves can need hold buffers where the capture leaf is clocked
-later.
+later. A step therefore goes onto a leaf clocked no later than the one it
+leaves, unless the nearest such leaf is more than 40 um further away than
+the nearest leaf of all. Ordering strictly by arrival left 54 steps onto
+later leaves in a trial build but lengthened the wiring by 150,000 um and
+overflowed global routing, while 40 um of allowance left about 750 such
+steps and the wire length of the plain leaf order.
 
 A chain holds at most 256 flops, and all chains of both levels are balanced
 within 4 flops of each other, because a tile chain is a chain of the top.
@@ -839,6 +844,22 @@ total                                                         100 ps
 The hclk and tck trees lie in the top's south and west strip and hold a few
 hundred flops each.
 
+The top's port registers are clocked off the mean on purpose. A port
+budget's minimum delay of 0 counts from a reference register near the mean
+arrival (section 11.1). In a hold check the timer takes that register's
+early clock arrival against the input register's late one, with no common
+path credited. With the 5% derates on an insertion delay of about 400 ps at
+SS and 250 ps at FF, that is 40 and 25 ps, and with the 8 ps uncertainty and
+the cell's hold time every sample and feedback bit needed 40 to 55 ps of
+padding when its register sat at the mean. The 248 input registers
+(``u_in_regs``) are therefore built 20 ps ahead of the tree at SS, and the
+663 output registers (``u_out_regs``) 15 ps behind it, which serves both the
+output budgets' minimum delay and the short selection wires of the east
+tiles. The tree builder scales these offsets with the corner (about 12 and
+9 ps at FF). A port register may lie 41.65 ps (5% of the period) from the
+mean, so the offsets and the tree's own spread of about 10 ps stay within
+the limit.
+
 
 11 Timing budgets
 =================
@@ -960,3 +981,31 @@ top scan chains     16                26                   flop counts of both l
 tile outline (um)   122.04 x 61.02    114.156 x 58.320     synthesized area at 54% (section 8.1)
 die (um)            290 x 290         274.752 x 275.940    tile view and strip areas (section 8.2)
 ==================  ================  ===================  ============================================
+
+12.1 Cells added by the top's layout
+------------------------------------
+
+The top's layout may add at most 7,250 cells to its synthesized netlist, as
+the repair census counts them (taps, fill and decap aside), and the top's
+cell area is at most 4,410 um2 and its power at TT on the workload at most
+75.5 mW. The rules of the layout that keep it there are listed below.
+
+==============================================  ====================================================
+Rule                                            Reason
+==============================================  ====================================================
+hold margin 2 ps in the flow, 3 ps in the       the 8 ps hold uncertainty is specified already, and
+ECO stage                                       the ECO stage times extracted wires
+hold repair pads an end only to the margin      the router's default padding against crosstalk is
+                                                asked for by no limit
+HB delay cells for hold repair only             one delay cell stands in for two to four buffers
+no slew and load repair on global routes        no limit was broken there before it
+no buffers kept from timing-driven              they were placed while the cells were still piled
+global placement                                up, and most were taken out again
+input registers 20 ps early, output             section 10
+registers 15 ps late
+scan steps onto earlier leaves                  section 7
+4 ps more hold on ``sample_*`` and ``fb_*``     sign-off's timer takes another reference register
+in the ECO stage                                for the budgets, about 4 ps later at FF
+ECO buffers nets over 80% of the slew           slew and load are not repaired on global routes,
+limit or over a load limit                      and sign-off read some slews 12% higher
+==============================================  ====================================================

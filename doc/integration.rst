@@ -132,11 +132,21 @@ order files, ``dem_top_pins.csv`` and ``dem_tile_pins.csv`` in the
 repository's ``doc/pins`` folder. Each line gives a port, its edge, its
 order along the edge, its layer and its position in um. Order counts from
 the south end of the west and east edges and from the west end of the
-south and north edges. The committed files were written from run 12, the
-pins of run 13 equal them (check-pins, run 13), and
-``make check-pins`` fails when a routed level differs from them by a moved,
-missing or extra pin, a changed layer, or more than 1 nm. The tables below
-are taken from the committed files, which are the reference.
+south and north edges. The committed top file was written from trial p of
+run 14, a layout of the release 1.1 flow, and the committed tile file from
+run 12. ``make check-pins`` compares each routed level with the committed
+files and fails when a level differs from them by a moved, missing or extra
+pin, a changed layer, or more than 1 nm. The tables below are taken from
+the committed files, which are the reference.
+
+Compared with release 1.0 (run 12), no pin of the top changes its edge or
+layer. The bus, JTAG, clock, reset and test control pins keep their places,
+and their order numbers on the south edge are one lower. The top's own scan
+inputs move by up to 67.8 um and its scan outputs by up to 11.0 um along
+their edges, and the selection outputs move by up to 6.8 um along the east
+edge. A chip floorplan made for release 1.0 must therefore move the top's
+own scan ports and the selection pins. The west edge and the tiles' scan
+ports are unchanged.
 
 3.1 East edge
 -------------
@@ -152,10 +162,10 @@ interface document gives them. The groups are listed below.
 =====  ============================================  ==========  ==================
 Row    Pins, south to north                          Order       y (um)
 =====  ============================================  ==========  ==================
-0      ``sel_data[0]`` to ``sel_data[163]``          1 to 164    16.908 to 32.556
-1      ``sel_data[164]`` to ``sel_data[327]``        165 to 328  81.708 to 97.356
-2      ``sel_data[328]`` to ``sel_data[491]``        329 to 492  146.316 to 161.964
-3      ``sel_data[492]`` to ``sel_data[655]``        493 to 656  216.108 to 231.756
+0      ``sel_data[0]`` to ``sel_data[163]``          1 to 164    13.068 to 28.716
+1      ``sel_data[164]`` to ``sel_data[327]``        165 to 328  84.300 to 99.948
+2      ``sel_data[328]`` to ``sel_data[491]``        329 to 492  153.132 to 168.780
+3      ``sel_data[492]`` to ``sel_data[655]``        493 to 656  222.540 to 238.188
 above  ``sel_capture``, ``sel_capture_tag[0..5]``    657 to 663  267.276 to 267.852
 =====  ============================================  ==========  ==================
 
@@ -192,15 +202,16 @@ so their order is taken from the pin order file.
 =====  ==================================================================  ==========  ===================
 Edge   Pins, west to east                                                  Order       x (um)
 =====  ==================================================================  ==========  ===================
-south  34 of the top's own scan ports, bits 152 to 168                     1 to 34     1.644 to 18.732
-south  ``ahb_hsel``, ``ahb_haddr[0..15]``, ``ahb_htrans[0..1]``,           35 to 133   18.828 to 28.236
+south  33 of the top's own scan ports, from bits 152 to 168                1 to 33     2.412 to 18.732
+south  ``ahb_hsel``, ``ahb_haddr[0..15]``, ``ahb_htrans[0..1]``,           34 to 132   18.828 to 28.236
        ``ahb_hwrite``, ``ahb_hsize[0..2]``, ``ahb_hwdata[0..31]``,
        ``ahb_hready``, ``ahb_hrdata[0..31]``, ``ahb_hreadyout``,
        ``ahb_hresp``, ``hclk``, ``hresetn``, ``jtag_tms``, ``jtag_tdi``,
        ``jtag_tdo``, ``tck``, ``trst_n``, ``test_mode``, ``scan_en``
-south  13 of the top's own scan ports, from bits 169 to 175                134 to 146  28.332 to 29.676
+south  13 of the top's own scan ports, from bits 168 to 174                133 to 145  28.332 to 29.484
+south  ``scan_in[175]``                                                    146         97.452
 south  tiles 0 to 3, ``scan_in`` and ``scan_out`` bits 0 to 75             147 to 298  138.636 to 153.132
-south  the last 5 of the top's own scan ports, from bits 175 to 177        299 to 303  270.252 to 272.556
+south  the last 5 of the top's own scan ports, from bits 175 to 177        299 to 303  269.868 to 272.460
 north  tiles 4 to 7, ``scan_in`` and ``scan_out`` bits 76 to 151           1 to 152    147.660 to 162.156
 =====  ==================================================================  ==========  ===================
 

@@ -345,8 +345,8 @@ power-split-negative:
 # Every check
 # ============================================================================
 # Every check runs even when an earlier one fails, and the summary lists
-# the failures. check-pins compares the routed pins with the pin order
-# committed from run 12, which sign-off passed.
+# the failures. check-pins compares the routed pins with the committed pin
+# order (the tile's from run 12, the top's from the release 1.1 flow).
 OWN_CHECKS = check-scan-tile check-scan-top check-reset check-flat-timing check-skew \
              check-utilization-tile check-utilization-top check-slvt check-chains \
              check-ir-drop check-latency check-mbist check-band check-pins repair-census \

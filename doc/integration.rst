@@ -14,10 +14,13 @@ JTAG port. The block contains eight copies of the hard tile ``dem_tile``
 and four ``fakeram7_256x32`` macros. The function is given in the Carmel-DEM
 specification and the ports in the Carmel-DEM interface document.
 
-Figures in these notes name the run that made them. Run 13 is the
-sign-off of release 1.0 (commit ``644c748``), and its layouts are the ones
-handed off. Trial x3 is an earlier layout of the top that was routed but
-not signed off.
+Figures in these notes name the run that made them. Run 15 is the
+sign-off of release 1.1 (commit ``2d28259``), and the hand-off that
+``make signoff HANDOFF_RUN=run15`` wrote from its layouts is the one handed
+off. Its sign-off passed on the tile, and on the top in every check but the
+power goal (section 12). Run 13 is the sign-off of release 1.0 (commit
+``644c748``), and run 14 is the set of trial layouts of the top that led to
+release 1.1.
 
 
 2 Hand-off views
@@ -77,11 +80,12 @@ SRAM power of 3 mW and the top's power figure. The tile's views do not
 depend on the SRAM.
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level
-are extracted alike in each corner's session and differ only slightly. The view writer leaves out path exceptions given
-with ``-through`` or ``-to`` (it warned of this in each of the top's
-sessions of run 13). Arcs of the top's views that cross the scan lockup latches or
-the AHB result crossing are then timed without their bound and may be
-tighter than in sign-off.
+are extracted alike in each corner's session and differ only slightly. The
+view writer leaves out path exceptions given with ``-through`` or ``-to``
+(it warned of this in each of the top's three sessions of run 15). Arcs of
+the top's views that cross the scan lockup latches or the AHB result
+crossing are then timed without their bound and may be tighter than in
+sign-off.
 
 2.2 Abstracts
 -------------
@@ -234,20 +238,28 @@ west edge and its tree reaches the strips, the SRAMs and each tile's clock
 pin. ``hclk`` and ``tck`` enter on the south edge. The clock trees do not
 change between modes, so the insertion delays below hold in func, shift,
 capture and bist alike. They are the mean clock arrival at the port
-registers of each clock, from the sign-off clocks check of run 13.
+registers of each clock, from the sign-off clocks check of run 15.
 
 =========  =========  =========  =========  ==========================
 Clock      SS (ps)    TT (ps)    FF (ps)    Port registers
 =========  =========  =========  =========  ==========================
-dac_clk    394.3      297.1      242.7      958, within 12.6 ps
-hclk       440.6      321.4      251.7      73, within 1.3 ps
-tck        129.9      97.1       78.7       8, within 0.6 ps
+dac_clk    410.6      306.2      246.9      954, within 27.3 ps
+hclk       441.7      322.6      252.5      73, within 1.2 ps
+tck        159.2      117.2      93.5       8, within 1.9 ps
 =========  =========  =========  =========  ==========================
 
+The dac_clk port registers are clocked off the mean on purpose. The 248
+input registers are built 20 ps ahead of the tree at SS and the 663 output
+registers 15 ps behind it, and the tree builder scales these offsets with
+the corner (Carmel-DEM specification, section 10). The port budgets still
+count from the mean arrival in the table above. The specification's limit
+for a port register is 41.65 ps from that mean, and in run 15 every one
+lay within 27.3 ps of it.
+
 The tile's own insertion at its 219 port registers was 222.4 ps at SS,
-164.2 ps at TT and 131.6 ps at FF in the tile's clocks check of run 13. ``hclk`` has a delay
-chain at its root, which brings it close to the late ``dac_clk`` tree, because
-shift mode clocks the two together (section 7.1).
+164.2 ps at TT and 131.6 ps at FF in the tile's clocks check of run 15.
+``hclk`` has a delay chain at its root, which brings it close to the late
+``dac_clk`` tree, because shift mode clocks the two together (section 7.1).
 
 
 5 Latency
@@ -258,7 +270,7 @@ for every phase. The 8 cycles are one top input register, the six stages
 T1 to T6 of the tile and one top output register, and the specification
 allows 9. The path is the same for all eight phases, so the latency is
 equal across phases. The bench's workload measured 8 cycles with a spread
-of 0 between phases in the sign-off of run 13, and the own latency check
+of 0 between phases in the sign-off of run 15, and the own latency check
 of the same run found the same.
 
 
@@ -330,8 +342,8 @@ bist       0              0            1.2 GHz   400 MHz   50 MHz    memory BIST
 
 The block has 178 scan chains. Bits 19t to 19t + 18 of ``scan_in`` and
 ``scan_out`` serve the 19 chains of tile t, and bits 152 to 177 the 26
-chains of the top's own logic. Every chain holds 240 to 243 flops
-(check-chains, run 13). The scan chain file of the top's hand-off lists
+chains of the top's own logic. Every chain holds 241 to 243 flops
+(check-chains, run 15). The scan chain file of the top's hand-off lists
 every chain with its ports and length, and every cell in shift order with
 lockup latches marked and the inversions before it, since each scan flop
 shifts out its inverted output.
@@ -395,18 +407,18 @@ supplies at exactly these points.
 
 The limit on static IR drop is 3% per rail at 1.25 times peak power, or
 2.4% at peak power. The drops of the two levels add, so the limit is
-shared as below, with the figures of run 13.
+shared as below, with the figures of run 15.
 
 ==============  ========  =========================
-Level           Share     Drop at peak, run 13
+Level           Share     Drop at peak, run 15
 ==============  ========  =========================
 tile            0.5%      0.28%
-top             1.9%      1.66%
-tile and top    2.4%      1.94% (2.42% at x 1.25)
+top             1.9%      1.67%
+tile and top    2.4%      1.94% (2.43% at x 1.25)
 ==============  ========  =========================
 
-Peak power in the workload at TT was 4.60 mW for one tile and 77.3 mW for
-the block (run 13), with each SRAM taken at 3 mW.
+Peak power in the workload at TT was 4.60 mW for one tile and 76.61 mW for
+the block (run 15), with each SRAM taken at 3 mW.
 
 
 9 Routing over the tiles
@@ -465,20 +477,33 @@ The block relies on the following from its surroundings.
 12 Known weak points
 ====================
 
-The points below are open at release 1.0.
+The points below are open at release 1.1.
 
-* The top's layout flow adds 14,492 cells to its own logic in run 13
-  (``make repair-census``), against 18,252 in run 8. The hold buffers in
-  front of the ``sample_*`` and ``fb_*`` input registers (2,447 cells, up
-  from 1,962 in run 12, cause not traced), the broadcast of the capture
-  and residual tags to all eight tiles and the residual fan-out are the
-  largest groups left.
+* Two targets of release 1.1 are open in run 15. The top's layout flow
+  adds 8,228 cells to its own logic (``make repair-census``), against the
+  specification's bound of 7,250 and the 14,492 of run 13, on 4,254.8 um2
+  of cell area. The block draws 76.61 mW at TT in the workload, against
+  the specification's goal of 75.5 mW, which leaves the top's sign-off
+  open. The tiles and SRAMs do not change with the top's layout, and the
+  top's own cells draw 14.40 mW of the total.
+* Apart from 1,338 cells on other nets, the largest groups of added cells
+  in run 15 are the data ports (1,220, among them 912 port buffers and 270
+  hold buffers), the broadcast of the capture and residual tags to all
+  eight tiles (1,107), the scan hops of the tiles' chains (998) and the
+  residual fan-out (920).
 * The tile's port budgets were derived for the planned 290 um die and are
   pessimistic for the built 274.8 um one.
-* Hold at FF is thin at both levels (+8.5 ps top, +12.7 ps tile, run 13),
-  though met everywhere by sign-off.
+* Hold at FF is thin at both levels in run 15, though met everywhere by
+  sign-off. The top has +1.8 ps in every mode, on a scan step in the
+  capture scheduler's store, and the tile +12.7 ps. Timed flat, the two
+  levels together have +3.1 ps (check-flat-timing).
 * Every top view that passes an SRAM rests on its typical view (section
   2.1), and the views leave out exceptions given with ``-through`` or
   ``-to``.
-* Ten mutants of the sign-off survive. By reading the RTL none of them
-  changes an output, and no proof of them was completed.
+* Eight mutants of the sign-off survive in run 15, within its bars: tile
+  17, 23, 26 and 94, as in run 13, and top 5, 27, 96 and 100. None of them
+  was proved equivalent. By reading the RTL none of run 13's survivors
+  changes an output, and top 96 and 100 are of the same kind as two of
+  them (an update flag stuck on, a reset value of the engine's word
+  counter). Top 5 and 27 change the reset value of a snapshot queue entry
+  and of a correlation accumulator, and have not been read.

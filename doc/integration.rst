@@ -503,7 +503,7 @@ The points below are open at release 1.1.
 * Eight mutants of the sign-off survive in run 15, within its bars: tile
   17, 23, 26 and 94, as in run 13, and top 5, 27, 96 and 100. None of them
   was proved equivalent. By reading the RTL none of run 13's survivors
-  changes an output, and top 96 and 100 are of the same kind as two of
-  them (an update flag stuck on, a reset value of the engine's word
-  counter). Top 5 and 27 change the reset value of a snapshot queue entry
-  and of a correlation accumulator, and have not been read.
+  changes an output, and top 5, 96 and 100 are of the same kind as three
+  of them (a reset value of a snapshot queue entry, an update flag stuck
+  on, a reset value of the engine's word counter). Top 27, bit 22 of the
+  sum of one accumulator of tile 7 stuck at 1, has not been read.

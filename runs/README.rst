@@ -35,6 +35,10 @@ produce the figure.
    12    d8c0d9e   top    sign-off     +46.6     0         +9.4      2 edges   0      4,625        closure.rst
    13    644c748   tile   sign-off     +30.5     0         +12.7     6 edges   0      3,768        release_1_0.rst
    13    644c748   top    sign-off     +52.1     0         +8.5      4 edges   0      4,642        release_1_0.rst
+   14    23b7e3e   top    routed, ECO  -         0         +1.5      -         -      4,230        release_1_1.rst
+   14    1c86ea4   top    routed, ECO  +98.1     0         +1.8      -         -      4,255        release_1_1.rst
+   15    2d28259   tile   sign-off     +30.5     0         +12.7     6 edges   0      3,768        release_1_1.rst
+   15    2d28259   top    sign-off     +98.1     0         +1.8      7 edges   0      4,255        release_1_1.rst
    ====  ========  =====  ===========  ========  ========  ========  ========  =====  ===========  ==========================
 
 Run 7 of the top failed two sign-off checks (ir and exceptions) and its
@@ -58,5 +62,13 @@ both levels. All three are recorded in ``closure.rst``.
 Run 13 is the sign-off of release 1.0: a clean ``make signoff`` of commit
 ``644c748`` that ended in SIGNOFF PASS on both levels with every own check
 passing, followed by ``signoff run --release`` on each level. It is
-recorded in ``release_1_0.rst``, and ``signoff.csv`` now holds its
-figures.
+recorded in ``release_1_0.rst``.
+
+Run 14 is the set of trial builds of the top that cut its added cells at
+their causes, trials a to r; two of them were built from commits and are
+listed above with their sign-off slack (``--only``), and all are in table 1
+of ``release_1_1.rst``. Run 15 is the sign-off of release 1.1: a clean
+``make signoff`` of commit ``2d28259`` that ended in SIGNOFF PASS on the
+tile and SIGNOFF OPEN on the top (its power goal open), followed by
+``signoff run --release`` on each level. ``signoff.csv`` now holds run
+15's figures.

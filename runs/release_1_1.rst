@@ -223,3 +223,229 @@ difference over 0.5 ps. On the layouts of trial a, every port of the tile
 router applies a reference register otherwise (outputs with the early
 arrival and a pessimism credit), and stand-alone files written with the
 router's reading left the top's outputs 5 to 52 ps short in OpenROAD.
+
+Run 15: release 1.1, clean sign-off
+===================================
+
+``make signoff HANDOFF_RUN=run15`` ran from a clean clone of commit
+``2d28259`` with an empty build folder, beside the project so that the lock
+check could compare the limits, at four threads for the layout and eight
+jobs for each sign-off. It rebuilt both levels from their sources to GDS,
+wrote the hand-off of both levels, signed off each level with
+``--record`` and ran the own checks. A continuous integration run of
+commit ``38bca87`` ran beside it during the build and the tile's sign-off.
+The tile came out byte for byte as in run 13, and the top's routed DEF is
+the same byte for byte as that of trial r.
+
+.. table:: Table 4. Steps of run 15
+
+   ===============================================  ============  ========
+   Step                                             Start (UTC)   Minutes
+   ===============================================  ============  ========
+   both levels to GDS, two ECOs on the top, views,  03:52:09      14.3
+   hand-off files
+   sign-off of dem_tile                             04:06:25      19.3
+   sign-off of dem_top                              04:25:43      49.8
+   own checks                                       05:15:29      25.3
+   ===============================================  ============  ========
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   SIGNOFF PASS dem_tile: 27 passed; not applicable: frozen, macros,
+   antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN dem_top (not signed off): 28 passed; open: goals; not
+   applicable: frozen, antenna, rebuilt, faults, record
+
+   dem_top   PASS  slack   setup/func/SS 0.098134 ns; hold/func/FF, shift,
+                           capture and bist 0.001798 ns,
+                           u_sched.g_store[21].entry_q[29] to
+                           u_sched.g_store[11].entry_q[28]
+             PASS  clocks  44 of 44 items passed
+             PASS  ir      drop/VDD 1.6697 % (at most 1.9)
+             PASS  power   76.61 mW on the run test=workload, mode func,
+                           corner TT
+             OPEN  goals   6 of 7 items passed; fail power_mw: 76.612 (at
+                           most 75.5) [open]
+             PASS  mutants 93.3 % of all (28 of 30), 90 % of control (18 of
+                           20, 3 others proved equivalent)
+
+The worst setup and hold of the top in each mode are listed below; the tile
+gave run 13's figures in every mode.
+
+.. table:: Table 5. Worst slack of the top by mode, run 15 (ps)
+
+   =======  ==========  ==========  ========  ========
+   Mode     Setup, SS   Setup, FF   Hold, SS  Hold, FF
+   =======  ==========  ==========  ========  ========
+   func     +98.1       +221.7      +16.6     +1.8
+   capture  +98.1       +221.7      +16.6     +1.8
+   bist     +98.1       +221.7      +16.6     +1.8
+   shift    +425.6      +638.9      +16.6     +1.8
+   =======  ==========  ==========  ========  ========
+
+Added cells, area and power
+---------------------------
+
+The census of the final top, run 13 against run 15, by net group and by
+the step of the flow that added the cells, is given below
+(``make repair-census``).
+
+.. table:: Table 6. Added cells by net group
+
+   =========================  ======  ======
+   Group                      Run 13  Run 15
+   =========================  ======  ======
+   selection, west tiles      11      0
+   selection, east tiles      350     0
+   scan hops, tiles           1,266   998
+   scan hops, top chains      2,118   717
+   capture and tag broadcast  1,601   1,107
+   residual fan-out           1,418   920
+   test controls              774     624
+   clock tree                 426     574
+   AHB, TAP and SRAM          1,609   730
+   data ports                 2,447   1,220
+   other                      2,472   1,338
+   total                      14,492  8,228
+   =========================  ======  ======
+
+.. table:: Table 7. Added cells by step
+
+   =============================  ======  ======
+   Step                           Run 13  Run 15
+   =============================  ======  ======
+   port buffers                   1,011   1,258
+   slew and load, placement       5,227   3,197
+   slew and load, global route    2,906   0
+   slew and load, ECO             -       0
+   setup repair                   1,055   2,243
+   hold repair                    3,810   900
+   clock tree                     404     550
+   clock delay chain              22      24
+   scan lockups and port buffers  28      28
+   tie fan-out                    29      28
+   =============================  ======  ======
+
+The top has 25,780 logic cells (31,956 in run 13) on 4,254.8 um2 of cell
+area (4,641.6). Its power at TT on the workload splits as below
+(``make power-split``, with the tiles at their own run's 4.597 mW).
+
+.. table:: Table 8. Power of the block by cell group (mW)
+
+   ==============  ======  ======
+   Group           Run 13  Run 15
+   ==============  ======  ======
+   clock tree      3.209   3.330
+   registers       6.860   7.084
+   repair cells    3.961   2.760
+   other logic     1.048   1.227
+   tiles           36.776  36.776
+   SRAMs           25.436  25.436
+   total           77.289  76.612
+   ==============  ======  ======
+
+The port buffers grew because timing-driven placement no longer takes a
+port's buffer out while it builds buffers of its own, and the setup
+repair after the clock tree varies with the placement (section "Trials").
+
+Own checks
+----------
+
+All own checks ran and all but the repair census passed; ``make signoff``
+ended with exit status 2 for that reason, and the census stands in
+``signoff/pending``.
+
+.. table:: Table 9. Own checks, run 15
+
+   ======================  ======  ===============================================
+   Check                   Result  Figure
+   ======================  ======  ===============================================
+   check-scan-tile         pass    19 chains of 241 to 242 flops shift on the
+                                   routed netlist
+   check-scan-top          pass    178 chains of 241 to 243 flops, tiles included
+   check-reset             pass    four-state reset simulation
+   check-flat-timing       pass    hold at FF +3.1 ps, setup at SS +25.0 ps,
+                                   every mode
+   check-skew              pass    55.4 ps (dac_clk at SS, both levels flat)
+   check-utilization-tile  pass    53.7% at the floorplan
+   check-utilization-top   pass    78.9% final, macros included
+   check-slvt              pass    7.1% of 216,956 cells
+   check-chains            pass    241 to 242 (tile), 241 to 243 (top)
+   check-ir-drop           pass    1.94% together, 2.43% at 1.25 times the power
+   check-latency           pass    8 cycles, spread 0
+   check-mbist             pass    BIST through the TAP to a pass on all four
+                                   SRAMs, on the final netlists
+   check-band              pass    82.3% least share in the band, 88.2% median
+   check-pins              pass    205 tile pins and 1,370 top pins as committed
+   repair-census           fail    8,228 added cells, over the bound of 7,250
+                                   (open, ``signoff/pending``)
+   check-handoff-sdc       pass    every port of 9 (tile) and 12 (top) modes and
+                                   corners within 0.001 ps
+   ======================  ======  ===============================================
+
+The top's hold at FF in flat timing fell from +9.2 ps (run 13) to +3.1 ps,
+as the ECO stage now keeps 3 ps on extracted wires in place of the 10 ps
+margin of the flow.
+
+Hand-off
+--------
+
+``make signoff`` wrote the hand-off of both levels into ``build/handoff``
+from the layouts that it signed off, each folder with a manifest naming
+run 15 and commit ``2d28259``, and with the stand-alone SDC of every mode
+and corner beside the mode SDCs. The pin order files of both levels equal
+the committed ones in ``doc/pins`` apart from the run named in their first
+line. The hand-off is not committed; ``make signoff HANDOFF_RUN=NAME``
+writes it again from the sources.
+
+Release runs
+------------
+
+``signoff run --release`` ran once on each level in the same clone, on the
+layouts of run 15, the tile first, with the figures of ``runs/signoff.csv``
+that run 15 had just recorded, at eight jobs and with nothing else on the
+machine. The tile's run (05:48 to 06:07 UTC) ended in SIGNOFF PASS with 28
+checks, the record check included. The top's run started at 06:07 UTC and
+ended in SIGNOFF FAIL with 29 checks passed and one failed, the power goal (76.61 mW against 75.5), which the release bars do not accept as open; its record check (19 of 19) and its mutant check, with every survivor proof run to its end, passed.
+
+Skipped, not applicable or not judged
+-------------------------------------
+
+The sign-off lists what it did not apply or judge, with its reason. In run
+15 and the release runs:
+
+* ``frozen``, ``rebuilt`` and ``faults``: the configuration freezes
+  nothing, lists no rebuilt view and no fault.
+* ``antenna``: ASAP7 has no antenna rules.
+* ``macros`` and ``levels`` at the tile: the tile holds no macro.
+* ``record`` in run 15: ``--record`` wrote the figures and compared none.
+* ``lvs``: ASAP7 has no LVS deck, so the sign-off traced the GDS's metal
+  and vias to the cells' pins and extracted no device. The SRAMs are black
+  boxes taken as their LEF pins, and the tiles were traced to their pins
+  at the top.
+* ``drc``: the deck ran on a drawn share of the windows (36 of the tile's
+  72), and the markers in rules that stock blocks break too are not
+  judged.
+* ``equiv`` and ``rtl``: compared with ``scan_en`` and ``test_mode`` at 0,
+  so the scan outputs are not compared (the own scan shift checks cover
+  them). Five compare points of ``u_sched.busy_count`` rest on random
+  cycles in the top's ``rtl`` check (section "Proofs of the sign-off").
+* ``slack``, ``power`` and ``ir``: paths through the SRAM, its power and
+  the drop rest on its typical view and the stated 3 mW, and are
+  estimates.
+* Mutants: the top's draw keeps ``dem_split_subtree`` out. Survivors are
+  tile 17, 23, 26 and 94 and top 5, 27, 96 and 100; top 27 was not read in
+  this release.
+
+Pictures
+--------
+
+.. image:: pictures/dem_top.png
+   :width: 360
+
+The routed top of run 15 (``make runs-pictures``, from the layout of trial
+r, which run 15 equals byte for byte). The tile's picture
+(``pictures/dem_tile.png``) is that of run 13, whose layout run 15 equals.

@@ -68,7 +68,10 @@ The table gives the top's figures before and after.
   through the TAP to a pass on all four SRAMs.
 * ``signoff run --release`` on the layouts of run 15: SIGNOFF PASS on
   ``dem_tile`` (28 checks, the record check included). On ``dem_top`` it
-  ended in SIGNOFF FAIL with 29 checks passed and one failed, the power goal (76.61 mW against 75.5), which the release bars do not accept as open; its record check (19 of 19) and its mutant check, with every survivor proof run to its end, passed.
+  ended in SIGNOFF FAIL with 29 checks passed and one failed, the power
+  goal (76.61 mW against 75.5), which the release bars do not accept as
+  open. Its record check (19 of 19) and its mutant check, with every
+  survivor proof run to its end, passed.
 * The tile is that of release 1.0: setup +30.5 ps at SS, hold +12.7 ps at
   FF, static drop 0.28%, 4.60 mW. Both levels flat: setup +25.0 ps and hold
   +3.1 ps. Static drop together 1.94% against 2.4% at peak power.

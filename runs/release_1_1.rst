@@ -409,7 +409,10 @@ layouts of run 15, the tile first, with the figures of ``runs/signoff.csv``
 that run 15 had just recorded, at eight jobs and with nothing else on the
 machine. The tile's run (05:48 to 06:07 UTC) ended in SIGNOFF PASS with 28
 checks, the record check included. The top's run started at 06:07 UTC and
-ended in SIGNOFF FAIL with 29 checks passed and one failed, the power goal (76.61 mW against 75.5), which the release bars do not accept as open; its record check (19 of 19) and its mutant check, with every survivor proof run to its end, passed.
+ended in SIGNOFF FAIL with 29 checks passed and one failed, the power goal
+(76.61 mW against 75.5), which the release bars do not accept as open. Its
+record check (19 of 19) and its mutant check, with every survivor proof
+run to its end, passed.
 
 Skipped, not applicable or not judged
 -------------------------------------

@@ -208,6 +208,10 @@ Address        Name                Access  After reset   Contents
 0x001C         ``FB_DROPPED``      RO      0             dropped feedbacks, wraps at 2^32
 0x0020         ``CAPTURES``        RO      0             ``sel_capture`` cycles, wraps at 2^32
 0x0024         ``DRAINS``          RO      0             completed drains, wraps at 2^32
+0x0028         ``FB_ROUND_TRIP``   RO      0xFFFF_FFF8   R of the last accepted feedback (section 5.3)
+0x002C         ``FB_ROUND_MAX``    RW      0xFFFF_FFF8   largest R accepted since reset or the last write (section 5.3)
+0x0030         ``FB_DROP_CAUSE``   RW      0             bits 3:0 drop flags, write 1 to clear, bits 11:8 causes of the
+                                                         last dropped feedback (section 5.3)
 0x1000-0x1FFF  SRAM window         RO                    haddr[11:10] SRAM r, haddr[9:2] word {phase bit, cell[6:0]}
 =============  ==================  ======  ============  ==========================================================
 
@@ -221,6 +225,9 @@ A window word with a cell index of 78 to 127 reads as 0 without an SRAM
 access. The window returns the contents of the SRAM, which are undefined
 after power-up until the first drain.
 
+Release 1.0 and 1.1 have no register at 0x0028 to 0x0030. These addresses
+get the ERROR response there, as any address outside the map does.
+
 5.2 Errors
 ----------
 
@@ -233,10 +240,58 @@ Case                                                   Answered by
 ``ahb_hsize`` other than 3'b010                        hclk half, no crossing
 ``ahb_haddr[1:0]`` other than 0                        hclk half, no crossing
 write to ``ID``, ``STATUS``, a counter or the window   register file
+write to ``FB_ROUND_TRIP``                             register file
 address outside the map                                register file
 window read while ``bist_sel`` is 1                    register file
 any access while the dac_clk logic is in reset         dac_clk half of crossing
 =====================================================  ========================
+
+5.3 Feedback observation
+------------------------
+
+Three registers show the round trip R of section 4.2 and why feedback was
+dropped. ``FB_ROUND_TRIP`` and ``FB_ROUND_MAX`` hold R as an 11-bit two's
+complement number, sign-extended to 32 bits, so a 32-bit signed read gives
+R. An accepted feedback has R from -7 to D x 32 (768 at D = 24). R can be
+negative because a tag is outstanding from the cycle after its capture is
+decided, seven cycles before ``sel_capture`` leaves. The value -8
+(0xFFFF_FFF8) means that no feedback has been accepted since the field was
+last reset or cleared.
+
+``FB_ROUND_TRIP`` takes the R of every accepted feedback. ``FB_ROUND_MAX``
+takes it when it is larger than the value held. A write of any value to
+``FB_ROUND_MAX`` sets it to -8, or to the R of a feedback accepted at the
+same edge. A dropped feedback changes neither.
+
+Every dropped feedback sets one or more bits of ``FB_DROP_CAUSE`` as listed
+below, and bits 11:8 take the causes of that feedback alone. Writing 1 to
+a bit of 3:0 clears it, writing 0 leaves it, and bits 11:8 ignore writes.
+A drop sets its flags at the edge of a clear too, so a flag that is cleared
+by the same write that meets its drop reads 1 afterwards.
+
+=====  ==============  ==========================================================
+Bit    Cause           Rule of section 4.2 that failed
+=====  ==============  ==========================================================
+0      ``INDEX``       index i = ``fb_tag[4:0]`` is not below D
+1      ``STALE``       i is below D and tag i is not outstanding: never captured
+                       since reset, already answered, or retired
+2      ``GENERATION``  tag i is outstanding and ``fb_tag[5]`` is not its generation
+3      ``SPACING``     fewer than 32 cycles since the previous accepted feedback
+=====  ==============  ==========================================================
+
+Bits 0 to 2 exclude each other, and bit 3 comes with any of them or alone.
+A late feedback (R above D x 32) cannot be told apart from the others in
+the hardware, since its tag has retired. It sets ``STALE``, or
+``GENERATION`` when index i has been captured again since, and has no flag
+of its own. A feedback at an edge where the dac_clk logic is in reset is
+ignored and sets nothing.
+
+A feedback at the port in cycle f is counted in ``FB_ACCEPTED`` or
+``FB_DROPPED`` at edge f + 1, and changes the three registers at edge
+f + 2. A read that meets such a change returns the value before or after it
+(free), as for a counter. A write takes effect at the edge that ends its
+dac_clk cycle. The dac_clk reset returns the three registers to the values
+of the map, while ``hresetn`` and ``trst_n`` leave them unchanged.
 
 
 6 AHB-Lite behaviour
@@ -338,7 +393,12 @@ bench must accept both.
        frees. The tag freed in a cycle may or may not be taken by a capture
        in the same cycle (free), and the lowest free index is always taken.
    * - Two feedbacks less than 32 cycles apart
-     - The second is dropped and counted, whatever its tag.
+     - The second is dropped and counted, whatever its tag, and sets
+       ``SPACING``.
+   * - Drop and a write that clears its flag at the same edge
+     - The flag is set after the edge (section 5.3).
+   * - Accepted feedback and a write to ``FB_ROUND_MAX`` at the same edge
+     - ``FB_ROUND_MAX`` holds that feedback's R.
    * - Residual update and drain of the same accumulator at the same edge
      - The residual lands in the cleared accumulator, and the drain returns
        the old value. The residual is in the next drain.

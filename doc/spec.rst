@@ -1009,3 +1009,83 @@ in the ECO stage                                for the budgets, about 4 ps late
 ECO buffers nets over 80% of the slew           slew and load are not repaired on global routes,
 limit or over a load limit                      and sign-off read some slews 12% higher
 ==============================================  ====================================================
+
+
+13 Release 1.2 functional ECO
+=============================
+
+Release 1.2 adds the feedback observation registers of the interface
+(section 5.3) to the routed top of release 1.1 as an ECO. The RTL, scripts
+and configurations of release 1.1 stay as they are, so that the build still
+makes its databases. The tile and its views are not touched.
+
+13.1 Change
+-----------
+
+The scheduler already holds every state that the new registers read: the
+outstanding and generation bits and the retire timer of each tag, and the
+spacing counter. It gives out four cause bits and the round trip
+R = D x 32 - timer of the tag, both from the cycle of its decision, which
+is also the cycle of the ``FB_ACCEPTED`` and ``FB_DROPPED`` increments. No
+tracking is added. A monitor in the register file takes them in two
+stages, so that acceptance, latency and throughput are unchanged.
+
+=======  =======================================  =====  ==================
+Stage    Registers                                Flops  Clock
+=======  =======================================  =====  ==================
+capture  accept and drop strobes                  2      dac_clk
+capture  causes and R of the feedback             15     gated by fb_valid
+hold     last R and largest R                     22     gated by accept or
+                                                         write
+hold     drop flags and causes of the last drop   8      gated by drop or
+                                                         write
+=======  =======================================  =====  ==================
+
+The three gates take ``scan_en`` as test enable and open during reset, as
+the code store's gates do. The read multiplexer and the error decode of
+the register file take the three new addresses. ``acc_rdata`` and
+``acc_err`` are therefore the only registers of release 1.1 whose next
+state changes.
+
+13.2 Method
+-----------
+
+The patch is applied to a copy of the sources and synthesized with the
+frozen synthesis script. The changed cones are taken by register name: the
+new registers, and the registers named in the ECO's list whose next state
+the patch changes. Each cone is copied from the new netlist back to the
+nearest register, port or macro pin that both netlists share, and the
+release's cones of the changed registers are swept where nothing else reads
+them. Equivalence with the new netlist is proved by sign-off.
+
+The routed database of release 1.1 is then edited by script, in the order
+below.
+
+1. Fill and decap are taken out of the rows around the register file and
+   the scheduler, where the new logic goes.
+2. The cones are built, and every new cell is placed at the centre of the
+   pins that it connects, then legalized with every cell of the release
+   locked.
+3. New flops are scan flops (``SDFHx1``) joined to the nearest top chain
+   between two dac_clk flops, at most two a chain, so that every chain
+   stays at most 256 flops and within 4 flops of every other chain of both
+   levels.
+4. The clock pins of the new flops and gates go onto the existing dac_clk
+   leaf whose buffer is nearest and whose arrival is closest to that of
+   the registers that they read. No clock buffer is added.
+5. Touched nets lose their wires and are routed again by incremental
+   global and detailed routing, with the layers of the release.
+6. Setup and hold are repaired on extracted wires in the functional and
+   shift constraints, with new cells only: the release's cells keep their
+   sizes and places.
+7. Fill goes back, and GDS, DEF, SPEF and the views are written.
+
+13.3 Targets
+------------
+
+The ECO top is signed off with the top's limits and a ``[frozen]`` table
+that compares it with the routed top of release 1.1. Ports, pins, pin
+order, outline, placement and clock tree are kept, with the removed fill,
+the swept gates and the new clock sinks listed as exceptions. Its own goals
+are no cell moved, at most twice the cell difference of the ECO's synthesis
+added, and release 1.1's cell area goal of 4,410 um2.

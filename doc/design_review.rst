@@ -324,3 +324,249 @@ each fix. Runs 10 to 12 are recorded in ``runs/closure.rst``.
      - sign-off slack in every mode at FF (+8.5 ps top, +12.7 ps tile),
        check-flat-timing (+9.2 ps, passed in run 13, missed by 7.1 ps in
        run 12), runs 12 and 13
+
+6 Review of the release 1.2 ECO plan
+====================================
+
+The plan of the release 1.2 functional ECO (Carmel-DEM specification,
+section 13), the new registers of the Carmel-DEM interface document
+(sections 4.2, 5.1, 5.3 and 8), the ECO's sign-off configuration and the
+RTL patch were read against the requirements and the released top of
+run 15. Cases were worked on the routed top of release 1.1, on the cone
+report of the ECO build of the patched copy, and in a simulation of the
+patched scheduler and register monitor. The RTL patch met every register
+case of section 5.3 that was simulated: R = -7, R = D x 32, one cycle
+later, each cause, and a drop and a clear at one edge. Table 4 lists the
+faults and gaps found.
+
+.. list-table:: Table 4. Findings of the ECO plan review
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The bound on ``cells_added`` is stated two ways. Section 13.3 takes
+       twice the cell difference of the ECO's synthesis. The frozen script
+       gives 17,816 cells for release 1.1 and 17,779 for the patched copy,
+       because unchanged logic is restructured too, so that bound is
+       negative. The ECO's configuration sets 1,454, twice the 727 cells
+       of the changed cones (47 flops, 3 clock gates and 677 gates). The
+       fill and decap taken out in step 1 come back in step 7 as new
+       instances. The release top holds 55,951 of them, hundreds in any
+       window around the register file, and the plan does not say whether
+       ``cells_added`` counts them. The cones are also about 90 um2 of the
+       155 um2 left under the 4,410 um2 cell area goal.
+     - moderate
+     - State the bound of the configuration in section 13.3, derived from
+       the cones. Confirm on the first frozen check whether fill is
+       counted, and put back only the fill that the legal layout needs if
+       it is.
+     - sign-off goals and frozen (``cells_added``, cell area)
+   * - 2
+     - The gated clock nets get no tree. Section 13.2 adds no clock buffer,
+       so each ``ICGx1`` drives its flops directly: 22 on the round trip
+       gate, 15 on the capture gate and 8 on the cause gate. At TT the
+       cell's output slew is about 95 ps into the 22 clock pins alone
+       (10.5 fF) and about 65 ps into 15, before any wire, against the
+       60 ps clock slew limit. Each store gate of release 1.1 drives a
+       ``BUFx12f`` and a subtree. The gate delay also puts the gated flops
+       behind the leaf with nothing to balance it.
+     - serious
+     - Give each gate its own buffer or small tree and list the new clock
+       cells under ``except`` with their reason, or split the flops over
+       more gates. State the sinks, drive and target arrival of each gated
+       net in section 13.2.
+     - sign-off clocks (clock slew), electrical and slack at FF, check-skew
+   * - 3
+     - The leaf attachment moves release sinks where hold is thin. Each
+       leaf near the register file carries 19 to 24 sinks on a ``BUFx8``
+       (``clknet_leaf_135_dac_clk`` clocks 6 register file and 14 scheduler
+       flops, ``acc_rdata[0]`` among them). A new clock pin and its wire
+       delay every sink of the leaf, at a top whose worst hold at FF is
+       +1.8 ps on a scan step of the scheduler's store and whose port
+       budgets count from the mean arrival of the port registers, which
+       lie within 27.3 ps of it against a limit of 41.65 ps. The plan
+       limits neither the added load nor the shift of release sinks, and
+       its repair cannot resize them.
+     - serious
+     - Choose leaves with no port register and no scan step of the store,
+       put at most one new clock pin on a leaf, and report the arrival
+       shift of every release sink on a touched leaf before routing.
+     - sign-off slack (hold at FF, every mode) and clocks, check-skew,
+       check-flat-timing, check-handoff-sdc
+   * - 4
+     - Repair is incomplete. Step 6 repairs setup and hold in the func and
+       shift constraints only, while sign-off also times capture and bist,
+       whose case analysis differs (``test_mode`` at 1, the BIST select
+       held). It states no hold margin and no slew repair. The release's
+       ECO stage keeps 3 ps of hold on extracted wires, 4 ps more on the
+       sample and feedback inputs, and buffers nets over 80% of the slew
+       limit, because sign-off read slews 12% higher and a reference
+       register 4 ps later (trial m failed hold by 0.4 ps on
+       ``sample_data[95]``).
+     - moderate
+     - Repair in all four mode constraints, or in the layout SDC that
+       leaves ``scan_en`` and ``test_mode`` free, with the release's ECO
+       margins and slew and load repair on extracted wires.
+     - sign-off slack (every mode at SS and FF) and electrical
+   * - 5
+     - The new cones load the feedback decision nets. They are copied back
+       to the nearest shared register, so the cause and round trip logic
+       hangs on ``fb_tag_q[5:0]``, ``fb_valid_q``, ``fb_gap_q[5]``,
+       ``outstanding_q``, ``gen_q`` and all 240 ``timer_q`` flops.
+       ``fb_tag_q`` is already SLVT ``SDFHx1`` to ``SDFHx4`` with 4 to 11
+       loads, sized by the release's repair for the 455 ps feedback budget
+       into the accept logic and the ``code_word`` multiplexer. With the
+       release's cells held at their sizes, the added load slows acceptance
+       and only buffers can restore it.
+     - moderate
+     - Tap each shared net of the feedback path through one new buffer at
+       its driver, or allow resizing (``cells_resized`` has no goal) and say
+       so. Compare the slack of the ``fb_*`` paths with run 15.
+     - sign-off slack (setup at SS, ``fb_*`` budgets), check-latency,
+       workload (the bench's throughput and latency goals)
+   * - 6
+     - The plan does not say where the 47 scan enable pins and the 3 gate
+       test enables connect. The cones read the ``scan_en`` port net, but
+       in the routed top ``scan_en`` is a repaired tree of about 6,300
+       loads whose leaves sat at the 250 ps slew limit (trial p read
+       252 ps, and resizing one leaf's driver in trial q put 22 pins at
+       284 ps).
+     - moderate
+     - Feed the new enable pins from one or two new buffers on a
+       ``scan_en`` net with measured slew headroom, never from the port net
+       or a full leaf.
+     - sign-off electrical (slew at SS) and slack in shift, check-scan-top
+   * - 7
+     - The chain description is not kept up. ``SDFHx1`` has only ``QN``,
+       so each inserted flop inverts every later cell of its chain, and
+       the hand-off chain file lists the cells in shift order with their
+       inversions. The plan does not say that this file is written again
+       from the ECO layout. The top's chains now hold 241 (9 chains), 242
+       (16) and 243 (1) flops against tile chains of 241 and 242, so two
+       more on the longest chain give 245, which is exactly the bound of
+       4. A third flop there, or a scan flop added by repair, breaks it.
+     - moderate
+     - Write the chain file from the ECO layout. Put the new flops on the
+       shortest chains first and keep every chain at 245 flops or fewer.
+     - check-chains, check-scan-top
+   * - 8
+     - The frozen layers are incomplete and misdescribed. Section 13.3
+       names no layers. The ECO's configuration freezes M8, M9 and V8, and
+       its comment puts the band wires on M8 and M9 and the power grid on
+       M5 to M7. The band is on M6 (integration notes, section 9), M8 and
+       M9 carry only the power grid, and V7, which holds only the grid's
+       vias, is left out. The router also reroutes neighbours and clock
+       trunks in incremental detailed routing, whatever their wire type,
+       and ``clock_tree`` keeps cells, places and sinks but not wires. The
+       dac_clk trunks and the 328 west selection nets in the M6 band can
+       then move unseen.
+     - moderate
+     - Freeze ``V7``, ``M8``, ``V8`` and ``M9``, correct the comment, and
+       state the frozen layers in section 13.3. Hold the clock nets and the
+       band nets as special wires while the touched nets are routed, and
+       compare ``nets_rerouted`` with the list of touched nets.
+     - sign-off frozen (layers, nets_rerouted) and clocks, check-band,
+       check-skew
+   * - 9
+     - The ``except`` list does not cover the swept gates. It names
+       ``u_regs.acc_rdata*`` and ``u_regs.acc_err*``, which match the 33
+       registers that stay. The read multiplexer to be swept is made of
+       flattened gates and repair buffers. ``acc_rdata[0]``, for one, is
+       driven by ``_20228_`` (``AO32x1``) from ``_20218_``,
+       ``rebuffer35636`` and ``load_slew34449``. The placement check then
+       fails on every swept cell, while the 33 excepted registers could
+       move unseen. New clock, hold and scan enable buffers (findings 2, 4
+       and 6) have no entry where ``clock_tree`` would see them.
+     - moderate
+     - Write the names under ``except`` from the sweep itself and from the
+       new clock cells, drop the register patterns, and give the reason of
+       each group.
+     - sign-off frozen (placement, clock_tree)
+   * - 10
+     - No site count or congestion check is planned. The cones and their
+       repair go into the rows around the register file and the scheduler.
+       That is the release's most congested area, where trial c overflowed
+       global routing at 148% near the store. Taking out decap there also
+       raises the local drop, with the top at 1.67% of its 1.9% share.
+     - moderate
+     - Count the free sites in the window before placing, check global
+       routing overflow before detailed routing, and put decap back where
+       room remains.
+     - sign-off drc and ir, check-ir-drop, check-utilization-top
+   * - 11
+     - Equivalence may stay undecided. The ECO netlist keeps the release's
+       cones for every unchanged register, while the reference is the new
+       synthesis, which restructured unchanged logic (37 fewer cells). In
+       ``equiv`` an undecided point fails, and the five compare points of
+       ``u_sched.busy_count`` were already undecided in the release's
+       ``rtl`` check, in a module that the patch changes.
+     - moderate
+     - State the fallback before the run: a proof of the unchanged
+       registers against the release's netlist, recorded beside the
+       sign-off, if ``equiv`` leaves them undecided.
+     - sign-off equiv and rtl, open for the fallback
+   * - 12
+     - A late feedback is not always dropped. Section 5.3 says that it sets
+       ``STALE`` or ``GENERATION``. In simulation at D = 24 and P = 40,
+       with no residual returned so that answered tags stayed busy, the
+       feedback of the first capture of index 7 was sent 50 cycles
+       after that index's third capture, with a true R of 1,619. Its
+       generation matched again, so it was accepted, counted in
+       ``FB_ACCEPTED`` with R shown as 42, and set no flag. Section 8
+       still lists R = D x 32 + 1 without its flag.
+     - minor
+     - State in section 5.3 that a feedback later than D x 32 is accepted,
+       with the R of the newest capture, when its index was captured an
+       even number of times since. Add ``STALE`` to the row of section 8.
+     - open (ECO bench: late feedback after two recaptures)
+   * - 13
+     - The ECO has no model or bench patch, and the release's bench fails
+       on the patched RTL. Its regs test reads 0x0028 as unmapped and
+       reports "access to unmapped 0x0028 answered OKAY". No case of section
+       5.3 is tested: R = -7 (0xFFFF_FFF9), R = 768 (0x0000_0300), R = 769,
+       each cause, a drop and a clear at one edge, an accept and a
+       ``FB_ROUND_MAX`` write at one edge. In simulation an unsigned compare
+       in ``FB_ROUND_MAX`` passed every case except a negative R followed
+       by a positive one with no write between. A clear that ignored the
+       drop at its edge was caught only by the same-edge case.
+     - serious
+     - Patch the model and the bench: 0x0034 as the unmapped address in
+       regs, flags per feedback kind in fb_errors, register reads in
+       roundtrip_max and roundtrip_late, and a test that sweeps the write's
+       dac_clk edge over the drop's and the accept's. The patch is written
+       by someone other than the RTL's author.
+     - open (ECO bench: regs, fb_errors, roundtrip_max, roundtrip_late, a
+       same-edge test), then sign-off bench and mutants
+   * - 14
+     - The read timing and the reset tests are not stated fully enough to
+       verify. A read samples the register at the edge that ends the cycle
+       in which the crossing launches it, a varying number of dac_clk
+       cycles after the address phase. Drops closer than 32 cycles can
+       change bits 11:8 of ``FB_DROP_CAUSE`` in every cycle, so "before or
+       after it" does not bound a read that meets several changes. No test
+       yet reads the new registers in the first access after each reset.
+     - minor
+     - State that a read returns the value held after one dac_clk edge
+       between the address phase and the completion, and let the bench
+       accept any value the model held in that window. Read all three
+       registers in the first access after each reset, with feedback of
+       pre-reset captures arriving after a dac_clk reset.
+     - open (ECO bench: regs, reset_dac, reset_ahb, reset_tap)
+   * - 15
+     - Section 13.3 names only the sign-off of the ECO top. It does not say
+       that the build runs the own checks on it (scan shift, chains, the
+       four-state reset, BIST on the final netlist, flat timing with the
+       tile, skew, SLVT, IR drop, band, pins, census and stand-alone
+       constraints). Nor does it say that power and area are reported
+       beside release 1.1's, or that the 1.2 hand-off is written from the
+       ECO top. Pending rows are keyed by configuration name, so those of
+       ``dem_top`` do not cover the ECO's configuration.
+     - moderate
+     - List these in section 13.3, with the pending rows that the ECO's
+       configuration carries over.
+     - open (the full build and sign-off run of the ECO top)

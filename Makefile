@@ -11,6 +11,7 @@ export FLOW_HOME
 include tools/tools.mk
 -include flow/$(LEVEL)/sources.mk
 -include flow/dem_top/top.mk
+-include flow/dem_top_eco/eco.mk
 -include tests/checks.mk
 
 # ----------------------------------------------------------------------------

@@ -163,7 +163,8 @@ hold, and dropped otherwise:
 * at least 32 cycles have passed since the previous accepted ``fb_valid``.
 
 A feedback with R = D x 32 + 1 or later is dropped, because its tag has
-retired. Accepted feedback increments ``FB_ACCEPTED``, and dropped feedback
+retired, unless its index has been captured again since with the same
+generation bit (section 5.3). Accepted feedback increments ``FB_ACCEPTED``, and dropped feedback
 increments ``FB_DROPPED``. Only an accepted feedback restarts the 32-cycle
 spacing. ``fb_data`` is read in the cycle of ``fb_valid`` only.
 
@@ -282,14 +283,23 @@ Bit    Cause           Rule of section 4.2 that failed
 Bits 0 to 2 exclude each other, and bit 3 comes with any of them or alone.
 A late feedback (R above D x 32) cannot be told apart from the others in
 the hardware, since its tag has retired. It sets ``STALE``, or
-``GENERATION`` when index i has been captured again since, and has no flag
-of its own. A feedback at an edge where the dac_clk logic is in reset is
-ignored and sets nothing.
+``GENERATION`` when index i has been captured an odd number of times since,
+and has no flag of its own. When index i has been captured an even number
+of times since (two or more), the newest capture is outstanding with the
+same generation bit, so the late feedback is accepted as the answer to it:
+it is counted in ``FB_ACCEPTED``, sets no flag, and ``FB_ROUND_TRIP`` shows
+the R of that newest capture, not the true delay. The one-bit generation
+of section 4.2 cannot tell these apart. A feedback at an edge where the
+dac_clk logic is in reset is ignored and sets nothing.
 
 A feedback at the port in cycle f is counted in ``FB_ACCEPTED`` or
 ``FB_DROPPED`` at edge f + 1, and changes the three registers at edge
-f + 2. A read that meets such a change returns the value before or after it
-(free), as for a counter. A write takes effect at the edge that ends its
+f + 2. A read returns the value that the register held after one dac_clk
+edge between the end of its address phase and its completion on hclk. The
+crossing launches the read at a dac_clk edge that varies with the phase of
+the two clocks, so a read that meets one or more changes (drops closer
+than 32 cycles can change bits 11:8 at every edge) may return any of the
+values held in that window. A write takes effect at the edge that ends its
 dac_clk cycle. The dac_clk reset returns the three registers to the values
 of the map, while ``hresetn`` and ``trst_n`` leave them unchanged.
 
@@ -387,7 +397,9 @@ bench must accept both.
        the SRAMs. Sums are defined again from the first drain after
        ``bist_sel`` falls.
    * - Feedback against the retire timer of its tag
-     - Accepted at R = D x 32, dropped and counted at R = D x 32 + 1.
+     - Accepted at R = D x 32, dropped and counted at R = D x 32 + 1,
+       which sets ``STALE`` (section 5.3). If the index has been captured
+       again since, the feedback meets the newer capture (section 5.3).
    * - Capture due while all tags are busy
      - The capture waits and is issued on the first valid word after a tag
        frees. The tag freed in a cycle may or may not be taken by a capture

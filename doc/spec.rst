@@ -1054,38 +1054,81 @@ The patch is applied to a copy of the sources and synthesized with the
 frozen synthesis script. The changed cones are taken by register name: the
 new registers, and the registers named in the ECO's list whose next state
 the patch changes. Each cone is copied from the new netlist back to the
-nearest register, port or macro pin that both netlists share, and the
-release's cones of the changed registers are swept where nothing else reads
-them. Equivalence with the new netlist is proved by sign-off.
+nearest register, port or macro pin that both netlists share. Equivalence
+with the new netlist is proved by sign-off.
 
 The routed database of release 1.1 is then edited by script, in the order
-below.
+below. Every cell of the release keeps its place throughout.
 
-1. Fill and decap are taken out of the rows around the register file and
-   the scheduler, where the new logic goes.
-2. The cones are built, and every new cell is placed at the centre of the
-   pins that it connects, then legalized with every cell of the release
-   locked.
-3. New flops are scan flops (``SDFHx1``) joined to the nearest top chain
-   between two dac_clk flops, at most two a chain, so that every chain
-   stays at most 256 flops and within 4 flops of every other chain of both
-   levels.
-4. The clock pins of the new flops and gates go onto the existing dac_clk
-   leaf whose buffer is nearest and whose arrival is closest to that of
-   the registers that they read. No clock buffer is added.
-5. Touched nets lose their wires and are routed again by incremental
-   global and detailed routing, with the layers of the release.
-6. Setup and hold are repaired on extracted wires in the functional and
-   shift constraints, with new cells only: the release's cells keep their
-   sizes and places.
-7. Fill goes back, and GDS, DEF, SPEF and the views are written.
+1. Fill and decap are taken out, and the cones are built. Gates are named
+   ``eco_<number>``, registers and clock gates keep the names of the RTL,
+   and flops become scan flops (``SDFH``) of the same drive and Vt. The 33
+   registers of ``acc_rdata`` and ``acc_err`` take their new next state,
+   and the cells of their old one are swept back to the first net that
+   still has other loads.
+2. Each clock gate drives one ``BUFx12f`` (``eco_clkbuf_<gate>``), as the
+   code store's gates do, which drives the gate's registers: 22 on the
+   round trip gate, 15 on the capture gate and 8 on the cause gate. No gate
+   drives clock pins alone.
+3. The 47 scan enables and the three gates' test enables hang on one new
+   ``BUFx12f`` (``eco_scan_en_buf``), whose input is the scan enable leaf
+   with the fewest pins among the five nearest to the new flops. No release
+   leaf takes more than that one pin.
+4. Every new cell starts at the mean place of the cells it connects to, and
+   is legalized with every release cell locked.
+5. The three gates and the two ungated flops each go onto a dac_clk leaf
+   of their own, the one with a sink nearest to them. Leaves that clock a
+   port register (within ten gates of a ``sample_*``, ``fb_*`` or
+   ``sel_*`` port) or a register of the code store are not used, since the
+   port budgets count from those registers' arrivals and the store holds
+   the top's thinnest hold.
+6. Each new flop joins a chain between two neighbouring dac_clk flops where
+   it adds the least wire, on a chain that stays at most 4 flops over the
+   shortest (245 flops). The chain file of the hand-off is written again
+   from the edited chains.
+7. Nets whose pins changed lose their wires and are routed again by
+   incremental global and detailed routing, on the release's layers
+   (signals on M2 to M7).
+8. Three repair rounds follow on extracted wires: two in the flow's
+   constraints, which leave ``scan_en`` and ``test_mode`` free and so cover
+   the paths of func, capture and bist, and one in the shift mode's. A new
+   gate that breaks 80% of the slew limit or a load limit is made stronger
+   (up to drive 4), a release net gets a buffer, and a new net of more than
+   32 loads gives half of them to a buffer. Setup is repaired by sizing new
+   cells, aiming 20 ps past the 5 ps margin, and with buffers only for what
+   sizing leaves. Hold is repaired to 3 ps, with 4 ps more on the sample and
+   feedback inputs, as in the release's ECO stage. Release cells are
+   locked in place, the clock tree is kept from repair, and a release cell
+   that repair gives another width gets its own cell back.
+9. Fill goes back into the free sites, and GDS, DEF, SPEF, the netlist and
+   the views are written.
 
 13.3 Targets
 ------------
 
-The ECO top is signed off with the top's limits and a ``[frozen]`` table
-that compares it with the routed top of release 1.1. Ports, pins, pin
-order, outline, placement and clock tree are kept, with the removed fill,
-the swept gates and the new clock sinks listed as exceptions. Its own goals
-are no cell moved, at most twice the cell difference of the ECO's synthesis
-added, and release 1.1's cell area goal of 4,410 um2.
+The ECO top is signed off with the top's locked limits and its own
+configuration, whose ``[frozen]`` table compares it with the routed top of
+release 1.1. Ports, pins, pin order, outline, placement and clock tree are
+kept, and so are the layers V7, M8, V8 and M9, which hold only the power
+grid. The exceptions are the swept cells, named one by one as the ECO stage
+lists them, the new registers and clock gates as new sinks of the tree, and
+the three buffers behind the new gates.
+
+The goals are no cell moved, at most 1,454 cells added and release 1.1's
+cell area goal of 4,410 um2. The cell difference of the two syntheses
+cannot serve as the bound, since it is negative (17,816 cells in release
+1.1 and 17,779 in the patched copy, which restructures unchanged logic
+too). The bound is twice the 727 cells of the changed cones, and was set
+before the first ECO layout run. Fill that goes back in the same gaps is
+not counted as added.
+
+The build runs the own checks on the ECO top as on the released one: scan
+shift through every chain on its routed netlist, chain lengths, the
+four-state reset and the latency on the patched RTL, memory BIST through
+the TAP on its final netlist, flat timing of the tile and the ECO top in
+every mode, skew, SLVT share, IR drop of both levels together, band, pins
+against release 1.1's committed order, the census and the stand-alone
+hand-off constraints. The ECO's power and area are reported beside those
+of release 1.1. The hand-off of release 1.2 is the tile and the ECO top.
+Pending rows are kept by configuration name, so those of ``dem_top`` do
+not cover the ECO's configuration.

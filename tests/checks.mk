@@ -87,7 +87,10 @@ check-scan: $(TILE_NETLIST) $(if $(filter dem_top,$(LEVEL)),$(TOP_NETLIST))
 # ============================================================================
 # Four-state reset
 # ============================================================================
-RTL_SOURCES  = rtl/dem_pkg.sv $(filter-out rtl/dem_pkg.sv,$(sort $(wildcard rtl/dem_*.sv)))
+CHECK_RTL_DIR ?= rtl
+CHECK_TB_DIR  ?= tb
+RTL_SOURCES  = $(CHECK_RTL_DIR)/dem_pkg.sv \
+               $(filter-out $(CHECK_RTL_DIR)/dem_pkg.sv,$(sort $(wildcard $(CHECK_RTL_DIR)/dem_*.sv)))
 RTL_MODELS   = $(SRAM_MODEL) $(KIT_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 RESET_DIR    = $(CHECKS_DIR)/reset
 
@@ -156,14 +159,16 @@ check-chains:
 # ============================================================================
 # IR drop and latency
 # ============================================================================
+IR_TOP_REPORT ?= build/signoff/dem_top/report.json
+
 check-ir-drop:
 	python3 tests/signoff_figures.py ir build/signoff/dem_tile/report.json \
-	  build/signoff/dem_top/report.json --peak 2.4 --over 3.0
+	  $(IR_TOP_REPORT) --peak 2.4 --over 3.0
 
 # The workload run of the testbench on the RTL, unless LATENCY_SOURCE names
 # a sign-off report.json or another run's log.
-BENCH_SOURCES  = $(RTL_SOURCES) $(RTL_MODELS) tb/dem_model_pkg.sv tb/dem_ahb_master.sv \
-                 tb/dem_jtag_driver.sv tb/dem_tb.sv
+BENCH_SOURCES  = $(RTL_SOURCES) $(RTL_MODELS) $(CHECK_TB_DIR)/dem_model_pkg.sv $(CHECK_TB_DIR)/dem_ahb_master.sv \
+                 $(CHECK_TB_DIR)/dem_jtag_driver.sv $(CHECK_TB_DIR)/dem_tb.sv
 LATENCY_DIR    = $(CHECKS_DIR)/latency
 LATENCY_SOURCE ?= $(LATENCY_DIR)/workload.log
 
@@ -180,8 +185,8 @@ check-latency: $(LATENCY_SOURCE)
 # Memory BIST on the final netlist
 # ============================================================================
 MBIST_DIR   = $(CHECKS_DIR)/mbist
-MBIST_BENCH = $(SRAM_MODEL) rtl/dem_pkg.sv tb/dem_model_pkg.sv tb/dem_ahb_master.sv \
-              tb/dem_jtag_driver.sv tb/dem_tb.sv
+MBIST_BENCH = $(SRAM_MODEL) $(CHECK_RTL_DIR)/dem_pkg.sv $(CHECK_TB_DIR)/dem_model_pkg.sv $(CHECK_TB_DIR)/dem_ahb_master.sv \
+              $(CHECK_TB_DIR)/dem_jtag_driver.sv $(CHECK_TB_DIR)/dem_tb.sv
 
 $(MBIST_DIR)/files.f: $(TOP_NETLIST) $(TILE_NETLIST) tests/kit_cells.py
 	mkdir -p $(MBIST_DIR)

@@ -116,9 +116,9 @@ eco-views: eco-layout
 	@$(MAKE) --no-print-directory LEVEL=dem_top BUILD_DIR=$(ECO_DIR) write-views
 
 eco-picture:
-	$(TOP_PICTURE) DEF_FILE=$(ECO_RESULTS)/6_final.def IMAGE_FILE=$(ECO_DIR)/dem_top_eco_route.png \
+	$(TOP_PICTURE) DEF_FILE=$(ECO_RESULTS)/6_final.def IMAGE_FILE=$(ECO_DIR)/dem_top_eco_route.png IMAGE_RESOLUTION=0.45 \
 	  PICTURE_STAGE=route ECO_CELLS_FILE=$(ECO_RESULTS)/eco_cells.txt \
-	  openroad -no_init -exit flow/dem_top/picture_route.tcl > $(ECO_DIR)/picture.log 2>&1 || \
+	  openroad -no_init -exit flow/dem_top_eco/picture_eco.tcl > $(ECO_DIR)/picture.log 2>&1 || \
 	  { tail -20 $(ECO_DIR)/picture.log; exit 1; }
 	ls -l $(ECO_DIR)/dem_top_eco_route.png
 
@@ -129,3 +129,21 @@ eco-handoff: eco-views
 	ls -l build/handoff_1.2/*
 
 functional-eco: eco-views
+
+# ============================================================================
+# Own checks of the ECO top
+# ============================================================================
+# The top's own checks, on the ECO's results, hand-off and sign-off run,
+# with the patched RTL and bench. The pins are compared with release 1.1's
+# committed order, and the tile is release 1.1's.
+ECO_CHECK_VARS = CHECK_TOP_RESULTS=$(ECO_RESULTS) CHECKS_DIR=build/checks_eco \
+                 HANDOFF_DIR=build/handoff_1.2 CHECK_RTL_DIR=$(ECO_SRC)/rtl CHECK_TB_DIR=$(ECO_SRC)/tb \
+                 IR_TOP_REPORT=build/signoff/dem_top_eco/report.json \
+                 CENSUS_NETLIST=$(ECO_SYNTH)/dem_top.v POWER_TOP_RUN=build/signoff/dem_top_eco
+ECO_OWN_CHECKS = check-scan-top check-reset check-flat-timing check-skew check-slvt check-chains \
+                 check-ir-drop check-latency check-mbist check-band check-pins repair-census \
+                 check-handoff-sdc
+
+.PHONY: own-checks-eco
+own-checks-eco: eco-src
+	@$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS) OWN_CHECKS='$(ECO_OWN_CHECKS)'

@@ -76,7 +76,9 @@ FF      0.77 V, 0 C      tile cells at FF    cells and tile view at FF, SRAM typ
 The ``fakeram7_256x32`` macro has a typical view only, which the top's
 constraints derate by 10% early and late at every corner. Every arc of the
 top's views that passes an SRAM is therefore an estimate, and so are the
-SRAM power of 3 mW and the top's power figure. The tile's views do not
+SRAM power and the top's power figure. Sign-off counts each SRAM at its
+Liberty power plus the 3 mW that the configuration states for it (6.36 mW
+each, 25.44 mW for the four in run 15). The tile's views do not
 depend on the SRAM.
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level
@@ -418,7 +420,8 @@ tile and top    2.4%      1.94% (2.43% at x 1.25)
 ==============  ========  =========================
 
 Peak power in the workload at TT was 4.60 mW for one tile and 76.61 mW for
-the block (run 15), with each SRAM taken at 3 mW.
+the block (run 15), with each SRAM taken at its Liberty power plus 3 mW
+(25.44 mW for the four).
 
 
 9 Routing over the tiles

@@ -96,8 +96,8 @@ Known weak points
 * The tile's port budgets were derived for the planned 290 um die and are
   pessimistic for the built 274.8 um one.
 * The SRAM ``fakeram7_256x32`` has a typical view only, so every timing
-  arc through it, the SRAM power of 3 mW and the top's power and drop are
-  estimates. The platform's SRAM simulation model fails March C-;
+  arc through it, the SRAM power (its Liberty power plus the stated 3 mW,
+  25.44 mW for the four) and the top's power and drop are estimates. The platform's SRAM simulation model fails March C-;
   simulations must use the project's model.
 * ``tck`` is defined in shift and capture too, as an added clock entry of
   the top's sign-off configuration beyond the locked func and bist.

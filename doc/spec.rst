@@ -793,7 +793,7 @@ the same pitch.
 
 Peak load is a full-scale multitone with captures at the maximum rate. Its
 power is taken from the activity of the workload run, and each SRAM is taken
-at 3 mW. An SRAM in its 351 um2 is a local hot spot of the grid.
+at its Liberty power plus 3 mW. An SRAM in its 351 um2 is a local hot spot of the grid.
 
 The limit on static IR drop is 3% per rail at 1.25 times peak power. Static
 drop is linear in current, so the limit is 3 / 1.25 = 2.4% at peak power.

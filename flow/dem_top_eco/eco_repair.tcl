@@ -228,6 +228,83 @@ foreach name [eco_limit_nets] {
 }
 puts "eco repair: $strengthened ECO gates made stronger, $buffered nets buffered for slew or load"
 
+# Fanout
+# The specification allows 40 loads on a pin. A net of the ECO with more
+# than 32 gives its eastern half to a new buffer.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getITerms]] <= 33} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set driver_name [eco_plain [$driver getName]]
+  if {[dict exists $start_insts $driver_name] && ![dict exists $eco_names $driver_name]} {
+    continue
+  }
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    lappend loads [list [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1] $pin]
+  }
+  set east [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+  set x 0.0
+  set y 0.0
+  foreach load $east {
+    set x [expr {$x + [lindex $load 0]}]
+    set y [expr {$y + [lindex $load 1]}]
+  }
+  set location [list [expr {$x / [llength $east] / $dbu}] [expr {$y / [llength $east] / $dbu}]]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [lmap load $east {lindex $load 2}] \
+    -location $location -buffer_name eco_fanout -net_name eco_fanout
+  incr split
+}
+puts "eco repair: $split nets of over 32 loads split"
+
+# Hold guard
+# Sign-off reads hold about 2.5 ps thinner than these extracted wires, and
+# the release's worst was +1.8 ps there. A register to register end under
+# 5 ps that the ECO made 0.2 ps worse than in the release, or that is new,
+# gets a delay cell before its pin, where setup has 50 ps to spare.
+set release_hold [dict create]
+set file [open $results/eco_release_hold.txt]
+foreach line [split [string trim [read $file]] "\n"] {
+  dict set release_hold [lindex $line 0] [lindex $line 1]
+}
+close $file
+
+proc eco_hold_guard {} {
+  set padded 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 5] {
+    if {[get_cells -quiet -of_objects [get_property $path startpoint]] eq ""} {
+      continue
+    }
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    set slack [get_property $path slack]
+    if {[dict exists $::release_hold $name] && $slack >= [dict get $::release_hold $name] - 0.2} {
+      continue
+    }
+    if {[get_property $pin slack_max] < 50} {
+      puts "eco repair: $name has $slack ps of hold and too little setup for a delay cell"
+      continue
+    }
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin -buffer_name eco_hold -net_name eco_hold
+    incr padded
+  }
+  puts "eco repair: $padded register ends under 5 ps of hold, new or worse than in the release, padded"
+}
+
 # A release cell that changes width is given back its cell and held from
 # then on, and repair runs again, at most three times.
 for {set pass 1} {$pass <= 3} {incr pass} {
@@ -250,6 +327,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     repair_timing -setup -setup_margin 0 {*}$::eco_repair_options
   }
   repair_timing -hold -hold_margin 3 {*}$::hold_repair_options {*}$::eco_repair_options
+  if {[string match func* $round]} {
+    eco_hold_guard
+  }
   set reverted 0
   set swapped 0
   foreach item $held {

@@ -32,9 +32,44 @@ source $::env(PROJECT_DIR)/flow/common/report_timing.tcl
 source $::env(PROJECT_DIR)/flow/dem_top/clock_levels.tcl
 report_stage_timing 6_eco_release
 
+# Hold of the release's register to register paths under 8 ps, which the
+# repair rounds compare with theirs
+set file [open $results/eco_release_hold.txt w]
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 8] {
+  if {[get_cells -quiet -of_objects [get_property $path startpoint]] eq ""} {
+    continue
+  }
+  puts $file "[get_full_name [get_property $path endpoint]] [get_property $path slack]"
+}
+close $file
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
+
+# Hold slack of the release's registers on each dac_clk leaf
+# A new clock pin delays every sink of its leaf a little, so a leaf whose
+# registers have thin hold in the release is not used below.
+set leaf_hold [dict create]
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]] || [clock_net_root $net] ne "dac_clk"} {
+    continue
+  }
+  set worst 1e9
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set name [string map {\\ ""} [[$iterm getInst] getName]]
+    foreach data_pin {D SI} {
+      set pin [get_pins -quiet "$name/$data_pin"]
+      if {$pin ne ""} {
+        set worst [expr {min($worst, [get_property $pin slack_min])}]
+      }
+    }
+  }
+  dict set leaf_hold [$net getName] $worst
+}
 
 # Names in the database escape the brackets of a bus bit
 proc eco_plain {name} {
@@ -516,7 +551,8 @@ puts "eco edit: scan enable buffer on [$source getName] ([llength [$source getIT
 # The clock gates and the ungated new registers each go on a leaf of the
 # dac_clk tree, at most one new pin a leaf. Leaves that clock a port
 # register are left alone, since the port budgets count from those
-# registers' arrivals, and so are those of the scheduler's store.
+# registers' arrivals, and so are those of the scheduler's store and those
+# with a register under 10 ps of hold.
 # Registers within ten gates of a sample, feedback or selection port
 proc eco_is_register {inst} {
   return [regexp {^(SDF|DFF|DLL|DHL)} [[$inst getMaster] getName]]
@@ -581,13 +617,16 @@ foreach net [$block getNets] {
     if {[dict exists $port_registers $name] || [string match u_sched.g_store* $name]} {
       set usable 0
     }
+    if {[dict get $leaf_hold [$net getName]] < 10} {
+      set usable 0
+    }
     lappend sinks [eco_center [$iterm getInst]]
   }
   if {$usable && [llength $sinks]} {
     lappend leaves [list $net $sinks]
   }
 }
-puts "eco edit: [llength $leaves] dac_clk leaves free of port and store registers"
+puts "eco edit: [llength $leaves] dac_clk leaves free of port and store registers, with 10 ps of hold"
 
 set taken [dict create]
 set attached {}

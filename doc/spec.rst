@@ -1066,10 +1066,11 @@ below. Every cell of the release keeps its place throughout.
    registers of ``acc_rdata`` and ``acc_err`` take their new next state,
    and the cells of their old one are swept back to the first net that
    still has other loads.
-2. Each clock gate drives one ``BUFx12f`` (``eco_clkbuf_<gate>``), as the
-   code store's gates do, which drives the gate's registers: 22 on the
-   round trip gate, 15 on the capture gate and 8 on the cause gate. No gate
-   drives clock pins alone.
+2. Each clock gate is an ``ICGx4`` in place of the synthesized ``ICGx1``
+   and drives its registers itself: 22 on the round trip gate, 15 on the
+   capture gate and 8 on the cause gate. A buffer behind the gate, as the
+   code store's gates have, put these registers 130 ps after the earliest
+   of the domain at SS in the first trial, over the 100 ps of skew.
 3. The 47 scan enables and the three gates' test enables hang on one new
    ``BUFx12f`` (``eco_scan_en_buf``), whose input is the scan enable leaf
    with the fewest pins among the five nearest to the new flops. No release
@@ -1111,8 +1112,7 @@ configuration, whose ``[frozen]`` table compares it with the routed top of
 release 1.1. Ports, pins, pin order, outline, placement and clock tree are
 kept, and so are the layers V7, M8, V8 and M9, which hold only the power
 grid. The exceptions are the swept cells, named one by one as the ECO stage
-lists them, the new registers and clock gates as new sinks of the tree, and
-the three buffers behind the new gates.
+lists them, and the new registers and clock gates as new sinks of the tree.
 
 The goals are no cell moved, at most 1,454 cells added and release 1.1's
 cell area goal of 4,410 um2. The cell difference of the two syntheses

@@ -35,19 +35,18 @@ workload = "test=workload"
 # M7 (the band's selection wires are on M6), so V7, M8, V8 and M9, which
 # hold only the power grid, are frozen.
 #
-# The except list holds three groups. The swept cells are the 322 gates and
+# The except list holds two groups. The swept cells are the 322 gates and
 # buffers of the old next state of acc_rdata and acc_err that drive
 # nothing once the new cone drives those registers, as the ECO stage lists
 # them in eco_swept.txt of its results. The new registers and clock gates
-# of u_fb_monitor are new sinks of the dac_clk tree, and eco_clkbuf_* are
-# the one buffer behind each new clock gate.
+# of u_fb_monitor are new sinks of the dac_clk tree.
 [frozen]
 start  = "build/dem_top/results/asap7/dem_top/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "swept: the old read data multiplexer of acc_rdata and acc_err, which drives nothing once the new cone drives them; u_regs.u_fb_monitor.*: the new registers and clock gates, new sinks of the dac_clk tree; eco_clkbuf_*: the clock buffer behind each new clock gate"
+reason = "swept: the old read data multiplexer of acc_rdata and acc_err, which drives nothing once the new cone drives them; u_regs.u_fb_monitor.*: the new registers and clock gates, new sinks of the dac_clk tree"
 except = [
-  "u_regs.u_fb_monitor.*", "eco_clkbuf_*",
+  "u_regs.u_fb_monitor.*",
   "_20166_", "_20167_", "_20170_", "_20182_", "_20192_", "_20193_",
   "_20194_", "_20195_", "_20196_", "_20197_", "_20200_", "_20203_",
   "_20204_", "_20205_", "_20206_", "_20208_", "_20209_", "_20210_",

@@ -332,7 +332,8 @@ repair-census-bound-negative:
 POWER_TOP_RUN     ?= build/signoff/dem_top
 POWER_TILE_REPORT ?= build/signoff/dem_tile/report.json
 POWER_SPLIT_FILE   = $(CHECKS_DIR)/power_split.txt
-POWER_SPLIT_INPUTS = $(POWER_TILE_REPORT) $(CHECK_TOP_RESULTS) $(CENSUS_NETLIST) signoff/dem_top.toml
+POWER_CONFIG      ?= signoff/dem_top.toml
+POWER_SPLIT_INPUTS = $(POWER_TILE_REPORT) $(CHECK_TOP_RESULTS) $(CENSUS_NETLIST) $(POWER_CONFIG)
 
 power-split:
 	python3 tests/power_split.py --out $(POWER_SPLIT_FILE) $(POWER_TOP_RUN) $(POWER_SPLIT_INPUTS)

@@ -83,6 +83,10 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            ECO_CONES=$(CURDIR)/$(ECO_DIR)/cones.tcl \
            RELEASE_RESULTS=$(CURDIR)/$(RELEASE_TOP)
 
+# The release's stage DEFs stand for the ECO top's earlier stages in the
+# census and the power split.
+ECO_STAGE_DEFS = 2_floorplan 3_3_place_gp 3_place 4_cts 5_1_grt 5_route
+
 ECO_LAYOUT_INPUTS = $(ECO_DIR)/cones.tcl $(RELEASE_TOP)/6_final.odb $(RELEASE_TOP)/dem_top.chains \
                     flow/dem_top_eco/functional_eco.tcl flow/dem_top_eco/eco_repair.tcl \
                     flow/common/asap7_libs.tcl flow/common/report_timing.tcl flow/dem_top/clock_levels.tcl \
@@ -106,6 +110,7 @@ eco-layout: eco-cones
 	  grep -q '^eco repair: done' $(ECO_DIR)/repair_$$round.log || { tail -30 $(ECO_DIR)/repair_$$round.log; exit 1; }; \
 	done; \
 	$(ECO_ORFS) do-gds > $(ECO_DIR)/gds.log 2>&1 || { tail -30 $(ECO_DIR)/gds.log; exit 1; }; \
+	for stage in $(ECO_STAGE_DEFS); do cp $(RELEASE_TOP)/$$stage.def $(ECO_RESULTS)/ || exit 1; done; \
 	echo "$$stamp" > $(ECO_DIR)/layout.stamp
 	@grep -h '^eco' $(ECO_DIR)/edit.log $(ECO_DIR)/repair_*.log
 
@@ -139,7 +144,8 @@ functional-eco: eco-views
 ECO_CHECK_VARS = CHECK_TOP_RESULTS=$(ECO_RESULTS) CHECKS_DIR=build/checks_eco \
                  HANDOFF_DIR=build/handoff_1.2 CHECK_RTL_DIR=$(ECO_SRC)/rtl CHECK_TB_DIR=$(ECO_SRC)/tb \
                  IR_TOP_REPORT=build/signoff/dem_top_eco/report.json \
-                 CENSUS_NETLIST=$(ECO_SYNTH)/dem_top.v POWER_TOP_RUN=build/signoff/dem_top_eco
+                 CENSUS_NETLIST=$(ECO_SYNTH)/dem_top.v POWER_TOP_RUN=build/signoff/dem_top_eco \
+                 POWER_CONFIG=signoff/dem_top_eco.toml
 ECO_OWN_CHECKS = check-scan-top check-reset check-flat-timing check-skew check-slvt check-chains \
                  check-ir-drop check-latency check-mbist check-band check-pins repair-census \
                  check-handoff-sdc

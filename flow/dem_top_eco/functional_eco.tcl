@@ -328,31 +328,20 @@ foreach net $old_data_nets {
 puts "eco edit: [llength $swept] cells of the old next state swept"
 
 # ============================================================================
-# Clock buffers of the new clock gates
+# Drive of the new clock gates
 # ============================================================================
-# Each gate drives one buffer, as the store gates of the release do, so
-# that no gate drives its registers' clock pins alone.
-set clock_buffers {}
+# Each gate drives its 8 to 22 registers itself, as an ICGx4 in place of the
+# synthesized ICGx1. A gate behind a leaf and a buffer behind the gate put
+# these registers 130 ps after the earliest of the domain at SS in the
+# first trial, against the specification's 100 ps of skew.
+set clock_gates {}
 foreach inst $added_insts {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
-  set gated [[$inst findITerm GCLK] getNet]
-  regexp {u_(\w+)_gate} [eco_plain [$inst getName]] -> gate
-  set buffer [odb::dbInst_create $block [eco_master BUFx12f_ASAP7_75t_L] eco_clkbuf_$gate]
-  set leaf [odb::dbNet_create $block eco_gclk_$gate]
-  foreach iterm [$gated getITerms] {
-    if {![$iterm isOutputSignal]} {
-      $iterm disconnect
-      $iterm connect $leaf
-    }
-  }
-  [$buffer findITerm A] connect $gated
-  [$buffer findITerm Y] connect $leaf
-  $gated setSigType CLOCK
-  $leaf setSigType CLOCK
-  lappend clock_buffers $buffer
-  lappend added_insts $buffer
+  $inst swapMaster [eco_master ICGx4_ASAP7_75t_R]
+  [[$inst findITerm GCLK] getNet] setSigType CLOCK
+  lappend clock_gates $inst
 }
 
 # ============================================================================
@@ -437,13 +426,13 @@ for {set round 0} {$round < 30} {incr round} {
   }
 }
 
-# Clock buffers go to the middle of their registers, the enable buffer to
+# Clock gates go to the middle of their registers, the enable buffer to
 # the middle of the new flops
-foreach buffer $clock_buffers {
+foreach gate $clock_gates {
   set x 0.0
   set y 0.0
   set count 0
-  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {![$iterm isOutputSignal]} {
       lassign $place([$iterm getInst]) ox oy
       set x [expr {$x + $ox}]
@@ -451,7 +440,7 @@ foreach buffer $clock_buffers {
       incr count
     }
   }
-  set place($buffer) [list [expr {$x / $count}] [expr {$y / $count}]]
+  set place($gate) [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 set x 0.0
 set y 0.0

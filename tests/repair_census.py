@@ -52,6 +52,8 @@ STEP_NAMES = [
     ("clock_delay", "clock delay chain"),
     ("scan",       "scan lockups and port buffers"),
     ("ties",       "tie fan-out"),
+    ("eco_cones",  "release 1.2 ECO cones"),
+    ("eco_fanout", "fanout, ECO"),
 ]
 PHYSICAL_STEPS = [("taps", "taps and end caps"), ("fill", "fill"), ("decap", "decap")]
 STEP_TITLES = dict(STEP_NAMES + PHYSICAL_STEPS)
@@ -80,6 +82,11 @@ PREFIX_STEPS = [
     (r"PHY_EDGE_ROW_\w+",   {"2_floorplan": "taps"}),
     (r"TAP_TAPCELL_ROW_\w+", {"2_floorplan": "taps"}),
     (r"FILLER_\w+",         {"5_route": "fill", "6_final": "fill"}),
+    (r"eco_\d+",            {"6_final": "eco_cones"}),
+    (r"eco_scan_en_buf",    {"6_final": "eco_cones"}),
+    (r"u_regs\.u_fb_monitor\..+", {"6_final": "eco_cones"}),
+    (r"eco_fanout\d*",      {"6_final": "eco_fanout"}),
+    (r"eco_hold\d*",        {"6_final": "hold"}),
 ]
 PREFIX_STEPS = [(re.compile(pattern + "$"), stages) for pattern, stages in PREFIX_STEPS]
 
@@ -567,7 +574,7 @@ def report(result):
     step_keys = [key for key, _ in STEP_NAMES]
     short = {"ports": "ports", "slew_place": "slew pl", "slew_route": "slew grt", "slew_eco": "slew eco",
              "setup": "setup", "hold": "hold", "clock": "clock", "clock_delay": "delay",
-             "scan": "scan", "ties": "ties"}
+             "scan": "scan", "ties": "ties", "eco_cones": "eco", "eco_fanout": "fan eco"}
     table = result["table"]
     lines.append("Cells added to dem_top by the layout flow")
     lines.append("  stage DEFs  %s" % result["stage_dir"])

@@ -139,12 +139,13 @@ functional-eco: eco-views
 # Own checks of the ECO top
 # ============================================================================
 # The top's own checks, on the ECO's results, hand-off and sign-off run,
-# with the patched RTL and bench. The pins are compared with release 1.1's
+# with the patched RTL and bench. The census counts against release 1.1's
+# synthesized netlist, with the ECO's cones as a step of their own. The pins are compared with release 1.1's
 # committed order, and the tile is release 1.1's.
 ECO_CHECK_VARS = CHECK_TOP_RESULTS=$(ECO_RESULTS) CHECKS_DIR=build/checks_eco \
                  HANDOFF_DIR=build/handoff_1.2 CHECK_RTL_DIR=$(ECO_SRC)/rtl CHECK_TB_DIR=$(ECO_SRC)/tb \
                  IR_TOP_REPORT=build/signoff/dem_top_eco/report.json \
-                 CENSUS_NETLIST=$(ECO_SYNTH)/dem_top.v POWER_TOP_RUN=build/signoff/dem_top_eco \
+                 CENSUS_NETLIST=build/dem_top/synth/dem_top.v POWER_TOP_RUN=build/signoff/dem_top_eco \
                  POWER_CONFIG=signoff/dem_top_eco.toml
 ECO_OWN_CHECKS = check-scan-top check-reset check-flat-timing check-skew check-slvt check-chains \
                  check-ir-drop check-latency check-mbist check-band check-pins repair-census \

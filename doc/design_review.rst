@@ -337,9 +337,10 @@ report of the ECO build of the patched copy, and in a simulation of the
 patched scheduler and register monitor. The RTL patch met every register
 case of section 5.3 that was simulated: R = -7, R = D x 32, one cycle
 later, each cause, and a drop and a clear at one edge. Table 4 lists the
-faults and gaps found.
+faults and gaps found. Its last column gives the check, run or test that
+covers each after the ECO's trials of run 16, and what stays open.
 
-.. list-table:: Table 4. Findings of the ECO plan review
+.. list-table:: Table 4. Findings of the ECO plan review, with the run or test that covers each
    :header-rows: 1
    :widths: 4 30 8 30 28
 
@@ -365,7 +366,9 @@ faults and gaps found.
        the cones. Confirm on the first frozen check whether fill is
        counted, and put back only the fill that the legal layout needs if
        it is.
-     - sign-off goals and frozen (``cells_added``, cell area)
+     - sign-off frozen and goals: fill is not counted (trial 1 added 821
+       cells, all the ECO's own), bound stated in the specification,
+       section 13.3
    * - 2
      - The gated clock nets get no tree. Section 13.2 adds no clock buffer,
        so each ``ICGx1`` drives its flops directly: 22 on the round trip
@@ -380,7 +383,9 @@ faults and gaps found.
        cells under ``except`` with their reason, or split the flops over
        more gates. State the sinks, drive and target arrival of each gated
        net in section 13.2.
-     - sign-off clocks (clock slew), electrical and slack at FF, check-skew
+     - sign-off clocks (clock slew) and check-skew: each gate is an ICGx4
+       driving its registers, trial 4 passed both (97.4 ps of skew, limit
+       100)
    * - 3
      - The leaf attachment moves release sinks where hold is thin. Each
        leaf near the register file carries 19 to 24 sinks on a ``BUFx8``
@@ -396,8 +401,10 @@ faults and gaps found.
      - Choose leaves with no port register and no scan step of the store,
        put at most one new clock pin on a leaf, and report the arrival
        shift of every release sink on a touched leaf before routing.
-     - sign-off slack (hold at FF, every mode) and clocks, check-skew,
-       check-flat-timing, check-handoff-sdc
+     - sign-off slack and clocks, check-skew: leaves free of port and
+       store registers and with 10 ps of hold, one new pin a leaf; hold
+       at FF +2.1 ps in trial 4 against +1.8 ps. The arrival shift of
+       release sinks is not reported
    * - 4
      - Repair is incomplete. Step 6 repairs setup and hold in the func and
        shift constraints only, while sign-off also times capture and bist,
@@ -412,7 +419,9 @@ faults and gaps found.
      - Repair in all four mode constraints, or in the layout SDC that
        leaves ``scan_en`` and ``test_mode`` free, with the release's ECO
        margins and slew and load repair on extracted wires.
-     - sign-off slack (every mode at SS and FF) and electrical
+     - sign-off slack in all four modes at SS, TT and FF, and electrical
+       (trials 3 and 4): two rounds in the flow's constraints, one in
+       shift, the release's margins
    * - 5
      - The new cones load the feedback decision nets. They are copied back
        to the nearest shared register, so the cause and round trip logic
@@ -427,8 +436,8 @@ faults and gaps found.
      - Tap each shared net of the feedback path through one new buffer at
        its driver, or allow resizing (``cells_resized`` has no goal) and say
        so. Compare the slack of the ``fb_*`` paths with run 15.
-     - sign-off slack (setup at SS, ``fb_*`` budgets), check-latency,
-       workload (the bench's throughput and latency goals)
+     - sign-off slack: the fb_* budgets keep their slack (setup at TT
+       +176 ps against +179 ps in run 15); no tap buffer was needed
    * - 6
      - The plan does not say where the 47 scan enable pins and the 3 gate
        test enables connect. The cones read the ``scan_en`` port net, but
@@ -440,7 +449,8 @@ faults and gaps found.
      - Feed the new enable pins from one or two new buffers on a
        ``scan_en`` net with measured slew headroom, never from the port net
        or a full leaf.
-     - sign-off electrical (slew at SS) and slack in shift, check-scan-top
+     - sign-off electrical and check-scan-top: one new BUFx12f on the
+       scan enable leaf with the fewest pins among the five nearest
    * - 7
      - The chain description is not kept up. ``SDFHx1`` has only ``QN``,
        so each inserted flop inverts every later cell of its chain, and
@@ -453,7 +463,8 @@ faults and gaps found.
      - moderate
      - Write the chain file from the ECO layout. Put the new flops on the
        shortest chains first and keep every chain at 245 flops or fewer.
-     - check-chains, check-scan-top
+     - check-chains and check-scan-top: the chain file is written from
+       the ECO, chains of 241 to 245 flops
    * - 8
      - The frozen layers are incomplete and misdescribed. Section 13.3
        names no layers. The ECO's configuration freezes M8, M9 and V8, and
@@ -470,8 +481,10 @@ faults and gaps found.
        state the frozen layers in section 13.3. Hold the clock nets and the
        band nets as special wires while the touched nets are routed, and
        compare ``nets_rerouted`` with the list of touched nets.
-     - sign-off frozen (layers, nets_rerouted) and clocks, check-band,
-       check-skew
+     - sign-off frozen: V7, M8, V8 and M9 are frozen and the comment
+       corrected. Clock and band nets are not held as special wires, and
+       nets_rerouted is not compared with the touched nets; check-band
+       and check-skew pass
    * - 9
      - The ``except`` list does not cover the swept gates. It names
        ``u_regs.acc_rdata*`` and ``u_regs.acc_err*``, which match the 33
@@ -486,7 +499,8 @@ faults and gaps found.
      - Write the names under ``except`` from the sweep itself and from the
        new clock cells, drop the register patterns, and give the reason of
        each group.
-     - sign-off frozen (placement, clock_tree)
+     - sign-off frozen: the 322 swept cells are named from the sweep, the
+       register patterns dropped
    * - 10
      - No site count or congestion check is planned. The cones and their
        repair go into the rows around the register file and the scheduler.
@@ -497,7 +511,9 @@ faults and gaps found.
      - Count the free sites in the window before placing, check global
        routing overflow before detailed routing, and put decap back where
        room remains.
-     - sign-off drc and ir, check-ir-drop, check-utilization-top
+     - sign-off drc and ir on the ECO top: no site count was made, and
+       the ECO's global route congestion report was not read; every cell
+       was placed within 6.4 um of its start
    * - 11
      - Equivalence may stay undecided. The ECO netlist keeps the release's
        cones for every unchanged register, while the reference is the new
@@ -509,7 +525,8 @@ faults and gaps found.
      - State the fallback before the run: a proof of the unchanged
        registers against the release's netlist, recorded beside the
        sign-off, if ``equiv`` leaves them undecided.
-     - sign-off equiv and rtl, open for the fallback
+     - sign-off equiv passed on the ECO top (trial 1), so the fallback
+       was not needed
    * - 12
      - A late feedback is not always dropped. Section 5.3 says that it sets
        ``STALE`` or ``GENERATION``. In simulation at D = 24 and P = 40,
@@ -523,7 +540,8 @@ faults and gaps found.
      - State in section 5.3 that a feedback later than D x 32 is accepted,
        with the R of the newest capture, when its index was captured an
        even number of times since. Add ``STALE`` to the row of section 8.
-     - open (ECO bench: late feedback after two recaptures)
+     - interface, sections 4.2, 5.3 and 8 corrected; ECO bench fb_observe
+       (a late feedback after two recaptures, R of the newest capture)
    * - 13
      - The ECO has no model or bench patch, and the release's bench fails
        on the patched RTL. Its regs test reads 0x0028 as unmapped and
@@ -540,8 +558,9 @@ faults and gaps found.
        roundtrip_max and roundtrip_late, and a test that sweeps the write's
        dac_clk edge over the drop's and the accept's. The patch is written
        by someone other than the RTL's author.
-     - open (ECO bench: regs, fb_errors, roundtrip_max, roundtrip_late, a
-       same-edge test), then sign-off bench and mutants
+     - ECO bench patch: regs, fb_errors, roundtrip_max, roundtrip_late
+       and fb_observe with its same-edge sweeps, each seen to fail on a
+       broken copy of the RTL
    * - 14
      - The read timing and the reset tests are not stated fully enough to
        verify. A read samples the register at the edge that ends the cycle
@@ -556,7 +575,8 @@ faults and gaps found.
        accept any value the model held in that window. Read all three
        registers in the first access after each reset, with feedback of
        pre-reset captures arriving after a dac_clk reset.
-     - open (ECO bench: regs, reset_dac, reset_ahb, reset_tap)
+     - interface, section 5.3 states the read window; ECO bench regs and
+       reset runs read the registers in the first access after each reset
    * - 15
      - Section 13.3 names only the sign-off of the ECO top. It does not say
        that the build runs the own checks on it (scan shift, chains, the
@@ -569,4 +589,5 @@ faults and gaps found.
      - moderate
      - List these in section 13.3, with the pending rows that the ECO's
        configuration carries over.
-     - open (the full build and sign-off run of the ECO top)
+     - specification, section 13.3; the ECO's sign-off and own checks run
+       in make signoff

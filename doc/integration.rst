@@ -510,3 +510,38 @@ The points below are open at release 1.1.
   of them (a reset value of a snapshot queue entry, an update flag stuck
   on, a reset value of the engine's word counter). Top 27, bit 22 of the
   sum of one accumulator of tile 7 stuck at 1, has not been read.
+
+13 Release 1.2
+==============
+
+Release 1.2 changes only the top, by a functional ECO on the routed top of
+release 1.1 (run 16, trial 4). The figures of this section come from that
+trial's sign-off; the release runs of 1.2 have not been made.
+
+The register file has three more registers at the next free addresses,
+given in the table below. Their fields, reset values and read timing are
+in the interface document, section 5.3, and the map's other registers,
+the error response of an unmapped address (now from 0x34) and the AHB
+timing are unchanged.
+
+=======  =================  ====  ============
+Address  Register           Type  Reset value
+=======  =================  ====  ============
+0x28     ``FB_ROUND_TRIP``  RO    0xFFFF_FFF8
+0x2C     ``FB_ROUND_MAX``   RW    0xFFFF_FFF8
+0x30     ``FB_DROP_CAUSE``  RW1C  0x0000_0000
+=======  =================  ====  ============
+
+The pins, pin order, outline, power grid and bumps are those of release
+1.1: sign-off's frozen check compares the ports, pin shapes, pin order,
+outline and the layers V7 to M9 with release 1.1's routed top and finds
+no change, and ``check-pins`` compares the routed pins with the committed
+order. The hand-off of release 1.2 is ``build/handoff_1.2``, written by
+``make eco-handoff``: the tile of release 1.1 and the ECO top, with views,
+SDC files, supply netlist, chain and pin files as for release 1.1. Each of
+the 26 top chains now holds 241 to 245 flops, and the chain file lists the
+47 new flops in shift order.
+
+The ECO top's worst setup at SS is +32.0 ps and its worst hold at FF +2.1
+ps in every mode, its clock skew at SS 97.4 ps flat, its port register
+skew 27.0 ps, and its power 76.76 mW at TT on the workload.

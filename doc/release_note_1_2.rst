@@ -105,6 +105,7 @@ lists the 47 new flops.
 * The arrival shift of the release's registers on the five touched leaves
   is not reported, only the hold and skew that result.
 * ECO mutant survivor 6, the reset value of one snapshot queue entry of
-  tile 0, was not read.
+  tile 0, survives. By reading of the RTL it changes no output, since the
+  entry is read only after a capture has written it; no proof was run.
 * The weak points of release 1.1 stay: the SRAM has a typical view only,
   and its power is its Liberty power plus the stated 3 mW.

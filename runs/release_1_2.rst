@@ -180,7 +180,9 @@ What was not run
 * Clock and band nets are not held as special wires while the touched nets
   are routed, and ``nets_rerouted`` is not compared with the list of
   touched nets.
-* ECO survivor 6 (bit 9 of the reset value of a tile 0 snapshot queue
-  entry) was not read.
+* No proof was run for ECO survivor 6 (bit 9 of the reset value of entry
+  23 of tile 0's snapshot queue). By reading of the RTL it changes no
+  output, since the entry is read only for an accepted feedback of tag 23,
+  whose capture writes it first.
 * The release runs of 1.2 (a clean ``make signoff`` and ``--release``) are
   not part of run 16.

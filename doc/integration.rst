@@ -514,9 +514,10 @@ The points below are open at release 1.1.
 13 Release 1.2
 ==============
 
-Release 1.2 changes only the top, by a functional ECO on the routed top of
-release 1.1 (run 16, trial 4). The figures of this section come from that
-trial's sign-off; the release runs of 1.2 have not been made.
+Release 1.2 (commit ``032ae2a``) changes only the top, by a functional ECO
+on the routed top of release 1.1. The figures of this section come from
+run 17, its sign-off, and the hand-off that ``make signoff
+HANDOFF_RUN=run17`` wrote is the one handed off.
 
 The register file has three more registers at the next free addresses,
 given in the table below. Their fields, reset values and read timing are

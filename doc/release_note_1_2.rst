@@ -2,14 +2,16 @@
 Carmel-DEM release note 1.2
 ===========================
 
-Release 1.2 of Carmel-DEM adds two observation registers of the feedback
-loop to the routed top of release 1.1 by a functional ECO. The tile and its
-views are those of release 1.1. The figures in this note come from run 16,
-the ECO's trials (trial 4, commit ``67fa9fb``), recorded in the run log as
-"Run 16: release 1.2, functional ECO of the top". The release runs of 1.2,
-one ``make signoff`` from a clean checkout and ``signoff run --release`` on
-the tile and the ECO top, have not been made yet, so no commit is named
-as release 1.2.
+Release 1.2 of Carmel-DEM is commit ``032ae2a``. It adds three
+observation registers of the feedback loop to the routed top of release
+1.1 by a functional ECO. The tile and its views are those of release 1.1.
+It was signed off in run 17, recorded in the run log as "Runs 16 and 17:
+release 1.2, functional ECO of the top": one ``make signoff
+HANDOFF_RUN=run17`` from a clean checkout with an empty build folder, then
+``signoff run --release`` on the tile and on the ECO top. Its ECO top is
+that of trial 4 of run 16, cell for cell, so the figures below hold for
+both. Releases 1.0 (``644c748``) and 1.1 (``2d28259``) are rebuilt by the
+same command from a checkout of their commits.
 
 1 Change
 ========
@@ -54,8 +56,8 @@ gives every step.
 3 Figures
 =========
 
-The table compares release 1.1 (run 15) with the ECO top (run 16, trial
-4), each from its sign-off run.
+The table compares release 1.1 (run 15) with the ECO top (run 17), each
+from its sign-off run.
 
 .. table:: Table 2. Release 1.1 and the ECO top
 
@@ -93,7 +95,6 @@ lists the 47 new flops.
 5 Weak points
 =============
 
-* The release runs of 1.2 have not been made.
 * Setup at SS fell from +98.1 to +32.0 ps, on the new read multiplexer
   from ``u_xing.addr_q`` to ``u_regs.acc_rdata``.
 * The dac_clk skew at SS is 97.4 ps against the 100 ps limit: the 45 gated

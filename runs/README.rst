@@ -42,11 +42,15 @@ produce the figure.
    16    e1648e0   ECO    sign-off     +31.9     0         +1.5      -         0      4,321        release_1_2.rst
    16    dbe8881   ECO    sign-off     +35.8     0         +2.1      -         -      -            release_1_2.rst
    16    67fa9fb   ECO    sign-off     +32.0     0         +2.1      -         0      4,327        release_1_2.rst
+   17    032ae2a   tile   sign-off     +30.5     0         +12.7     6 edges   0      3,768        release_1_2.rst
+   17    032ae2a   top    sign-off     +98.1     0         +1.8      -         0      4,255        release_1_2.rst
+   17    032ae2a   ECO    sign-off     +32.0     0         +2.1      -         0      4,327        release_1_2.rst
    ====  ========  =====  ===========  ========  ========  ========  ========  =====  ===========  ==========================
 
 Run 16 is the set of trials of release 1.2's functional ECO of the top
 (level ECO, ``signoff/dem_top_eco.toml``); its rows are trials 1, 3 and
-4, signed off in part (trials 1 and 3) and whole (trial 4).
+4, signed off in part (trials 1 and 3) and whole (trial 4). Run 17 is
+the sign-off of release 1.2 from a clean checkout.
 
 Run 7 of the top failed two sign-off checks (ir and exceptions) and its
 slack figures were not kept; its record gives the failures. Runs 7 and 8

@@ -1,6 +1,6 @@
-==============================================
-Run 16: release 1.2, functional ECO of the top
-==============================================
+=========================================================
+Runs 16 and 17: release 1.2, functional ECO of the top
+=========================================================
 
 Release 1.2 adds the feedback round trip and drop cause registers of the
 interface (section 5.3) to the routed top of release 1.1 as a functional
@@ -185,4 +185,70 @@ What was not run
   output, since the entry is read only for an accepted feedback of tag 23,
   whose capture writes it first.
 * The release runs of 1.2 (a clean ``make signoff`` and ``--release``) are
-  not part of run 16.
+  run 17, below.
+
+Run 17: sign-off of release 1.2
+===============================
+
+Run 17 is one ``make signoff HANDOFF_RUN=run17 NUM_CORES=8`` from a clean
+clone of commit ``032ae2a`` with an empty build folder, then ``signoff run
+--release`` on the tile and on the ECO top with nothing else on the
+machine. The clone for ``make signoff`` stood outside the folder beside
+which the lock lies, so its lock checks were not applicable; the
+``--release`` runs were made from a clone of the same commit beside the
+lock, on the same build folder, and their lock checks ran.
+
+.. table:: Table 6. Steps of make signoff, run 17 (UTC, 2026-12-22 and 23)
+
+   ===========================  ========  ========
+   Step                         Start     End
+   ===========================  ========  ========
+   hand-off of release 1.1      22:39:33  22:46:49
+   sign-off dem_tile            22:46:49  22:56:53
+   sign-off dem_top             22:56:53  23:22:40
+   own checks                   23:22:40  23:35:57
+   ECO layout, views, hand-off  23:35:57  23:39:32
+   sign-off dem_top_eco         23:39:32  00:04:51
+   own checks of the ECO top    00:04:51  00:17:16
+   ===========================  ========  ========
+
+The verdicts of ``make signoff`` are given below. Release 1.1's top keeps
+its listed power goal, and both own check runs miss only the census.
+
+.. code-block:: text
+
+   SIGNOFF PASS dem_tile: 26 passed; not applicable: lock, frozen, macros,
+   antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN dem_top (not signed off): 27 passed; open: goals; not
+   applicable: lock, frozen, antenna, rebuilt, faults, record
+   OWN CHECKS FAIL: repair-census          (8,228 against 7,250)
+   SIGNOFF PASS dem_top_eco: 29 passed; not applicable: lock, antenna,
+   rebuilt, faults, record
+   OWN CHECKS FAIL: repair-census          (9,063 against 7,250)
+
+The ECO top of run 17 equals trial 4 of run 16: the stage added the same
+926 cells, and every sign-off figure of the ECO top but the bench's
+simulation time is the same, so the tables above hold for run 17 too.
+Flat timing of the ECO top with the tiles gives setup +20.8 ps at SS and
+hold +3.0 ps at FF in every mode (release 1.1: +25.0 and +3.1 ps), and its
+dac_clk skew is 97.4 ps at SS.
+
+The ``--release`` runs, from the clone beside the lock, passed on both
+levels. Their verdicts are given below.
+
+.. code-block:: text
+
+   SIGNOFF PASS dem_tile: 28 passed; not applicable: frozen, macros,
+   antenna, rebuilt, levels, faults
+   SIGNOFF PASS dem_top_eco: 31 passed; not applicable: antenna, rebuilt,
+   faults
+
+   dem_top_eco  PASS  lock     2 of 2 items passed
+                PASS  frozen   11 of 11 items passed
+                PASS  mutants  3 of 3 items passed; survivors 6, 96, 100
+                PASS  goals    8 of 8 items passed
+                PASS  record   19 of 19 items passed
+
+The record checks compared both runs' figures with ``runs/signoff.csv`` as
+committed at ``032ae2a``, which run 16's sign-off of trial 4 and the tile's
+sign-off in the working tree had written, and found them equal.

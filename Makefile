@@ -345,9 +345,7 @@ pin-order-docs:
 	done
 
 # Every level from its sources to GDS, then the sign-off of each, one at a
-# time, with its figures recorded, and the own checks. Release 1.2's
-# functional ECO of the top follows, with its hand-off, sign-off and the
-# own checks on it. Each step runs even
+# time, with its figures recorded, and the own checks. Each step runs even
 # when an earlier one fails, and the target fails if any did. The bump file
 # written from the routed grid must equal the committed one that sign-off
 # reads. Each step's start and end are logged for the run record.
@@ -367,12 +365,6 @@ signoff:
 	signoff run signoff/dem_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/dem_top || status=1; \
 	$(call step_time,own checks start); \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(call step_time,eco start); \
-	$(MAKE) --no-print-directory eco-handoff || status=1; \
-	$(call step_time,sign-off dem_top_eco start); \
-	signoff run signoff/dem_top_eco.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/dem_top_eco || status=1; \
-	$(call step_time,own checks eco start); \
-	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	$(call step_time,own checks end); \
 	exit $$status
 

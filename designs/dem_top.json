@@ -23,6 +23,7 @@
     "rtl/dem_engine.sv",
     "rtl/dem_sram.sv",
     "rtl/dem_event_counter.sv",
+    "rtl/dem_fb_monitor.sv",
     "rtl/dem_regs.sv",
     "rtl/dem_ahb_slave.sv",
     "rtl/dem_ahb_xing.sv",
@@ -88,7 +89,9 @@
       "+test=fb_errors",
       "+test=regs",
       "+test=mbist +period_ns=4.0 +sram_stuck_bit=5 +sram_stuck_ram=2",
-      "+test=dem_off"
+      "+test=dem_off",
+      "+test=fb_observe +period_ns=0.5",
+      "+test=zero_sums"
     ]
   },
   "spec": "doc/spec.rst",

@@ -5,6 +5,7 @@
 module dem_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Register interface from the crossing
   input  logic         acc_valid,
@@ -24,6 +25,8 @@ module dem_regs (
   // Events and status
   input  logic         fb_accept,
   input  logic         fb_drop,
+  input  logic [3:0]   fb_causes,
+  input  logic [10:0]  fb_round_trip,
   input  logic         capture,
   input  logic [4:0]   busy_count,
   input  logic         bist_sel,
@@ -50,6 +53,9 @@ module dem_regs (
   localparam logic [15:0] ADDR_FB_DROPPED     = 16'h001c;
   localparam logic [15:0] ADDR_CAPTURES       = 16'h0020;
   localparam logic [15:0] ADDR_DRAINS         = 16'h0024;
+  localparam logic [15:0] ADDR_FB_ROUND_TRIP  = 16'h0028;
+  localparam logic [15:0] ADDR_FB_ROUND_MAX   = 16'h002c;
+  localparam logic [15:0] ADDR_FB_DROP_CAUSE  = 16'h0030;
 
   localparam logic [31:0] ID_VALUE = 32'h4445_4d31;
   localparam logic [6:0]  CELLS    = 7'd78;
@@ -65,6 +71,10 @@ module dem_regs (
   logic [31:0] capture_count;
   logic [31:0] drain_done_count;
   logic        bist_sel_q;
+  logic [10:0] round_trip_last;
+  logic [10:0] round_trip_max;
+  logic [3:0]  drop_flags;
+  logic [3:0]  drop_last;
   logic        drain_active_q;
   logic [7:0]  drain_limit_q;
   logic [7:0]  feedback_count_q;
@@ -136,6 +146,17 @@ module dem_regs (
       end
       ADDR_DRAINS: begin
         read_value = drain_done_count;
+      end
+      ADDR_FB_ROUND_TRIP: begin
+        read_value = {{21{round_trip_last[10]}}, round_trip_last};
+      end
+      ADDR_FB_ROUND_MAX: begin
+        read_value        = {{21{round_trip_max[10]}}, round_trip_max};
+        register_writable = 1'b1;
+      end
+      ADDR_FB_DROP_CAUSE: begin
+        read_value        = {20'd0, drop_last, 4'd0, drop_flags};
+        register_writable = 1'b1;
       end
       default: begin
         register_readable = 1'b0;
@@ -277,6 +298,31 @@ module dem_regs (
       end
     end
   end
+
+  // ==========================================================================
+  // Feedback observation
+  // ==========================================================================
+
+  logic register_write;
+
+  assign register_write = register_access && acc_write;
+
+  dem_fb_monitor u_fb_monitor (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .fb_accept       (fb_accept),
+    .fb_drop         (fb_drop),
+    .fb_causes       (fb_causes),
+    .fb_round_trip   (fb_round_trip),
+    .clear_max       (register_write && (acc_addr == ADDR_FB_ROUND_MAX)),
+    .clear_flags     (register_write && (acc_addr == ADDR_FB_DROP_CAUSE)),
+    .clear_mask      (acc_wdata[3:0]),
+    .round_trip_last (round_trip_last),
+    .round_trip_max  (round_trip_max),
+    .drop_flags      (drop_flags),
+    .drop_last       (drop_last)
+  );
 
   // ==========================================================================
   // Event counters

@@ -29,6 +29,10 @@ module dem_sched
   output logic [4:0]   fb_index,
   output logic [111:0] code_word,
 
+  // Feedback observation
+  output logic [3:0]   fb_causes,
+  output logic [10:0]  fb_round_trip,
+
   // Residual as driven to the tiles
   input  logic         res_valid,
   input  logic [4:0]   res_tag,
@@ -100,6 +104,39 @@ module dem_sched
   assign fb_accept = |accept_hit;
   assign fb_drop   = fb_valid && !fb_accept;
   assign fb_index  = fb_tag[4:0];
+
+  // ==========================================================================
+  // Drop causes and round trip
+  // ==========================================================================
+  // Bits 0 to 2 tell apart index, outstanding and generation, and bit 3 is
+  // the spacing, which can fail alongside any of them. A late feedback finds
+  // its tag retired (bit 1) or captured again (bit 2). The timer of the tag
+  // gives R, because it is loaded with LIFE seven cycles ahead of R = -7.
+
+  logic       index_low;
+  logic       outstanding_sel;
+  logic       gen_sel;
+  logic [9:0] timer_sel;
+
+  always_comb begin
+    outstanding_sel = 1'b0;
+    gen_sel         = 1'b0;
+    timer_sel       = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (fb_tag[4:0] == 5'(i)) begin
+        outstanding_sel = outstanding_q[i];
+        gen_sel         = gen_q[i];
+        timer_sel       = timer_q[i];
+      end
+    end
+  end
+
+  assign index_low     = (fb_tag[4:0] < 5'(DEPTH));
+  assign fb_causes[0]  = fb_valid && !index_low;
+  assign fb_causes[1]  = fb_valid && index_low && !outstanding_sel;
+  assign fb_causes[2]  = fb_valid && index_low && outstanding_sel && (gen_sel != fb_tag[5]);
+  assign fb_causes[3]  = fb_valid && !spacing_ok;
+  assign fb_round_trip = 11'(DEPTH * 32) - {1'b0, timer_sel};
 
   // Next cycle's free tags
   // A tag issued this cycle is left out, because an issue clears due_next and

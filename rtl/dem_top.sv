@@ -60,6 +60,8 @@ module dem_top
   logic         fb_accept;
   logic         fb_drop;
   logic [4:0]   fb_index;
+  logic [3:0]   fb_causes;
+  logic [10:0]  fb_round_trip;
   logic [111:0] code_word;
   logic         res_valid;
   logic [4:0]   res_tag;
@@ -184,6 +186,8 @@ module dem_top
     .fb_drop         (fb_drop),
     .fb_index        (fb_index),
     .code_word       (code_word),
+    .fb_causes       (fb_causes),
+    .fb_round_trip   (fb_round_trip),
     .res_valid       (res_valid),
     .res_tag         (res_tag),
     .capture_out     (capture_out),
@@ -542,6 +546,7 @@ module dem_top
   dem_regs u_regs (
     .clk            (dac_clk),
     .rst_n          (core_rst_n[4]),
+    .scan_en        (scan_en),
     .acc_valid      (acc_valid),
     .acc_write      (acc_write),
     .acc_addr       (acc_addr),
@@ -555,6 +560,8 @@ module dem_top
     .gain           (gain),
     .fb_accept      (fb_accept),
     .fb_drop        (fb_drop),
+    .fb_causes      (fb_causes),
+    .fb_round_trip  (fb_round_trip),
     .capture        (capture_out),
     .busy_count     (busy_count),
     .bist_sel       (bist_sel),

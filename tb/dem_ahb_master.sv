@@ -20,6 +20,9 @@ module dem_ahb_master (
 
   int protocol_errors = 0;
 
+  // Read data of the last completed transfer as driven, unknown bits kept
+  logic [31:0] last_hrdata;
+
   // Time of the falling edge at which the last data phase was seen to end
   realtime ended_at = -1.0;
 
@@ -66,6 +69,7 @@ module dem_ahb_master (
       end
       if (hreadyout === 1'b1) begin
         rdata = hrdata;
+        last_hrdata = hrdata;
         error = (hresp === 1'b1);
         if (error && !error_first) begin
           $display("AHB  %0t  ERROR response without its first cycle at 0x%04h", $time, address);

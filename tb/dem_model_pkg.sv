@@ -28,8 +28,26 @@ package dem_model_pkg;
   localparam bit [15:0] ADDR_DROPPED    = 16'h001C;
   localparam bit [15:0] ADDR_CAPTURES   = 16'h0020;
   localparam bit [15:0] ADDR_DRAINS     = 16'h0024;
+  localparam bit [15:0] ADDR_ROUND_TRIP = 16'h0028;
+  localparam bit [15:0] ADDR_ROUND_MAX  = 16'h002C;
+  localparam bit [15:0] ADDR_DROP_CAUSE = 16'h0030;
   localparam bit [15:0] ADDR_WINDOW     = 16'h1000;
   localparam bit [31:0] ID_VALUE        = 32'h4445_4D31;
+
+  // Feedback observation
+  localparam int NO_ROUND_TRIP    = -8;
+  localparam int CAUSE_INDEX      = 0;
+  localparam int CAUSE_STALE      = 1;
+  localparam int CAUSE_GENERATION = 2;
+  localparam int CAUSE_SPACING    = 3;
+
+  // A feedback driven after edge n is at the port in cycle n + 1 and changes
+  // the observation registers at edge n + 3. A capture is decided seven
+  // cycles before sel_capture leaves, so a feedback is judged for good only
+  // once the captures of the next seven cycles are seen.
+  localparam int OBSERVE_DELAY    = 3;
+  localparam int DECIDE_AHEAD     = 7;
+  localparam int OBSERVE_LAG      = 12;
 
   // --------------------------------------------------------------------------
   // Arithmetic
@@ -340,6 +358,249 @@ package dem_model_pkg;
   endclass
 
   // --------------------------------------------------------------------------
+  // Feedback observation registers
+  // --------------------------------------------------------------------------
+  // The registers are stepped OBSERVE_LAG edges behind the bench. A write
+  // lands at one unknown edge of its access, so FB_ROUND_MAX and the drop
+  // flags are kept as sets of candidate values, each with a bit that tells
+  // whether the write in flight has landed yet.
+  class dem_observe_model;
+    localparam int RING     = 8192;
+    localparam int MAX_KEEP = 8;
+
+    typedef struct {
+      bit [15:0] address;
+      bit [3:0]  mask;
+      int        first;
+      int        last;
+    } write_t;
+
+    // Events by edge
+    bit [3:0]  drop_at [int];
+    int        accept_at [int];
+    bit        reset_at [int];
+
+    // Writes with their windows, and the edge that a write in flight holds
+    write_t    writes [$];
+    int        hold_from;
+    bit        holding;
+
+    // State after edge done
+    int        done;
+    int        trip_last;
+    bit [3:0]  cause_last;
+    bit [31:0] flag_cands;
+    int        max_cands [$];
+
+    // History by edge
+    int        hist_edge [RING];
+    int        hist_trip [RING];
+    bit [3:0]  hist_cause [RING];
+    bit [15:0] hist_flags [RING];
+    int        hist_max [RING][MAX_KEEP];
+    int        hist_max_count [RING];
+
+    // Writes of the drop flags whose window held a drop
+    int        clears_meeting_drops;
+
+    function new();
+      done = 0;
+      holding = 0;
+      clears_meeting_drops = 0;
+      for (int e = 0; e < RING; e++) hist_edge[e] = -1;
+      set_reset();
+    endfunction
+
+    function void set_reset();
+      trip_last = NO_ROUND_TRIP;
+      cause_last = 0;
+      flag_cands = 32'd1;
+      max_cands = '{encode(NO_ROUND_TRIP, 0)};
+    endfunction
+
+    function int encode(int value, bit landed);
+      return 2 * (value + 16) + landed;
+    endfunction
+
+    function int decode(int code);
+      return code / 2 - 16;
+    endfunction
+
+    // Internal dac reset at this edge; later events of the old run are lost
+    function void reset(int edge_index);
+      int keys [$];
+      foreach (drop_at[e]) if (e >= edge_index) keys.push_back(e);
+      foreach (keys[k]) drop_at.delete(keys[k]);
+      keys = {};
+      foreach (accept_at[e]) if (e >= edge_index) keys.push_back(e);
+      foreach (keys[k]) accept_at.delete(keys[k]);
+      reset_at[edge_index] = 1;
+    endfunction
+
+    function void post_drop(int edge_index, bit [3:0] causes);
+      drop_at[edge_index] = causes;
+    endfunction
+
+    function void post_accept(int edge_index, int trip);
+      accept_at[edge_index] = trip;
+    endfunction
+
+    // A write to an observation register starts; edges from first on wait
+    function void hold(int first);
+      holding = 1;
+      hold_from = first;
+    endfunction
+
+    function void write(bit [15:0] address, bit [31:0] data, int first, int last);
+      write_t w;
+      holding = 0;
+      if (address != ADDR_ROUND_MAX && address != ADDR_DROP_CAUSE) return;
+      w.address = address;
+      w.mask = data[3:0];
+      w.first = first;
+      w.last = (last < first) ? first : last;
+      writes.push_back(w);
+    endfunction
+
+    function void release_hold();
+      holding = 0;
+    endfunction
+
+    function void advance_to(int target);
+      while (done < target) begin
+        if (holding && done + 1 >= hold_from) return;
+        step(done + 1);
+      end
+    endfunction
+
+    function void step(int e);
+      bit        in_window = 0;
+      bit        last_edge = 0;
+      bit        drop = drop_at.exists(e);
+      bit        accept = accept_at.exists(e);
+      bit [3:0]  causes = drop ? drop_at[e] : 4'd0;
+      int        trip = accept ? accept_at[e] : 0;
+      write_t    w;
+      bit [31:0] next_flags = 0;
+      int        next_max [$];
+      int        slot = e % RING;
+
+      if (writes.size() > 0 && e >= writes[0].first) begin
+        in_window = 1;
+        w = writes[0];
+        last_edge = (e >= w.last);
+      end
+
+      if (reset_at.exists(e)) begin
+        set_reset();
+        if (in_window) begin
+          flag_cands = 32'h1_0000;
+          max_cands = '{encode(NO_ROUND_TRIP, 1)};
+        end
+        reset_at.delete(e);
+      end else begin
+        if (accept) trip_last = trip;
+        if (drop) cause_last = causes;
+        if (drop && in_window && w.address == ADDR_DROP_CAUSE) clears_meeting_drops += 1;
+
+        // Drop flags
+        for (int c = 0; c < 32; c++) begin
+          bit [3:0] value = c[3:0];
+          bit       landed = c[4];
+          if (!flag_cands[c]) continue;
+          if (in_window && w.address == ADDR_DROP_CAUSE && !landed) begin
+            next_flags[{1'b1, (value & ~w.mask) | causes}] = 1;
+            if (!last_edge) next_flags[{1'b0, value | causes}] = 1;
+          end else begin
+            next_flags[{landed, value | causes}] = 1;
+          end
+        end
+        flag_cands = next_flags;
+
+        // Largest round trip
+        foreach (max_cands[m]) begin
+          int  value = decode(max_cands[m]);
+          bit  landed = max_cands[m][0];
+          int  kept = (accept && trip > value) ? trip : value;
+          if (in_window && w.address == ADDR_ROUND_MAX && !landed) begin
+            add_unique(next_max, encode(accept ? trip : NO_ROUND_TRIP, 1));
+            if (!last_edge) add_unique(next_max, encode(kept, 0));
+          end else begin
+            add_unique(next_max, encode(kept, landed));
+          end
+        end
+        max_cands = next_max;
+      end
+
+      // A write's last edge settles it
+      if (in_window && last_edge) begin
+        bit [31:0] settled = 0;
+        int        cleared [$];
+        for (int c = 0; c < 32; c++) if (flag_cands[c]) settled[c % 16] = 1;
+        flag_cands = settled;
+        foreach (max_cands[m]) add_unique(cleared, encode(decode(max_cands[m]), 0));
+        max_cands = cleared;
+        void'(writes.pop_front());
+      end
+
+      drop_at.delete(e);
+      accept_at.delete(e);
+      done = e;
+      hist_edge[slot] = e;
+      hist_trip[slot] = trip_last;
+      hist_cause[slot] = cause_last;
+      hist_flags[slot] = flag_cands[15:0] | flag_cands[31:16];
+      hist_max_count[slot] = 0;
+      foreach (max_cands[m]) begin
+        int value = decode(max_cands[m]);
+        bit seen = 0;
+        for (int j = 0; j < hist_max_count[slot]; j++) if (hist_max[slot][j] == value) seen = 1;
+        if (!seen && hist_max_count[slot] < MAX_KEEP) begin
+          hist_max[slot][hist_max_count[slot]] = value;
+          hist_max_count[slot] += 1;
+        end
+      end
+    endfunction
+
+    function void add_unique(ref int values [$], input int value);
+      foreach (values[v]) if (values[v] == value) return;
+      values.push_back(value);
+    endfunction
+
+    // Register value after edge e
+    function bit holds(bit [15:0] address, bit [31:0] data, int e);
+      int slot = e % RING;
+      if (hist_edge[slot] != e) return 0;
+      case (address)
+        ADDR_ROUND_TRIP: return data == 32'(hist_trip[slot]);
+        ADDR_ROUND_MAX: begin
+          for (int j = 0; j < hist_max_count[slot]; j++) if (data == 32'(hist_max[slot][j])) return 1;
+          return 0;
+        end
+        ADDR_DROP_CAUSE: return data[31:12] == 0 && data[7:4] == 0 && data[11:8] == hist_cause[slot]
+                                && hist_flags[slot][data[3:0]];
+        default: return 0;
+      endcase
+    endfunction
+
+    // Values allowed after edge e, for messages
+    function string allowed(bit [15:0] address, int e);
+      int    slot = e % RING;
+      string text = "";
+      if (hist_edge[slot] != e) return "none kept";
+      case (address)
+        ADDR_ROUND_TRIP: text = $sformatf("%0d", hist_trip[slot]);
+        ADDR_ROUND_MAX: for (int j = 0; j < hist_max_count[slot]; j++) text = {text, $sformatf(" %0d", hist_max[slot][j])};
+        default: begin
+          text = $sformatf("causes %b flags", hist_cause[slot]);
+          for (int v = 0; v < 16; v++) if (hist_flags[slot][v]) text = {text, $sformatf(" %b", 4'(v))};
+        end
+      endcase
+      return text;
+    endfunction
+  endclass
+
+  // --------------------------------------------------------------------------
   // Learner: tags, feedback, residuals, drains and registers
   // --------------------------------------------------------------------------
   class dem_learner_model;
@@ -366,6 +627,18 @@ package dem_model_pkg;
     int          last_accept_cycle;
     bit          any_accept;
 
+    // Feedback observation, and drops that a capture in flight may still turn
+    typedef struct {
+      int         cycle;
+      bit [5:0]   tag;
+      bit [127:0] data;
+      bit [3:0]   causes;
+    } drop_t;
+    dem_observe_model observe;
+    drop_t       recent_drops [$];
+    int          revised [$];
+    bit          revise_conflict;
+
     // Residual sums: prefix[j] is the sum of the first j contributions
     longint      prefix [$];
     int          accept_cycle_of [$];
@@ -389,6 +662,8 @@ package dem_model_pkg;
       epoch_base.push_back(0);
       first_valid_drain = 0;
       overlap_seen = 0;
+      observe = new();
+      revise_conflict = 0;
       registers_reset();
     endfunction
 
@@ -414,11 +689,13 @@ package dem_model_pkg;
       any_accept = 0;
       since_drain = 0;
       bist_owner = 0;
+      recent_drops = {};
     endfunction
 
     // Internal dac reset at this cycle
     function void dac_reset(int cycle);
       registers_reset();
+      observe.reset(cycle);
       foreach (drain_start[d]) begin
         if (cycle < drain_start[d] + DRAIN_SPAN) drain_aborted[d] = 1;
       end
@@ -490,23 +767,85 @@ package dem_model_pkg;
       tag_word[i] = word;
       for (int p = 0; p < PHASES; p++) tag_snap[i][p] = sel[82*p +: 78];
       captures += 1;
+      revise(cycle, tag);
+    endfunction
+
+    // Causes of a feedback by the rules of acceptance
+    function bit [3:0] causes_of(int cycle, bit [5:0] tag);
+      int       i = tag[4:0];
+      bit [3:0] causes = 0;
+      bit       outstanding;
+      outstanding = (i < DEPTH) && tag_captured[i] && !tag_accepted[i]
+                    && (cycle - tag_capture_cycle[i] <= RETIRE);
+      causes[CAUSE_INDEX] = (i >= DEPTH);
+      causes[CAUSE_STALE] = (i < DEPTH) && !outstanding;
+      causes[CAUSE_GENERATION] = outstanding && (tag[5] != tag_gen[i]);
+      causes[CAUSE_SPACING] = any_accept && (cycle - last_accept_cycle < FB_SPACING);
+      return causes;
+    endfunction
+
+    // A capture seen now was decided DECIDE_AHEAD cycles before, so a stale
+    // drop of its index in those cycles met it: the generation decides, and
+    // with the right one the feedback was accepted. revised lists the
+    // cycles of feedbacks turned into accepts.
+    function void revise(int cycle, bit [5:0] tag);
+      int i = tag[4:0];
+      revised = {};
+      foreach (recent_drops[d]) begin
+        drop_t    drop = recent_drops[d];
+        bit [3:0] causes;
+        if (drop.tag[4:0] != i || drop.cycle < cycle - DECIDE_AHEAD || drop.cycle >= cycle) continue;
+        if (!drop.causes[CAUSE_STALE]) continue;
+        causes = drop.causes;
+        causes[CAUSE_STALE] = 0;
+        causes[CAUSE_GENERATION] = (drop.tag[5] != tag[5]);
+        recent_drops[d].causes = causes;
+        if (drop.cycle + OBSERVE_DELAY <= observe.done) revise_conflict = 1;
+        if (causes != 0) begin
+          observe.post_drop(drop.cycle + OBSERVE_DELAY, causes);
+          continue;
+        end
+        if (any_accept && last_accept_cycle > drop.cycle) revise_conflict = 1;
+        fb_dropped -= 1;
+        observe.drop_at.delete(drop.cycle + OBSERVE_DELAY);
+        accept(drop.cycle, tag, drop.data);
+        revised.push_back(drop.cycle);
+
+        // Later drops in its spacing window
+        foreach (recent_drops[later]) begin
+          if (recent_drops[later].cycle <= drop.cycle) continue;
+          if (recent_drops[later].cycle - drop.cycle >= FB_SPACING) continue;
+          recent_drops[later].causes[CAUSE_SPACING] = 1;
+          observe.post_drop(recent_drops[later].cycle + OBSERVE_DELAY, recent_drops[later].causes);
+        end
+      end
     endfunction
 
     // Feedback at the port in this cycle; returns 1 when accepted
     function bit feedback(int cycle, bit [5:0] tag, bit [127:0] data);
-      int     i = tag[4:0];
-      bit     ok;
-      int     base;
-      ok = (i < DEPTH) && tag_captured[i] && !tag_accepted[i]
-           && (cycle - tag_capture_cycle[i] <= RETIRE)
-           && (tag[5] == tag_gen[i])
+      bit       ok;
+      bit [3:0] causes = causes_of(cycle, tag);
+      ok = (tag[4:0] < DEPTH) && tag_captured[tag[4:0]] && !tag_accepted[tag[4:0]]
+           && (cycle - tag_capture_cycle[tag[4:0]] <= RETIRE)
+           && (tag[5] == tag_gen[tag[4:0]])
            && (!any_accept || cycle - last_accept_cycle >= FB_SPACING);
+      while (recent_drops.size() > 0 && recent_drops[0].cycle < cycle - 2 * FB_SPACING) void'(recent_drops.pop_front());
+      if (ok != (causes == 0)) revise_conflict = 1;
       if (!ok) begin
         fb_dropped += 1;
+        observe.post_drop(cycle + OBSERVE_DELAY, causes);
+        recent_drops.push_back('{cycle: cycle, tag: tag, data: data, causes: causes});
         return 0;
       end
+      accept(cycle, tag, data);
+      return 1;
+    endfunction
 
+    function void accept(int cycle, bit [5:0] tag, bit [127:0] data);
+      int     i = tag[4:0];
+      int     base;
       fb_accepted += 1;
+      observe.post_accept(cycle + OBSERVE_DELAY, cycle - tag_capture_cycle[i]);
       tag_accepted[i] = 1;
       tag_accept_cycle[i] = cycle;
       any_accept = 1;
@@ -524,7 +863,6 @@ package dem_model_pkg;
 
       since_drain += 1;
       if (since_drain >= drain_limit() && !bist_owner) start_drain(cycle);
-      return 1;
     endfunction
 
     function void start_drain(int cycle);

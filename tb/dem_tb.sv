@@ -130,6 +130,7 @@ module dem_tb;
   int               cyc = 0;
   int               errors = 0;
   int               checks = 0;
+  bit               observe_checking = 0;
 
   dem_path_model    path = new();
   dem_learner_model learner = new();
@@ -157,8 +158,8 @@ module dem_tb;
     int         kind;
   } fb_plan_t;
   fb_plan_t         fb_plan [int];
-  int               fb_kind_count [5];
-  int               fb_kind_accepted [5];
+  int               fb_kind_count [8];
+  int               fb_kind_accepted [8];
 
   // Reset tracking
   int               raw_low = 0;
@@ -216,6 +217,7 @@ module dem_tb;
   endfunction
 
   task automatic finish_run();
+    wait (!observe_checking);
     if (u_ahb.protocol_errors != 0) begin
       errors += u_ahb.protocol_errors;
       $display("MISMATCH %0d AHB protocol errors", u_ahb.protocol_errors);
@@ -225,6 +227,7 @@ module dem_tb;
       $display("MISMATCH %0d JTAG protocol errors", u_jtag.protocol_errors);
     end
     if (learner.overlap_seen) fail("bench: a drain started while another could still run");
+    if (learner.revise_conflict) fail("bench: a feedback met a capture in flight in a way the model cannot follow");
     $display("cycles %0d  checks %0d  mismatches %0d", cyc, checks, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -315,6 +318,7 @@ module dem_tb;
     dac_rst_n = !dac_rst_request;
     drive_sample(n);
     drive_feedback(n);
+    learner.observe.advance_to(n - OBSERVE_LAG);
   end
 
   task automatic drive_sample(int n);
@@ -444,6 +448,15 @@ module dem_tb;
     capture_cycles.push_back(n);
     last_capture = n;
 
+    // Feedback sent ahead of the capture and accepted after all
+    foreach (learner.revised[r]) begin
+      for (int m = learner.revised[r]; m < n; m++) begin
+        hist_accepted[m % HISTORY] += 1;
+        hist_dropped[m % HISTORY] -= 1;
+      end
+      accept_cycles.push_back(learner.revised[r]);
+    end
+
     data = observe(path.out_sel);
     schedule_feedback(n, sel_capture_tag, data);
   endfunction
@@ -519,6 +532,9 @@ module dem_tb;
   localparam int FB_UNKNOWN  = 2;
   localparam int FB_WRONGGEN = 3;
   localparam int FB_REPEAT   = 4;
+  localparam int FB_INDEX    = 5;
+  localparam int FB_STALE    = 6;
+  localparam int FB_PROBE    = 7;
 
   function automatic void plan(int cycle, bit [5:0] tag, bit [127:0] data, int kind);
     if (fb_plan.exists(cycle)) begin
@@ -530,6 +546,13 @@ module dem_tb;
 
   function automatic void schedule_feedback(int n, bit [5:0] tag, bit [127:0] data);
     int due = n + roundtrip;
+
+    // Answered already, by a feedback sent ahead of its capture
+    if (learner.tag_accepted[tag[4:0]]) return;
+    if (test == "fb_observe") begin
+      observe_schedule(n, tag, data);
+      return;
+    end
     plan(due, tag, data, FB_NORMAL);
     if (test != "fb_errors" || capture_cycles.size() < 3) return;
     case (capture_cycles.size() % 5)
@@ -537,8 +560,53 @@ module dem_tb;
       2: plan(due + 16, {1'b0, 5'd31}, data, FB_UNKNOWN);
       3: plan(accept_due_before(due) + 33, {~tag[5], tag[4:0]}, data, FB_WRONGGEN);
       4: plan(due + 20, tag, data, FB_REPEAT);
-      default: ;
+      0: begin
+        if ((capture_cycles.size() / 5) % 2) plan(due + 32, {1'b0, 5'(DEPTH - 1)}, data, FB_STALE);
+        else plan(due + 32, {1'($urandom), 5'($urandom_range(DEPTH, 31))}, data, FB_INDEX);
+      end
     endcase
+  endfunction
+
+  // Feedback of fb_observe: round trips in turn, captures held for probes,
+  // and one index answered late, after it has been captured twice more
+  localparam int LATE_TRIP = 50;
+
+  typedef struct {
+    int         cycle;
+    bit [5:0]   tag;
+    bit [127:0] data;
+  } held_t;
+
+  int               trip_queue [$];
+  bit               hold_captures = 0;
+  held_t            held [$];
+  int               late_stage = 0;
+  held_t            late_first;
+  int               late_cycle = NEVER;
+
+  function automatic void observe_schedule(int n, bit [5:0] tag, bit [127:0] data);
+    int trip = roundtrip;
+    if (late_stage == 1 && tag[4:0] == 0) begin
+      late_first = '{cycle: n, tag: tag, data: data};
+      late_stage = 2;
+      return;
+    end
+    if (late_stage == 2 && tag[4:0] == late_first.tag[4:0]) begin
+      late_stage = 3;
+    end else if (late_stage == 3 && tag[4:0] == late_first.tag[4:0]) begin
+      if (tag != late_first.tag) fail("bench: late feedback's index not captured twice since");
+      late_cycle = n + LATE_TRIP;
+      plan(late_cycle, late_first.tag, data, FB_PROBE);
+      late_stage = 4;
+      return;
+    end
+    if (trip_queue.size() > 0) begin
+      trip = trip_queue.pop_front();
+    end else if (hold_captures) begin
+      held.push_back('{cycle: n, tag: tag, data: data});
+      return;
+    end
+    plan(n + trip, tag, data, FB_NORMAL);
   endfunction
 
   // Cycle of the normal feedback planned last before this one
@@ -556,13 +624,19 @@ module dem_tb;
   task automatic ahb(input bit write, input bit [15:0] address, input bit [31:0] wdata,
                      output bit [31:0] rdata, output bit error, output int start, output int stop,
                      input bit [2:0] size = 3'b010);
+    bit observed = write && (address == ADDR_ROUND_MAX || address == ADDR_DROP_CAUSE);
     while (ahb_busy) @(negedge hclk);
     ahb_busy = 1;
     start = cyc;
+    if (observed) learner.observe.hold(start + 1);
     u_ahb.transfer(write, address, size, wdata, rdata, error);
     stop = cyc;
     if (write && !error) begin
       learner.write_register(address, wdata);
+    end
+    if (observed) begin
+      if (error) learner.observe.release_hold();
+      else learner.observe.write(address, wdata, start + 1, stop);
     end
     ahb_busy = 0;
   endtask
@@ -643,6 +717,141 @@ module dem_tb;
       end
       default: ;
     endcase
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Feedback observation registers
+  // --------------------------------------------------------------------------
+  bit [15:0] causes_seen = 0;
+
+  function automatic string observe_name(bit [15:0] address);
+    case (address)
+      ADDR_ROUND_TRIP: return "FB_ROUND_TRIP";
+      ADDR_ROUND_MAX:  return "FB_ROUND_MAX";
+      default:         return "FB_DROP_CAUSE";
+    endcase
+  endfunction
+
+  // Any value that the model held after an edge of the access is right
+  task automatic check_observe(bit [15:0] address, bit [31:0] data, int start, int stop);
+    bit found = 0;
+    while (learner.observe.done < stop) @(negedge dac_clk);
+    for (int e = start; e <= stop && !found; e++) found = learner.observe.holds(address, data, e);
+    checks += 1;
+    if (address == ADDR_DROP_CAUSE) causes_seen[data[11:8]] = 1;
+    if (!found) begin
+      fail($sformatf("%s read 0x%08h, model holds %s after edge %0d and %s after edge %0d", observe_name(address),
+                     data, learner.observe.allowed(address, start), start, learner.observe.allowed(address, stop), stop));
+    end
+  endtask
+
+  // Every access to the three registers goes through one process, which
+  // keeps the compiled bench small. A read now is started in the coming hclk
+  // cycle, as the first access after a reset, and a read held uses the bus
+  // that the caller holds already, at the falling hclk edge where it stands.
+  localparam int OBSERVE_READ     = 0;
+  localparam int OBSERVE_WRITE    = 1;
+  localparam int OBSERVE_READ_NOW = 2;
+  localparam int OBSERVE_HELD     = 3;
+
+  bit        observe_request = 0;
+  int        observe_kind;
+  bit [15:0] observe_address;
+  bit [31:0] observe_data;
+  string     observe_when;
+
+  initial forever begin
+    bit [31:0] data;
+    bit        error;
+    bit        aborted;
+    int        start;
+    int        stop;
+    wait (observe_request);
+    aborted = 0;
+    if (observe_kind == OBSERVE_READ || observe_kind == OBSERVE_WRITE) begin
+      ahb(observe_kind == OBSERVE_WRITE, observe_address, observe_data, data, error, start, stop);
+    end else begin
+      if (observe_kind == OBSERVE_READ_NOW) begin
+        while (ahb_busy) @(negedge hclk);
+        ahb_busy = 1;
+        @(negedge hclk);
+      end
+      start = cyc;
+      u_ahb.transfer_now(0, observe_address, 3'b010, 0, data, error, aborted);
+      stop = cyc;
+      if (observe_kind == OBSERVE_READ_NOW) ahb_busy = 0;
+    end
+    checks += 1;
+    if (error || aborted) begin
+      fail($sformatf("%s of %s%s answered ERROR or cut", observe_kind == OBSERVE_WRITE ? "write" : "read",
+                     observe_name(observe_address), observe_when));
+    end
+
+    // The caller goes on at once, so that its next access can follow
+    observe_data = data;
+    observe_checking = 1;
+    observe_request = 0;
+    if (!error && !aborted && observe_kind != OBSERVE_WRITE) check_observe(observe_address, data, start, stop);
+    observe_checking = 0;
+  end
+
+  task automatic observe_access(input int kind, input bit [15:0] address, inout bit [31:0] data,
+                                input string when = "");
+    observe_kind = kind;
+    observe_address = address;
+    observe_data = data;
+    observe_when = when;
+    observe_request = 1;
+    wait (!observe_request);
+    data = observe_data;
+  endtask
+
+  task automatic read_observe(input bit [15:0] address, output bit [31:0] data);
+    observe_access(OBSERVE_READ, address, data);
+  endtask
+
+  task automatic observe_write(bit [15:0] address, bit [31:0] data);
+    observe_access(OBSERVE_WRITE, address, data);
+  endtask
+
+  task automatic check_observe_all();
+    bit [31:0] data;
+    for (int a = 0; a < 3; a++) observe_access(OBSERVE_READ, ADDR_ROUND_TRIP + 16'(4 * a), data);
+  endtask
+
+  // Values of the map, read from the three registers; the first read is
+  // started in the coming hclk cycle when now is set
+  task automatic expect_observe_reset(string when, bit now = 0);
+    bit [31:0] data;
+    for (int a = 0; a < 3; a++) begin
+      bit [15:0] address = (a == 0) ? ADDR_ROUND_MAX : (a == 1) ? ADDR_ROUND_TRIP : ADDR_DROP_CAUSE;
+      observe_access((now && a == 0) ? OBSERVE_READ_NOW : OBSERVE_READ, address, data, {" ", when});
+      if (address == ADDR_DROP_CAUSE) expect_no_cause_but_stale($sformatf("FB_DROP_CAUSE %s", when), data);
+      else expect_equal($sformatf("%s %s", observe_name(address), when), data, 32'hFFFF_FFF8);
+    end
+  endtask
+
+  // Feedback of captures from before a dac reset can only be stale
+  function automatic void expect_no_cause_but_stale(string what, bit [31:0] data);
+    checks += 1;
+    if (data != 0 && data != 32'h0000_0202) fail($sformatf("%s got 0x%0h expected 0x0 or 0x202", what, data));
+  endfunction
+
+  // Reads of the three registers, the first in the coming hclk cycle
+  task automatic observe_first_reads(string when);
+    bit [31:0] data;
+    observe_access(OBSERVE_READ_NOW, ADDR_ROUND_MAX, data, {" ", when});
+    observe_access(OBSERVE_READ, ADDR_ROUND_TRIP, data);
+    observe_access(OBSERVE_READ, ADDR_DROP_CAUSE, data);
+  endtask
+
+  // Drops of an index past the depth, so that the flags are not all zero
+  task automatic plan_strays(int count, int from);
+    for (int j = 0; j < count; j++) begin
+      int cycle = from + 41 * j;
+      while (fb_plan.exists(cycle)) cycle += 1;
+      plan(cycle, {1'b0, 5'd31}, 0, FB_UNKNOWN);
+    end
   endtask
 
   task automatic check_counters();
@@ -765,7 +974,7 @@ module dem_tb;
 
   task automatic start_run();
     int seed = 1;
-    for (int kind = 0; kind < 5; kind++) begin
+    for (int kind = 0; kind < 8; kind++) begin
       fb_kind_count[kind] = 0;
       fb_kind_accepted[kind] = 0;
     end
@@ -975,6 +1184,7 @@ module dem_tb;
     roundtrip = 300;
     reg_write(ADDR_GAIN, 32'h8400);
     wait_accepted(2, 2000);
+    check_observe_all();
 
     // Reset with captures in flight, and a read while it lasts
     in_flight = fb_plan.num();
@@ -1004,6 +1214,7 @@ module dem_tb;
     check_register(ADDR_GAIN);
     check_register(ADDR_CONTROL);
     check_counters();
+    expect_observe_reset("after the dac reset");
 
     // Feedback of the old captures returns and is dropped
     wait_until(release_edge + 300 + 40);
@@ -1011,26 +1222,52 @@ module dem_tb;
     if (learner.fb_dropped == 0) fail("bench: no old feedback returned after the reset");
     expect_equal("accepted after the reset", learner.fb_accepted, 0);
     check_counters();
+    expect_stale_only("old feedback after the dac reset");
 
     // Sums from the reset on, read after a second drain while traffic goes on
     wait_accepted(2 * learner.drain_limit() + 1, 3000);
     check_tile_sums(0, 1);
     check_counters();
+
+    // A second reset in mid-traffic; the three registers are read first
+    check_observe_all();
+    in_flight = fb_plan.num();
+    if (in_flight == 0) fail("bench: no capture in flight at the second reset");
+    dac_reset_pulse(6);
+    wait (!in_reset);
+    expect_observe_reset("after the second dac reset", 1);
+    wait_until(release_edge + roundtrip + 40);
+    expect_stale_only("old feedback after the second dac reset");
+    check_counters();
+  endtask
+
+  // Every drop since the reset was of a tag not captured since
+  task automatic expect_stale_only(string when);
+    bit [31:0] data;
+    read_observe(ADDR_DROP_CAUSE, data);
+    expect_equal($sformatf("FB_DROP_CAUSE %s", when), data, 32'h0000_0202);
+    read_observe(ADDR_ROUND_TRIP, data);
+    expect_equal($sformatf("FB_ROUND_TRIP %s", when), data, 32'hFFFF_FFF8);
   endtask
 
   task automatic run_reset_ahb();
     stim_mode = STIM_RANDOM;
     roundtrip = 100;
-    cut_by_hresetn(16);
+    plan_strays(3, cyc + 20);
+    dac_cycles(200);
+    check_observe_all();
+    cut_by_hresetn(16, 1);
+    check_observe_all();
     wait_accepted(2 * learner.drain_limit() + 1, 3000);
     check_tile_sums(1, 0);
     check_counters();
+    check_observe_all();
   endtask
 
   // Window reads cut by hresetn, each followed by a write in the first cycle
   // after the release. A read result that arrives after the new request has
   // been raised must not complete the write.
-  task automatic cut_by_hresetn(int attempts);
+  task automatic cut_by_hresetn(int attempts, bit observe_first = 0);
     for (int attempt = 0; attempt < attempts; attempt++) begin
       bit [31:0] data;
       bit        error;
@@ -1056,8 +1293,12 @@ module dem_tb;
       end
       repeat (attempt % 3) @(negedge hclk);
 
-      // Write in the first cycle after the release, then read back
+      // Write in the first cycle after the release, then read back. Every
+      // other time a feedback observation register is read first.
       hresetn = 1;
+      if (observe_first && attempt % 2) begin
+        observe_access(OBSERVE_HELD, ADDR_ROUND_TRIP + 16'(4 * ((attempt / 2) % 3)), data, " after hresetn");
+      end
       u_ahb.transfer_now(1, ADDR_PERIOD, 3'b010, {16'd0, value}, data, error, aborted);
       checks += 1;
       if (error || aborted) fail("write in the first cycle after hresetn not completed");
@@ -1076,6 +1317,7 @@ module dem_tb;
 
     stim_mode = STIM_RANDOM;
     roundtrip = 100;
+    plan_strays(3, cyc + 20);
     u_jtag.reset_by_tms();
 
     // The first drain clears the restart flag. Captures stop around the BIST,
@@ -1087,6 +1329,7 @@ module dem_tb;
     u_jtag.idle(4);
     check_status(1);
     expect_window_error("during BIST");
+    check_observe_all();
 
     // trst_n alone aborts the run and sets the restart flag
     @(negedge tck);
@@ -1094,6 +1337,7 @@ module dem_tb;
     @(negedge tck);
     trst_n = 1;
     learner.bist_end(cyc);
+    observe_first_reads("after trst_n");
     check_register(ADDR_CONTROL);
     reg_write(ADDR_CONTROL, 32'h3);
     tap_instruction(IR_BIST_STATUS);
@@ -1109,6 +1353,17 @@ module dem_tb;
     wait_accepted(2 * learner.drain_limit(), 3000);
     wait_until(learner.drain_start[$] + DRAIN_SPAN);
     check_tile_sums(1, 1);
+    check_counters();
+
+    // trst_n again in mid-traffic, with no BIST run
+    check_observe_all();
+    @(negedge tck);
+    trst_n = 0;
+    @(negedge tck);
+    trst_n = 1;
+    observe_first_reads("after trst_n in mid-traffic");
+    wait_accepted(learner.fb_accepted + 2, 1000);
+    check_observe_all();
     check_counters();
   endtask
 
@@ -1126,27 +1381,75 @@ module dem_tb;
 
     // Traffic goes on; the drains before bound the sums read
     if (late) begin
+      bit [31:0] data;
       settle();
       check_counters();
       expect_equal("feedbacks accepted", learner.fb_accepted, 0);
       expect_equal("feedbacks dropped", learner.fb_dropped, capture_cycles.size());
+
+      // Dropped one cycle past the retire timer, as stale or, where the
+      // index was taken again meanwhile, of another generation
+      read_observe(ADDR_ROUND_TRIP, data);
+      expect_equal("FB_ROUND_TRIP with every feedback late", data, 32'hFFFF_FFF8);
+      read_observe(ADDR_ROUND_MAX, data);
+      expect_equal("FB_ROUND_MAX with every feedback late", data, 32'hFFFF_FFF8);
+      read_observe(ADDR_DROP_CAUSE, data);
+      expect_equal("FB_DROP_CAUSE STALE flag after late feedback", data[CAUSE_STALE], 1);
+      expect_equal("FB_DROP_CAUSE INDEX and SPACING flags after late feedback",
+                   {data[CAUSE_SPACING], data[CAUSE_INDEX]}, 0);
+      if (data[11:8] != 4'b0010 && data[11:8] != 4'b0100) fail($sformatf("late feedback dropped for causes %b", data[11:8]));
     end else begin
+      bit [31:0] data;
       check_tile_sums(2, 0);
       check_counters();
       expect_equal("feedbacks accepted", fb_kind_accepted[FB_NORMAL], fb_kind_count[FB_NORMAL]);
+
+      // R = D x 32 accepted
+      read_observe(ADDR_ROUND_TRIP, data);
+      expect_equal("FB_ROUND_TRIP at R = D x 32", data, RETIRE);
+      read_observe(ADDR_ROUND_MAX, data);
+      expect_equal("FB_ROUND_MAX at R = D x 32", data, RETIRE);
+      read_observe(ADDR_DROP_CAUSE, data);
+      expect_equal("FB_DROP_CAUSE at R = D x 32", data, 0);
     end
   endtask
 
   task automatic run_fb_errors();
+    bit [31:0] data;
+    int        stop;
     stim_mode = STIM_RANDOM;
     roundtrip = 150;
     adc_wild_percent = 20;
     reg_write(ADDR_PERIOD, 40);
     reg_write(ADDR_GAIN, 32'hFFFF);
+
+    // Drop causes read alongside the traffic, with clears that meet drops
+    stop = cyc + 4000;
+    for (int k = 0; learner.fb_accepted < 2 * learner.drain_limit() + 1 && cyc < stop; k++) begin
+      read_observe(ADDR_DROP_CAUSE, data);
+      if (k % 5 == 4) observe_write(ADDR_DROP_CAUSE, $urandom_range(1, 15));
+      if (k % 16 == 15) begin
+        read_observe(ADDR_ROUND_TRIP, data);
+        read_observe(ADDR_ROUND_MAX, data);
+      end
+      if (k % 32 == 31) observe_write(ADDR_ROUND_MAX, $urandom);
+    end
     wait_accepted(2 * learner.drain_limit() + 1, 4000);
     check_tile_sums(2, 1);
     check_counters();
-    for (int kind = 1; kind < 5; kind++) begin
+    check_observe_all();
+    wait (!observe_checking);
+    for (int c = 0; c < 4; c++) begin
+      if (!causes_seen[1 << c]) fail($sformatf("bench: no drop read with cause bit %0d alone", c));
+    end
+    begin
+      bit two = 0;
+      for (int v = 0; v < 16; v++) if ($countones(v) == 2 && causes_seen[v]) two = 1;
+      if (!two) fail("bench: no drop read with two causes");
+    end
+    $display("drop causes read %b, clears that met a drop %0d", causes_seen, learner.observe.clears_meeting_drops);
+    if (learner.observe.clears_meeting_drops == 0) fail("bench: no clear of the drop flags met a drop");
+    for (int kind = 1; kind < 7; kind++) begin
       $display("feedback kind %0d sent %0d accepted %0d", kind, fb_kind_count[kind], fb_kind_accepted[kind]);
       if (fb_kind_count[kind] == 0) fail($sformatf("bench: no feedback of kind %0d sent", kind));
       expect_equal($sformatf("accepted feedbacks of kind %0d", kind), fb_kind_accepted[kind], 0);
@@ -1159,9 +1462,10 @@ module dem_tb;
     bit        error;
     int        start;
     int        stop;
-    bit [15:0] read_only [6] = '{ADDR_ID, ADDR_STATUS, ADDR_ACCEPTED, ADDR_DROPPED, ADDR_CAPTURES, ADDR_DRAINS};
+    bit [15:0] read_only [7] = '{ADDR_ID, ADDR_STATUS, ADDR_ACCEPTED, ADDR_DROPPED, ADDR_CAPTURES, ADDR_DRAINS,
+                                 ADDR_ROUND_TRIP};
     bit [15:0] writable [4] = '{ADDR_CONTROL, ADDR_PERIOD, ADDR_DRAIN, ADDR_GAIN};
-    bit [15:0] unmapped [5] = '{16'h0028, 16'h0100, 16'h0FFC, 16'h2000, 16'hFFFC};
+    bit [15:0] unmapped [5] = '{16'h0034, 16'h0100, 16'h0FFC, 16'h2000, 16'hFFFC};
 
     // Reset values, then captures held off
     liveness = 0;
@@ -1172,6 +1476,7 @@ module dem_tb;
     check_register(ADDR_GAIN);
     check_status(0);
     check_counters();
+    expect_observe_reset("after reset");
     reg_write(ADDR_CONTROL, 32'h1);
 
     // Write and read back
@@ -1183,6 +1488,17 @@ module dem_tb;
         reg_write(writable[i], value);
         check_register(writable[i]);
       end
+    end
+
+    // Feedback observation: a write sets -8, flags clear by 1, causes stay
+    for (int j = 0; j < 3; j++) begin
+      bit [31:0] value = (j == 0) ? 32'hFFFF_FFFF : $urandom;
+      observe_write(ADDR_ROUND_MAX, value);
+      read_observe(ADDR_ROUND_MAX, data);
+      expect_equal("FB_ROUND_MAX after a write", data, 32'hFFFF_FFF8);
+      observe_write(ADDR_DROP_CAUSE, value);
+      read_observe(ADDR_DROP_CAUSE, data);
+      expect_equal("FB_DROP_CAUSE after a write", data, 0);
     end
 
     // Errors: read-only, window, unmapped, size and alignment
@@ -1232,6 +1548,16 @@ module dem_tb;
     check_register(ADDR_CONTROL);
     check_counters();
     check_tile_sums(3, 0);
+    read_observe(ADDR_ROUND_TRIP, data);
+    expect_equal("FB_ROUND_TRIP after traffic", data, roundtrip);
+    read_observe(ADDR_ROUND_MAX, data);
+    expect_equal("FB_ROUND_MAX after traffic", data, roundtrip);
+    read_observe(ADDR_DROP_CAUSE, data);
+    observe_write(ADDR_ROUND_MAX, 0);
+    read_observe(ADDR_ROUND_MAX, data);
+    expect_equal("FB_ROUND_MAX cleared after traffic", data, 32'hFFFF_FFF8);
+    read_observe(ADDR_ROUND_TRIP, data);
+    expect_equal("FB_ROUND_TRIP kept by the clear", data, roundtrip);
 
     // dac_rst_n at several points of a read
     liveness = 0;
@@ -1270,6 +1596,7 @@ module dem_tb;
     end
     check_register(ADDR_GAIN);
     check_status(0);
+    expect_observe_reset("after the dac resets");
   endtask
 
   // The run is given a dac_clk of 4 ns, slower than hclk. The TAP then costs
@@ -1402,6 +1729,257 @@ module dem_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Feedback observation at its limits
+  // --------------------------------------------------------------------------
+  // The run is given a dac_clk of 0.5 ns, five cycles to one of hclk, so that
+  // the two clocks keep one phase and every access started at a falling hclk
+  // edge lands at the same dac_clk edge after it.
+
+  // Waits for the next capture and returns its cycle
+  task automatic next_capture(output int cycle);
+    int count = capture_cycles.size();
+    int limit = cyc + 4000;
+    while (capture_cycles.size() == count && cyc < limit) @(negedge dac_clk);
+    if (capture_cycles.size() == count) fail("bench: no capture within 4000 cycles");
+    cycle = capture_cycles[$];
+  endtask
+
+  localparam int OBSERVE_PERIOD = 160;
+
+  // R = -8 dropped and R = -7 accepted, on the capture after the next
+  task automatic observe_negative();
+    bit [31:0] data;
+    int        previous;
+    int        target;
+    int        index = 0;
+    bit [5:0]  tag;
+
+    roundtrip = 40;
+    next_capture(previous);
+    next_capture(previous);
+    target = previous + OBSERVE_PERIOD;
+    if (previous - capture_cycles[$-1] != OBSERVE_PERIOD) fail("bench: captures not yet at their period");
+    if (learner.tag_capture_cycle[index] != previous) fail("bench: last capture not on index 0");
+    tag = {!learner.tag_gen[index], 5'(index)};
+    plan(target - 8, tag, {$urandom, $urandom, $urandom, $urandom}, FB_PROBE);
+    plan(target - 7, tag, {$urandom, $urandom, $urandom, $urandom}, FB_PROBE);
+
+    // The largest R cleared between the last accept and R = -7
+    wait_until(previous + roundtrip + OBSERVE_DELAY + 2);
+    if (!learner.surely_free(index, target - DECIDE_AHEAD - 1)) fail("bench: index 0 not known free at the predicted capture");
+    observe_write(ADDR_ROUND_MAX, $urandom);
+    if (cyc >= target - 7) fail("bench: FB_ROUND_MAX cleared too late for R = -7");
+
+    next_capture(previous);
+    if (previous != target || learner.tag_capture_cycle[index] != target || learner.tag_gen[index] != tag[5]) begin
+      fail($sformatf("bench: capture at %0d, predicted at %0d with tag %h", previous, target, tag));
+    end
+    read_observe(ADDR_ROUND_TRIP, data);
+    expect_equal("FB_ROUND_TRIP at R = -7", data, 32'hFFFF_FFF9);
+    read_observe(ADDR_ROUND_MAX, data);
+    expect_equal("FB_ROUND_MAX at R = -7", data, 32'hFFFF_FFF9);
+    read_observe(ADDR_DROP_CAUSE, data);
+    expect_equal("FB_DROP_CAUSE causes at R = -8", data[11:8], 4'b0010);
+
+    // A positive R next, with no write between
+    wait_until(target + OBSERVE_PERIOD + roundtrip + OBSERVE_DELAY + 2);
+    read_observe(ADDR_ROUND_MAX, data);
+    expect_equal("FB_ROUND_MAX after R = -7 and R = 40", data, roundtrip);
+    read_observe(ADDR_ROUND_TRIP, data);
+    expect_equal("FB_ROUND_TRIP after R = -7 and R = 40", data, roundtrip);
+  endtask
+
+  // A feedback of index 0 sent after that index has been captured twice
+  // more is taken as the answer to the newest capture
+  task automatic observe_late();
+    bit [31:0] data;
+    int        limit;
+    late_stage = 1;
+    limit = cyc + 3 * RETIRE;
+    while (late_stage < 4 && cyc < limit) @(negedge dac_clk);
+    if (late_stage < 4) fail($sformatf("bench: late feedback stage %0d reached", late_stage));
+    wait_until(late_cycle + OBSERVE_DELAY + 2);
+    $display("late feedback %0d cycles after its own capture, %0d after the newest", late_cycle - late_first.cycle, LATE_TRIP);
+    read_observe(ADDR_ROUND_TRIP, data);
+    expect_equal("FB_ROUND_TRIP of a feedback late by two captures", data, LATE_TRIP);
+    read_observe(ADDR_ROUND_MAX, data);
+    read_observe(ADDR_DROP_CAUSE, data);
+    check_counters();
+  endtask
+
+  // The largest of several round trips, then its clearing; captures after
+  // these are held for the probes
+  task automatic observe_largest();
+    bit [31:0] data;
+    int        trips [6] = '{210, 530, 140, 690, 100, 310};
+    int        largest = 0;
+    int        start;
+    int        last;
+    foreach (trips[t]) begin
+      trip_queue.push_back(trips[t]);
+      if (trips[t] > largest) largest = trips[t];
+    end
+    hold_captures = 1;
+    next_capture(start);
+    last = start + OBSERVE_PERIOD * 6 + largest + OBSERVE_DELAY + 2;
+    while (cyc < last) begin
+      read_observe(ADDR_ROUND_MAX, data);
+      read_observe(ADDR_ROUND_TRIP, data);
+      dac_cycles(40);
+    end
+    wait_until(last);
+    read_observe(ADDR_ROUND_MAX, data);
+    expect_equal("FB_ROUND_MAX over several feedbacks", data, largest);
+    observe_write(ADDR_ROUND_MAX, 32'h0);
+    read_observe(ADDR_ROUND_MAX, data);
+    expect_equal("FB_ROUND_MAX after its clearing", data, 32'hFFFF_FFF8);
+    read_observe(ADDR_ROUND_TRIP, data);
+    expect_equal("FB_ROUND_TRIP after the clearing of FB_ROUND_MAX", data, 32'(learner.observe.trip_last));
+  endtask
+
+  // One trial: a probe feedback offset cycles after a falling hclk edge, and
+  // a write from that edge on; returns the register read after it
+  task automatic sweep_trial(input bit [15:0] address, input int offset, input bit [5:0] tag,
+                             output bit [31:0] data, output int first, output int stop);
+    bit [31:0] rdata;
+    bit        error;
+    bit        aborted;
+    while (ahb_busy) @(negedge hclk);
+    ahb_busy = 1;
+    repeat (6) @(negedge hclk);
+    first = cyc;
+    plan(first + offset, tag, {$urandom, $urandom, $urandom, $urandom}, FB_PROBE);
+    learner.observe.hold(first + 1);
+    u_ahb.transfer_now(1, address, 3'b010, 32'hF, rdata, error, aborted);
+    stop = cyc;
+    ahb_busy = 0;
+    checks += 1;
+    if (error || aborted) begin
+      learner.observe.release_hold();
+      fail($sformatf("write to %s in a sweep answered ERROR", observe_name(address)));
+    end else begin
+      learner.observe.write(address, 32'hF, first + 1, stop);
+    end
+    wait_until(first + offset + OBSERVE_DELAY + 1);
+    read_observe(address, data);
+  endtask
+
+  // First offset at which the probe is seen after the write
+  function automatic int sweep_step(string what, bit seen [], int low);
+    int step = -1;
+    foreach (seen[k]) begin
+      if (seen[k] && step < 0) step = low + k;
+      if (!seen[k] && step >= 0) fail($sformatf("%s sweep: offset %0d seen before the write again", what, low + k));
+    end
+    if (step <= low || step < 0) fail($sformatf("%s sweep does not span the write's edge", what));
+    return step;
+  endfunction
+
+  // The write's edge swept over a drop's and an accept's edge, one edge a
+  // trial. A drop or an accept at the write's edge wins, so both sweeps must
+  // turn at one offset, and that offset must lie within the access.
+  localparam int SWEEP_LOW  = 1;
+  localparam int SWEEP_HIGH = 24;
+
+  task automatic observe_sweeps();
+    bit        drop_seen [SWEEP_HIGH - SWEEP_LOW + 1];
+    bit        accept_seen [SWEEP_HIGH - SWEEP_LOW + 1];
+    int        stops [SWEEP_HIGH - SWEEP_LOW + 1];
+    int        drop_step;
+    int        accept_step;
+    bit [31:0] data;
+    int        first;
+    int        stop;
+
+    for (int k = SWEEP_LOW; k <= SWEEP_HIGH; k++) begin
+      sweep_trial(ADDR_DROP_CAUSE, k, {1'b0, 5'd31}, data, first, stop);
+      drop_seen[k - SWEEP_LOW] = data[CAUSE_INDEX];
+      stops[k - SWEEP_LOW] = stop - first;
+    end
+    for (int k = SWEEP_LOW; k <= SWEEP_HIGH; k++) begin
+      held_t probe;
+      int    limit = cyc + 2000;
+      while (held.size() == 0 && cyc < limit) @(negedge dac_clk);
+      if (held.size() == 0) begin
+        fail("bench: no held capture for the sweep");
+        break;
+      end
+      probe = held.pop_back();
+      while (held.size() > 0 && cyc - held[0].cycle > RETIRE / 2) void'(held.pop_front());
+      sweep_trial(ADDR_ROUND_MAX, k, probe.tag, data, first, stop);
+      accept_seen[k - SWEEP_LOW] = (data == 32'(first + k - probe.cycle));
+      if (!accept_seen[k - SWEEP_LOW]) expect_equal("FB_ROUND_MAX in a sweep", data, 32'hFFFF_FFF8);
+    end
+    drop_step = sweep_step("drop and FB_DROP_CAUSE write", drop_seen, SWEEP_LOW);
+    accept_step = sweep_step("accept and FB_ROUND_MAX write", accept_seen, SWEEP_LOW);
+    $display("same-edge sweeps: the drop flag stays from offset %0d, the accepted R from offset %0d",
+             drop_step, accept_step);
+    if (drop_step != accept_step) begin
+      fail($sformatf("a drop or accept at the write's edge: drop flag kept from offset %0d, R kept from offset %0d",
+                     drop_step, accept_step));
+    end
+    if (drop_step > 0 && drop_step + OBSERVE_DELAY > stops[drop_step - SWEEP_LOW]) begin
+      fail($sformatf("sweep: write lands past its access, %0d edges after its start", drop_step + OBSERVE_DELAY));
+    end
+  endtask
+
+  task automatic run_fb_observe();
+    stim_mode = STIM_RANDOM;
+    reg_write(ADDR_PERIOD, OBSERVE_PERIOD);
+    observe_negative();
+    observe_late();
+    observe_largest();
+    observe_sweeps();
+    check_counters();
+    check_observe_all();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Zero sums
+  // --------------------------------------------------------------------------
+  // An ideal converter with GAIN 2.0 gives a zero residual for every
+  // feedback, so every word of the correlation windows must read 0.
+  task automatic run_zero_sums();
+    int unknown = 0;
+    int wrong = 0;
+    adc_ideal = 1;
+    stim_mode = STIM_RANDOM;
+    roundtrip = 100;
+    reg_write(ADDR_GAIN, 32'h8000);
+    wait_accepted(2 * learner.drain_limit() + 1, 4000);
+    settle();
+    check_register(ADDR_DRAINS);
+    if (learner.drain_start.size() < 2) fail($sformatf("bench: %0d drains before the read-out", learner.drain_start.size()));
+    for (int r = 0; r < 4; r++) begin
+      for (int b = 0; b < 2; b++) begin
+        for (int k = 0; k < CELLS; k++) begin
+          bit [31:0] data;
+          bit        error;
+          int        start;
+          int        stop;
+          longint    values[$];
+          int        bounds[$];
+          bit        known;
+          reg_read(window_address(r, b, k), data, error, start, stop);
+          checks += 1;
+          learner.word_candidates(2 * r + b, k, start, stop, values, bounds, known);
+          if (!known) fail($sformatf("bench: SRAM %0d word %0d unknown to the model after the drains", r, 128 * b + k));
+          if (error) begin
+            fail($sformatf("window read SRAM %0d word %0d answered ERROR", r, 128 * b + k));
+          end else if ($isunknown(u_ahb.last_hrdata)) begin
+            unknown += 1;
+            fail($sformatf("SRAM %0d phase %0d cell %0d reads unknown %h", r, 2 * r + b, k, u_ahb.last_hrdata));
+          end else if (data != 0 || (known && (values.size() == 0 || values[0] != 0))) begin
+            wrong += 1;
+            fail($sformatf("SRAM %0d phase %0d cell %0d sum %0d, expected 0", r, 2 * r + b, k, $signed(data)));
+          end
+        end
+      end
+    end
+    $display("zero sums: %0d words read, %0d unknown, %0d not zero", 8 * CELLS, unknown, wrong);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
   localparam int WATCHDOG_US = 60;
@@ -1428,6 +2006,8 @@ module dem_tb;
       "regs":           run_regs();
       "mbist":          run_mbist();
       "dem_off":        run_dem_off();
+      "fb_observe":     run_fb_observe();
+      "zero_sums":      run_zero_sums();
       default:          fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -131,10 +131,6 @@ step synth-top make --no-print-directory LEVEL=dem_top synth
 step early-top signoff_step signoff/dem_top.toml $CI_DIR/early_top \
   --early build/dem_top/results/asap7/dem_top/base/1_synth.v
 
-# Release 1.2's patched copy, its design and its bench
-step function-eco bash -c "make --no-print-directory eco-src && \
-  signoff run signoff/dem_top_eco.toml -j $JOBS --out $CI_DIR/function_eco --only lock,design,bench"
-
 wait $function_tile
 report function-tile
 wait $function_top

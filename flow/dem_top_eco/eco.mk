@@ -1,9 +1,11 @@
 # ----------------------------------------------------------------------------
-# eco.mk  Release 1.2 functional ECO of the top
+# eco.mk  Functional ECO of the routed top
 # ----------------------------------------------------------------------------
 
-# The ECO starts from the routed top of release 1.1, which the top's own
-# targets build, and leaves it as it is. Every file of the ECO goes under
+# An ECO starts from the routed top that the top's own targets build, and
+# leaves it as it is. Its RTL and bench changes are patches in eco/, and
+# ECO_CHANGED names the registers whose next state changes. Release 1.2
+# was built so; its patches are part of the RTL since release 2.0. Every file of the ECO goes under
 # build/dem_top_eco. Each step compares the content of its inputs with
 # those of its last run and is redone only when they differ.
 ECO_DIR      = build/dem_top_eco
@@ -11,8 +13,9 @@ ECO_SRC      = $(ECO_DIR)/src
 ECO_SYNTH    = $(ECO_DIR)/synth
 ECO_RESULTS  = $(ECO_DIR)/results/$(PLATFORM)/dem_top/base
 ECO_REPORTS  = $(ECO_DIR)/reports/$(PLATFORM)/dem_top/base
-ECO_PATCHES  = eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_PATCHES  = $(wildcard eco/*.patch)
 RELEASE_TOP  = build/dem_top/results/$(PLATFORM)/dem_top/base
+ECO_CONFIG  ?= signoff/dem_top_eco.toml
 
 # Content of a list of files, for the stamps
 eco_content  = cat $(1) | sha256sum | cut -c1-64
@@ -27,6 +30,7 @@ eco_content  = cat $(1) | sha256sum | cut -c1-64
 ECO_SRC_INPUTS = $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)) designs/dem_top.json
 
 eco-src:
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/"; exit 1; }
 	@mkdir -p $(ECO_DIR)
 	@stamp=$$($(call eco_content,$(ECO_SRC_INPUTS))); \
 	if [ "$$stamp" != "$$(cat $(ECO_DIR)/src.stamp 2>/dev/null)" ]; then \
@@ -55,11 +59,11 @@ eco-synth: eco-src
 # ============================================================================
 # Changed cones
 # ============================================================================
-# The read data and error registers of the register file take a new next
-# state, and the registers of the feedback monitor are new.
-ECO_CHANGED = --changed 'u_regs.acc_rdata*' --changed 'u_regs.acc_err*'
+# Release 1.2 set --changed 'u_regs.acc_rdata*' --changed 'u_regs.acc_err*'.
+ECO_CHANGED ?=
 
 $(ECO_DIR)/cones.tcl: $(RELEASE_TOP)/1_synth.v $(ECO_SYNTH)/dem_top.v flow/dem_top_eco/eco_cones.py
+	@test -n "$(ECO_CHANGED)" || { echo "eco: ECO_CHANGED names no register"; exit 1; }
 	python3 flow/dem_top_eco/eco_cones.py $(RELEASE_TOP)/1_synth.v $(ECO_SYNTH)/dem_top.v \
 	  $(ECO_CHANGED) --out $@ --report $(ECO_DIR)/cones.rpt
 
@@ -69,7 +73,7 @@ eco-cones: eco-synth
 # ============================================================================
 # Layout
 # ============================================================================
-# The routed database of release 1.1 is copied in as the start, then the
+# The routed database of the top is copied in as the start, then the
 # edit stage and three repair rounds (twice the flow's constraints, then
 # the shift mode's) run on it, and the GDS is streamed from the result.
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -115,7 +119,7 @@ eco-layout: eco-cones
 	@grep -h '^eco' $(ECO_DIR)/edit.log $(ECO_DIR)/repair_*.log
 
 # ============================================================================
-# Views, picture and hand-off of release 1.2
+# Views, picture and hand-off of the ECO top
 # ============================================================================
 eco-views: eco-layout
 	@$(MAKE) --no-print-directory LEVEL=dem_top BUILD_DIR=$(ECO_DIR) write-views
@@ -129,9 +133,9 @@ eco-picture:
 
 eco-handoff: eco-views
 	$(call run_named,eco-handoff)
-	$(MAKE) --no-print-directory LEVEL=dem_tile HANDOFF_DIR=build/handoff_1.2 handoff-level
-	$(MAKE) --no-print-directory LEVEL=dem_top BUILD_DIR=$(ECO_DIR) HANDOFF_DIR=build/handoff_1.2 handoff-level
-	ls -l build/handoff_1.2/*
+	$(MAKE) --no-print-directory LEVEL=dem_tile HANDOFF_DIR=build/handoff_eco handoff-level
+	$(MAKE) --no-print-directory LEVEL=dem_top BUILD_DIR=$(ECO_DIR) HANDOFF_DIR=build/handoff_eco handoff-level
+	ls -l build/handoff_eco/*
 
 functional-eco: eco-views
 
@@ -139,14 +143,15 @@ functional-eco: eco-views
 # Own checks of the ECO top
 # ============================================================================
 # The top's own checks, on the ECO's results, hand-off and sign-off run,
-# with the patched RTL and bench. The census counts against release 1.1's
-# synthesized netlist, with the ECO's cones as a step of their own. The pins are compared with release 1.1's
-# committed order, and the tile is release 1.1's.
+# with the patched RTL and bench. The census counts against the synthesized
+# netlist of the start, with the ECO's cones as a step of their own, and
+# the pins are compared with the committed order. The ECO's own sign-off
+# configuration, with its [frozen] table and goals, is ECO_CONFIG.
 ECO_CHECK_VARS = CHECK_TOP_RESULTS=$(ECO_RESULTS) CHECKS_DIR=build/checks_eco \
-                 HANDOFF_DIR=build/handoff_1.2 CHECK_RTL_DIR=$(ECO_SRC)/rtl CHECK_TB_DIR=$(ECO_SRC)/tb \
+                 HANDOFF_DIR=build/handoff_eco CHECK_RTL_DIR=$(ECO_SRC)/rtl CHECK_TB_DIR=$(ECO_SRC)/tb \
                  IR_TOP_REPORT=build/signoff/dem_top_eco/report.json \
                  CENSUS_NETLIST=build/dem_top/synth/dem_top.v POWER_TOP_RUN=build/signoff/dem_top_eco \
-                 POWER_CONFIG=signoff/dem_top_eco.toml
+                 POWER_CONFIG=$(ECO_CONFIG)
 ECO_OWN_CHECKS = check-scan-top check-reset check-flat-timing check-skew check-slvt check-chains \
                  check-ir-drop check-latency check-mbist check-band check-pins repair-census \
                  check-handoff-sdc

@@ -63,6 +63,10 @@ export GPL_TIMING_DRIVEN     = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/dem_tile/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/dem_tile/post_detail_place.tcl
 
+# Spare groups on a grid of 8 by 4 over the core, 14.0 um apart
+export SPARE_COLUMNS         = 8
+export SPARE_ROWS            = 4
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

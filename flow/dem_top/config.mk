@@ -95,6 +95,12 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/post_detail_place.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 
+# Spare groups: a column in each strip and a row along each horizontal
+# channel, at most 34.2 um apart
+export SPARE_WEST_GROUPS     = 12
+export SPARE_EAST_GROUPS     = 8
+export SPARE_CHANNEL_GROUPS  = 7
+
 # ============================================================================
 # Scan
 # ============================================================================

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# post_global_place.tcl  Scan chains and timing after global placement
+# post_global_place.tcl  Scan chains, spares and timing after placement
 # ----------------------------------------------------------------------------
 
 source $::env(PROJECT_DIR)/flow/common/scan_stitch.tcl
@@ -8,6 +8,9 @@ source $::env(PROJECT_DIR)/flow/common/scan_stitch.tcl
 # again beside the chain ends. The database keeps the pin constraints of the
 # floorplan.
 place_pins -hor_layers $::env(TOP_PIN_LAYER_H) -ver_layers $::env(TOP_PIN_LAYER_V)
+
+# Spare groups after the chains, so that no chain takes a spare flop
+source $::env(TOP_FLOW_DIR)/spares.tcl
 
 # The scan hops between hclk and dac_clk get their bounds once the lockup
 # latches exist.

@@ -32,20 +32,23 @@ mode     = "func"
 workload = "test=workload"
 
 # ============================================================================
-# Release 1.1 goals
+# Release 2.0 goals
 # ============================================================================
-# Run 13 signed off 4,641.6 um2 of cells and 77.29 mW.
+# Cell area: release 1.1's goal of 4,410 um2 and the 93.1 um2 of spare cells
+# that the specification plans for the top (56 groups of 1.662 um2).
+# Power: release 1.2's 76.76 mW, the 0.80 mW spread of release 1.1's final
+# trials, and 0.03 mW for each of the eight tiles laid out again with spares.
 
 # Standard cells of the top, without fill, decap, taps and macros
 [[goal]]
 figure = "cell_area_um2"
-max    = 4410
+max    = 4503.1
 
 # Workload power at TT, tiles and SRAMs included. The top's runs made with
 # --only counted the tiles at 0 mW, so only a whole run judges this goal.
 [[goal]]
 figure = "power_mw"
-max    = 75.5
+max    = 77.8
 
 # ============================================================================
 # Timing modes

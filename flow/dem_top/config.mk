@@ -96,8 +96,8 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 
 # Spare groups: a column in each strip and a row along each horizontal
-# channel, at most 34.2 um apart
-export SPARE_WEST_GROUPS     = 12
+# channel, at most 34.1 um apart
+export SPARE_WEST_GROUPS     = 13
 export SPARE_EAST_GROUPS     = 8
 export SPARE_CHANNEL_GROUPS  = 7
 

@@ -200,9 +200,11 @@ runs-pictures:
 	TECH_LEF=$(LEF_DIR)/asap7_tech_1x_201209.lef LEF_FILES="$(PICTURE_LEFS)" \
 	  DEF_FILE=build/dem_tile/results/$(PLATFORM)/dem_tile/base/6_final.def \
 	  IMAGE_FILE=runs/pictures/dem_tile.png IMAGE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
+	  SPARES_FILE=build/dem_tile/results/$(PLATFORM)/dem_tile/base/spares.csv \
 	  openroad -no_init -exit flow/common/picture_route.tcl > build/runs_pictures.log 2>&1
 	$(TOP_PICTURE) DEF_FILE=build/dem_top/results/$(PLATFORM)/dem_top/base/6_final.def \
 	  IMAGE_FILE=runs/pictures/dem_top.png IMAGE_RESOLUTION=0.45 PICTURE_STAGE=route \
+	  SPARES_FILE=build/dem_top/results/$(PLATFORM)/dem_top/base/spares.csv \
 	  openroad -no_init -exit flow/dem_top/picture_route.tcl >> build/runs_pictures.log 2>&1
 	ls -l runs/pictures
 

@@ -22,6 +22,34 @@ gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
+# Spare cells of the list, when one is given, in one highlight group
+if {[info exists ::env(SPARES_FILE)] && $::env(SPARES_FILE) ne ""} {
+  set file [open $::env(SPARES_FILE)]
+  set marked 0
+  foreach line [lrange [split [string trim [read $file]] "\n"] 1 end] {
+    set name [lindex [split $line ,] 0]
+    if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+      error "picture: no spare cell $name"
+    }
+    gui::highlight_inst $name 0
+    lassign [lrange [split $line ,] 2 4] group x y
+    lappend group_places($group) [list $x $y]
+    incr marked
+  }
+  close $file
+
+  # A group is a few um wide, so its place is also labelled
+  gui::set_display_controls "Misc/Labels" visible true
+  foreach group [array names group_places] {
+    set xs [lmap place $group_places($group) {lindex $place 0}]
+    set ys [lmap place $group_places($group) {lindex $place 1}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    gui::add_label $x $y "+" center white 16
+  }
+  puts "picture: $marked spare cells in [array size group_places] groups marked"
+}
+
 # Microns per pixel; the run records take a coarser picture
 set resolution 0.06
 if {[info exists ::env(IMAGE_RESOLUTION)]} {

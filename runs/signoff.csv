@@ -32,20 +32,3 @@ dem_top,setup_slack_ns,0.098134
 dem_top,synth_cells,17804
 dem_top,timed_endpoints,57056
 dem_top,wire_length_um,371260
-dem_top_eco,bench_feedback_interval_cycles,32
-dem_top_eco,bench_latency_cycles,8
-dem_top_eco,bench_latency_spread_cycles,0
-dem_top_eco,bench_sample_words_per_kcycle,1000
-dem_top_eco,cell_area_um2,4326.59
-dem_top_eco,core_area_um2,74630.2
-dem_top_eco,die_area_um2,75815.1
-dem_top_eco,excepted_endpoints,706
-dem_top_eco,exceptions,21
-dem_top_eco,hold_slack_ns,0.002143
-dem_top_eco,max_delays_ns,10.833
-dem_top_eco,period_ns,0.833
-dem_top_eco,power_mw,76.7603
-dem_top_eco,setup_slack_ns,0.032043
-dem_top_eco,synth_cells,17767
-dem_top_eco,timed_endpoints,57444
-dem_top_eco,wire_length_um,388643

@@ -18,9 +18,14 @@ Figures in these notes name the run that made them. Run 15 is the
 sign-off of release 1.1 (commit ``2d28259``), and the hand-off that
 ``make signoff HANDOFF_RUN=run15`` wrote from its layouts is the one handed
 off. Its sign-off passed on the tile, and on the top in every check but the
-power goal (section 12). Run 13 is the sign-off of release 1.0 (commit
+power goal (section 13). Run 13 is the sign-off of release 1.0 (commit
 ``644c748``), and run 14 is the set of trial layouts of the top that led to
-release 1.1.
+release 1.1. Release 1.2 and its run 17 are described in section 14.
+
+Release 2.0 is in progress. It holds the feedback observation registers of
+release 1.2 in the RTL and adds spare cells to both levels (section 12).
+No layout of release 2.0 has been signed off, so the figures of these notes
+are those of releases 1.1 and 1.2, and those of section 12 are planned.
 
 
 2 Hand-off views
@@ -47,6 +52,7 @@ LEVEL_views.sdc            constraints the timing views were written from
 LEVEL.sdc                  constraints of layout
 LEVEL_chains.csv           scan chains (section 7.1)
 LEVEL_pins.csv             pin order (section 3)
+LEVEL_spares.csv           spare cells, from release 2.0 on (section 12.3)
 LEVEL_manifest.txt         size and SHA-256 of each file, run name, commit and notes
 =========================  ===================================================================
 
@@ -477,7 +483,118 @@ The block relies on the following from its surroundings.
 * A scan tester for the 178 chains of section 7.1.
 
 
-12 Known weak points
+12 Spare cells
+==============
+
+From release 2.0 on, the tile and the top carry groups of spare cells, so
+that a later fix can be made in metal and vias alone. The figures of this
+section are the plan in the Carmel-DEM specification, section 13. No layout
+with spares has been built yet, and the measured figures will come from
+the first layout run of release 2.0.
+
+12.1 Groups
+-----------
+
+Every group holds the same 15 LVT cells on two neighbouring rows, 1.662 um2
+in all. The cells are listed below.
+
+=====  ================================================================================
+Row    Cells, west to east
+=====  ================================================================================
+1      ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``XOR2x2``,
+       ``TIELOx1``
+2      ``XNOR2x2``, ``AOI21x1``, ``OAI21x1``, ``AO22x1`` (the 2:1 select, with the
+       inverter), ``SDFHx1``, ``TIELOx1``, ``TIEHIx1``
+=====  ================================================================================
+
+The groups of each level are placed so that every standard cell lies
+within 20 um of a spare of each type. Their places are listed below.
+
+=====  ======  =====  ==================================================================
+Level  Groups  Cells  Places
+=====  ======  =====  ==================================================================
+tile   32      480    grid of 8 columns by 4 rows over the core, 14.0 x 14.04 um apart
+top    13      195    one column at x = 15.9 um in the west strip, 21.06 um apart
+top    8       120    one column at x = 271.5 um in the east strip, 34.2 um apart
+top    35      525    7 along the centre of each of the five horizontal channels,
+                      34.1 um apart over the array width
+=====  ======  =====  ==================================================================
+
+The top holds 56 groups and 93.1 um2 of spares, about 2.1% of its standard
+cell area, and each tile 53.2 um2, about 1.4% of its own. The top has no
+spare in the vertical channel between the tile columns, nor over the tiles.
+Each tile instance holds the tile's 32 groups, so a tile spare is named
+through its instance (``u_tile_3/spare_g21_nand2``, for one).
+
+12.2 Ties and clocks
+--------------------
+
+Every spare input is tied low. In each group the first ``TIELOx1`` drives
+the 12 inputs of row 1 on the net ``spare_<group>_tie_0``, and the second
+drives the 12 gate inputs of row 2 and ``D``, ``SI`` and ``SE`` of the flop
+on ``spare_<group>_tie_1``. The ``TIEHIx1`` and every spare output are open,
+so each spare gate holds a constant output and draws leakage only, about
+18 nW a group at TT.
+
+The spare flops are clocked by ``dac_clk``. Each was joined to the root of
+the tree before the tree was built, so it sits on a nearby leaf and is
+balanced with the other sinks. In the east strip that leaf also clocks
+output registers, which are built 15 ps behind the tree (section 4). The
+flops are on no scan chain, so the chain file and the chain lengths of
+section 7.1 do not include them. Each draws about 1 uW at TT through its
+clock pin, about 0.03 mW a tile and 0.06 mW at the top, which is counted in
+the workload power.
+
+12.3 Spare list
+---------------
+
+The hand-off folder of each level holds ``<level>_spares.csv``
+(``dem_tile_spares.csv`` and ``dem_top_spares.csv``). It has a header line
+and one line for each spare, with the columns below.
+
+==========  ======================================================================
+Column      Contents
+==========  ======================================================================
+instance    ``spare_<group>_<type>``, such as ``spare_c31_aoi21`` or ``spare_w04_tielo_2``
+cell        cell name, such as ``AOI21x1_ASAP7_75t_L``
+group       ``g00`` to ``g37`` in the tile (grid row, then column), ``w00`` to ``w12``,
+            ``e00`` to ``e07`` and ``c00`` to ``c46`` (channel, then group) in the top
+x, y        lower left corner in um, in the level's own coordinates
+==========  ======================================================================
+
+The tiles are placed unrotated (``R0``), so a tile spare lies in the top at
+its tile's place in the top's DEF plus the x and y of the tile's list.
+
+12.4 Metal-only fix
+-------------------
+
+A fix with the spares adds and moves no cell and changes only the metal and
+via layers. It goes as follows.
+
+1. Choose for each gate of the fix a free spare of its type in the list,
+   within 20 um of the cells it connects to.
+2. For each input that the fix uses, cut the branch of the group's tie net
+   that reaches the pin (its wire and via) and connect the pin to the fix
+   net. The other inputs stay tied. An input that needs a constant 1 is
+   moved to the group's ``TIEHIx1``.
+3. Connect the spare's output to its loads. A load pin that changes its
+   driver loses its branch of the old net in the same way.
+4. A spare flop keeps its clock and its leaf. Only ``QN`` is available, so
+   the fix takes the inversion into account. The flop stays off the scan
+   chains unless it is joined to one, which frees ``SI`` and ``SE`` and
+   changes the chain file.
+5. Route the changed nets again with the clock nets and the band nets held,
+   check that the global route has no overflow, and check that only the
+   changed nets were rerouted.
+6. Sign the level off again as an ECO, with no cell added, moved or
+   resized, as the Carmel-DEM specification, section 14, gives it.
+
+The eight tiles share one layout, so a fix in the tile changes every phase
+alike. The tile's abstract and timing views must keep their pins, and the
+top's GDS is then merged again with the new tile.
+
+
+13 Known weak points
 ====================
 
 The points below are open at release 1.1.
@@ -511,13 +628,17 @@ The points below are open at release 1.1.
   on, a reset value of the engine's word counter). Top 27, bit 22 of the
   sum of one accumulator of tile 7 stuck at 1, has not been read.
 
-13 Release 1.2
+14 Release 1.2
 ==============
 
-Release 1.2 (commit ``032ae2a``) changes only the top, by a functional ECO
-on the routed top of release 1.1. The figures of this section come from
-run 17, its sign-off, and the hand-off that ``make signoff
-HANDOFF_RUN=run17`` wrote is the one handed off.
+Release 1.2 (commit ``032ae2a``) changes only the top. It added three
+registers to the routed top of release 1.1 by a functional ECO (Carmel-DEM
+specification, section 14.7), and from release 2.0 on they are part of the
+RTL. The figures of this section come from run 17, the sign-off of release
+1.2, and the hand-off that ``make signoff HANDOFF_RUN=run17`` wrote in a
+checkout of that commit is the one handed off. Release 1.2 is rebuilt from
+its own commit, since the ECO's patches and configuration are no longer at
+the head.
 
 The register file has three more registers at the next free addresses,
 given in the table below. Their fields, reset values and read timing are
@@ -537,11 +658,11 @@ The pins, pin order, outline, power grid and bumps are those of release
 1.1: sign-off's frozen check compares the ports, pin shapes, pin order,
 outline and the layers V7 to M9 with release 1.1's routed top and finds
 no change, and ``check-pins`` compares the routed pins with the committed
-order. The hand-off of release 1.2 is ``build/handoff_1.2``, written by
-``make eco-handoff``: the tile of release 1.1 and the ECO top, with views,
-SDC files, supply netlist, chain and pin files as for release 1.1. Each of
-the 26 top chains now holds 241 to 245 flops, and the chain file lists the
-47 new flops in shift order.
+order. The hand-off of release 1.2 (``build/handoff_1.2`` in that checkout)
+holds the tile of release 1.1 and the ECO top, with views, SDC files,
+supply netlist, chain and pin files as for release 1.1. Each of the 26 top
+chains now holds 241 to 245 flops, and the chain file lists the 47 new
+flops in shift order.
 
 The ECO top's worst setup at SS is +32.0 ps and its worst hold at FF +2.1
 ps in every mode, its clock skew at SS 97.4 ps flat, its port register

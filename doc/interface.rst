@@ -226,8 +226,9 @@ A window word with a cell index of 78 to 127 reads as 0 without an SRAM
 access. The window returns the contents of the SRAM, which are undefined
 after power-up until the first drain.
 
-Release 1.0 and 1.1 have no register at 0x0028 to 0x0030. These addresses
-get the ERROR response there, as any address outside the map does.
+The three feedback observation registers at 0x0028 to 0x0030 are part of
+the design from release 1.2 on. Releases 1.0 and 1.1 answer these
+addresses with the ERROR response, as any address outside the map.
 
 5.2 Errors
 ----------

@@ -37,7 +37,10 @@ the function and the implementation.
 
 The RTL is frozen at commit ``7907593``. A later change to it needs a reason
 from a report, a review finding or a failing test, named in its commit
-message and in the run record that follows it.
+message and in the run record that follows it. Release 2.0 adds the
+feedback observation registers (sections 6.3 and 6.6) to the top's RTL,
+where release 1.2 had added them to the routed top by an ECO
+(section 14.7). The tile's RTL is unchanged.
 
 The shared parameters are held in the package ``dem_pkg``. Every unit is
 written for any queue depth D from 8 to 24, and the rules of this document
@@ -431,6 +434,17 @@ current generation, and at least 32 cycles have passed since the previous
 accepted feedback. Any other feedback is dropped and counted. Only accepted
 feedback restarts the 32-cycle spacing.
 
+With each decision the scheduler gives four cause bits, one for each of
+the conditions above that failed, and the round trip R of tag i. Both come
+from the cycle of the decision, which is also the cycle of the
+``FB_ACCEPTED`` and ``FB_DROPPED`` increments. The scheduler already holds
+every state that they read (the outstanding and generation bits and the
+retire timer of each tag, and the spacing counter), so no tracking is
+added. The retire timer is loaded with D x 32 + 7 when the tag is issued,
+seven cycles before its ``sel_capture`` leaves, and counts down, so
+R = D x 32 - timer. R is carried in 11 bits, two's complement. The bits and
+the range of R are given in the Carmel-DEM interface document, section 5.3.
+
 6.4 Residual unit
 -----------------
 
@@ -505,6 +519,28 @@ request and acknowledge follow a four-phase handshake.
 The dac_clk half reaches a known state within three dac_clk cycles of a low
 request, which ``hresetn`` guarantees.
 
+The feedback observation registers (``FB_ROUND_TRIP``, ``FB_ROUND_MAX`` and
+``FB_DROP_CAUSE``) sit in a monitor of the register file
+(``u_regs.u_fb_monitor``). It registers the scheduler's decision, cause
+bits and R in two stages after the decision, so acceptance, latency and
+throughput do not depend on it. Its registers are listed below.
+
+=======  =======================================  =====  ==========================
+Stage    Registers                                Flops  Clock
+=======  =======================================  =====  ==========================
+capture  accept and drop strobes                  2      dac_clk
+capture  cause bits and R of the feedback         15     gated by accept or drop
+hold     last R and largest R                     22     gated by the accept strobe
+                                                         or a ``FB_ROUND_MAX`` write
+hold     drop flags and causes of the last drop   8      gated by the drop strobe
+                                                         or a ``FB_DROP_CAUSE`` write
+=======  =======================================  =====  ==========================
+
+The three clock gates take ``scan_en`` as test enable and open during
+reset, as the code store's gates do. The read multiplexer and the error
+decode of the register file take the three addresses, and a write to
+``FB_ROUND_TRIP`` gets the error response.
+
 6.7 Memory BIST
 ---------------
 
@@ -564,7 +600,11 @@ tile (each of eight)   19      4,590         241 or 242
 top's own logic        26      6,284         241 or 242
 =====================  ======  ============  ===============
 
-Every chain of the design therefore holds 241 or 242 flops. The top's scan
+Every chain of the design therefore holds 241 or 242 flops. The feedback
+observation registers of release 2.0 (section 6.6) add 47 flops to the
+top's logic, which then holds 6,331, so its chains are planned at 243 or
+244 flops, still within 4 of the tile's. Spare flops (section 13) are on
+no chain. The top's scan
 ports are 8 x 19 + 26 = 178 bits wide. Tile chain k of tile t uses port bit
 t x 19 + k, and the top passes it straight from ``scan_in`` to the tile and
 from the tile to ``scan_out``. The top's own chains use bits 152 to 177,
@@ -985,10 +1025,26 @@ die (um)            290 x 290         274.752 x 275.940    tile view and strip a
 12.1 Cells added by the top's layout
 ------------------------------------
 
-The top's layout may add at most 7,250 cells to its synthesized netlist, as
-the repair census counts them (taps, fill and decap aside), and the top's
-cell area is at most 4,410 um2 and its power at TT on the workload at most
-75.5 mW. The rules of the layout that keep it there are listed below.
+The goals below bound what the top's layout adds. The census counts the
+cells added to the synthesized netlist (taps, fill and decap aside), with
+the spare cells as a step of their own outside the bound. Release 1.1 set
+the first column and missed its census and power goals after three
+attempts. Release 2.0 takes release 1.2's figures as the base, since its
+synthesized netlist now holds the 728 cells of the ECO's cones.
+
+.. table:: Goals of the top's layout
+
+   ======================  ===========  ============  ==============================================
+   Goal                    Release 1.1  Release 2.0   Release 2.0 derived from
+   ======================  ===========  ============  ==============================================
+   cells added             7,250        9,063         release 1.2's census, spares apart
+   cell area (um2)         4,410        4,503.1       4,410 and the planned spares (section 13.2)
+   power at TT (mW)        75.5         77.8          release 1.2's 76.76, the 0.80 spread of
+                                                      release 1.1's final trials, 0.03 for each
+                                                      of the eight tiles laid out again
+   ======================  ===========  ============  ==============================================
+
+The rules of the layout that keep it there are listed below.
 
 ==============================================  ====================================================
 Rule                                            Reason
@@ -1011,44 +1067,243 @@ limit or over a load limit                      and sign-off read some slews 12%
 ==============================================  ====================================================
 
 
-13 Release 1.2 functional ECO
-=============================
+13 Spare cells
+==============
 
-Release 1.2 adds the feedback observation registers of the interface
-(section 5.3) to the routed top of release 1.1 as an ECO. The RTL, scripts
-and configurations of release 1.1 stay as they are, so that the build still
-makes its databases. The tile and its views are not touched.
+From release 2.0 on, both levels carry groups of unused cells, so that a
+later fix can be made by changing metal and vias only (section 14.4). Every
+group holds the same fifteen cells, placed after global placement and tied
+so that they hold constant values. The figures of this section are
+planned. The measured reach, area and power of release 2.0 are given in its
+release note.
 
-13.1 Change
+13.1 Mix
+--------
+
+The types follow the logic that each level holds and the fixes it may
+need: an inversion or a buffer, a changed condition in the control logic,
+an exclusive-or in the LFSRs, comparators and sums, a changed select, and
+a register. The kit has no multiplexer cell, so an ``AO22x1`` with the
+group's inverter on its select serves as a 2:1 select. The flop is
+``SDFHx1``, the scan flop of the design's own registers, so a fix register
+matches the others and can join a chain. Note that it has only the inverted
+output ``QN``. Each group is laid out on two neighbouring rows, with the
+cells of each row abutted in the order of the table below (height 0.27 um).
+
+===========  ===  ==========  ============  =====================================
+Cell         Row  Width (um)  Tied inputs   Typical use
+===========  ===  ==========  ============  =====================================
+``INVx2``    1    0.216       1             inversion, select of ``AO22x1``
+``BUFx2``    1    0.270       1             buffer, delay on a hold path
+``NAND2x1``  1    0.324       2             condition
+``NOR2x1``   1    0.324       2             condition
+``AND2x2``   1    0.324       2             condition, buffer with one input at 1
+``OR2x2``    1    0.324       2             condition
+``XOR2x2``   1    0.594       2             LFSR tap, compare, sum
+``TIELOx1``  1    0.162                     holds the 12 inputs of row 1
+``XNOR2x2``  2    0.594       2             compare, sum
+``AOI21x1``  2    0.432       3             and-or condition
+``OAI21x1``  2    0.432       3             or-and condition, NOR2 with B at 1
+``AO22x1``   2    0.486       4             2:1 select
+``SDFHx1``   2    1.350       3             register (``D``, ``SI``, ``SE`` tied)
+``TIELOx1``  2    0.162                     holds the 15 inputs of row 2
+``TIEHIx1``  2    0.162                     open, for a constant 1
+===========  ===  ==========  ============  =====================================
+
+Row 1 is 2.538 um long and row 2 is 3.618 um, so a group holds 15 cells on
+6.156 um of row, or 1.662 um2.
+
+Every spare is LVT (``_ASAP7_75t_L``). A fix usually lands on a dac_clk
+path with little slack at SS, and the flops and clock buffers of the design
+are LVT first for the same reason. The spares are few, so their leakage is
+small: about 18 nW a group at TT from the Liberty views (averaged over the
+input states), 0.6 uW a tile and 1.0 uW at the top, or about 6 uW for the
+block. The SLVT share of each level counts the spares among its cells, and
+they add no SLVT cell.
+
+Each type is taken at x1 or x2, the smallest drive that is not fractional,
+which the flow also uses, since the flow bars the ``x1p`` and ``xp``
+cells. Where the kit has no x1 cell (``AND2``, ``OR2``, ``BUF``) the x2 is
+taken. ``XOR2x2`` and ``XNOR2x2`` are narrower than their x1 cells in this
+kit (0.594 um against 0.648 um), so the x2 is taken there as well. The
+inverter is ``INVx2``, one site wider than ``INVx1``, because it often
+drives the select of an ``AO22x1`` and a fix wire besides.
+
+13.2 Amount and reach
+---------------------
+
+Every standard cell of a level must lie within 20 um, centre to centre, of
+a spare of each type. A fix then adds at most two wires of about 20 um,
+about 8 fF on M2 to M4, which a gate of the design drives without a
+repeater. The spares should take about 1 to 2% of the level's standard
+cell area. In the figures below, the farthest distance of a cell from a
+group is the distance to the group's centre, plus up to 1.8 um for the
+place of a type inside the group.
+
+The tile's logic fills its whole core, so its groups sit on a regular
+grid. The reach alone would allow a coarser grid, so the grid was chosen by
+the area share, with pitches near square on the core of 111.996 x
+56.160 um. The grids considered are compared below, against about
+3,780 um2 of standard cells (the final utilization of 60.2% of the
+6,270.7 um2 core in release 1.1).
+
+=======  ======  ===============  ==========================  ======
+Grid     Groups  Pitch (um)       Farthest cell (um)          Share
+=======  ======  ===============  ==========================  ======
+5 x 2    10      22.40 x 28.08    18.0 + 1.8 = 19.8           0.44%
+6 x 3    18      18.67 x 18.72    13.2 + 1.8 = 15.0           0.79%
+8 x 4    32      14.00 x 14.04    9.9 + 1.8 = 11.7            1.41%
+10 x 5   50      11.20 x 11.23    7.9 + 1.8 = 9.7             2.20%
+=======  ======  ===============  ==========================  ======
+
+The tile takes the grid of 8 columns by 4 rows: 32 groups, 480 cells and
+53.2 um2, about 1.4% of its standard cells. This adds 0.85 points to its
+utilization, which is planned at about 61.1% final.
+
+The top places groups only where its own cells stand. The west strip holds
+the top's logic east of the SRAMs and their halos, which end at
+x = 10.5 um, and its cells lie from x = 1.2 to 30.7 um. The east strip
+holds the output registers. The five horizontal channels are soft-blocked
+for logic, but the clock, scan and repair buffers of the tiles'
+connections stand in them: release 1.2's top had 2,093 cells there, spread
+over the whole array width from x = 30 to 270 um. A buffer under the middle
+of a west tile is about 85 um from the west strip, so the channels need
+groups of their own. The vertical channel between the columns holds no top
+cell and no spare, and stays for routing. The regions of the top are
+listed below with the distance that one group fewer would give.
+
+=====================  ====================  ==========  ==========  ==================================  ===========
+Region                 Size (um)             Groups      Pitch (um)  Farthest cell (um)                  One fewer
+=====================  ====================  ==========  ==========  ==================================  ===========
+west strip             29.7 x 273.78         13          21.06       14.9 across, 10.5 along:            20.5
+                                                                     18.2 + 1.8 = 20.0
+east strip             4.32 x 273.78         8           34.2        2.2 across, 17.1 along:             21.5
+                                                                     17.2 + 1.8 = 19.0
+horizontal channels    5 of 8.1 x 238.6      7 each, 35  34.1        4.0 across, 17.0 along:             22.1
+                                                                     17.5 + 1.8 = 19.3
+vertical channel       8.1 x 273.78          none
+=====================  ====================  ==========  ==========  ==================================  ===========
+
+Each strip has one column of groups in its middle, at x = 15.9 um in the
+west strip and x = 271.5 um in the east strip, and each channel has one
+row of groups along its centre line over the array width. The top holds 56 groups, 840 cells and 93.1 um2, about
+2.1% of its standard cells of about 4,400 um2. Its count is set by the
+reach in the long channels and at the edges of the west strip, not by the
+area. The top's sign-off goal on cell area is raised by exactly the planned
+spare area, from 4,410 to 4,410 + 93.1 = 4,503.1 um2.
+
+13.3 Connections
+----------------
+
+Every input of a spare is tied low through a tie cell, so a fix needs no
+new cell. In each group the first ``TIELOx1`` holds the 12 inputs of the
+gates of row 1 (one each on ``INVx2`` and ``BUFx2``, two each on the five
+two-input gates). The second holds the 12 inputs of the gates of row 2
+(2 on ``XNOR2x2``, 3 on ``AOI21x1``, 3 on ``OAI21x1`` and 4 on ``AO22x1``)
+and ``D``, ``SI`` and ``SE`` of the flop, 15 in all. Both stay well within
+the fanout limit of 40. The ``TIEHIx1`` is left open for a fix that needs a
+constant 1, such as an ``OAI21x1`` used as a NOR2 or an ``AND2x2`` used as
+a buffer. Every output of a spare is left open, and with its inputs low
+every spare gate holds a constant output.
+
+A fix frees one input without touching the others. The branch of the tie
+net that reaches the input is cut (its wire and via to that pin are
+removed) and the pin is connected to the fix net. The other branches of the
+tie net stay as they are. A tie net whose loads have all been freed is left
+with its tie cell alone.
+
+The gates, tie cells and tie nets are ``dont_touch``, so repair, sizing,
+buffering and fill neither use, resize nor remove them.
+
+The spare flops are clocked at build time from the dac_clk tree. Each
+flop's ``CLK`` joins the root net of dac_clk before the tree is built, so
+the tree builder puts it on a nearby leaf and balances it with the other
+sinks. In the east strip that is a leaf of the output registers, because
+every leaf there clocks a port register. ``D`` is tied low so that the flop
+holds a known state and no input floats, ``SE`` low so that the flop takes
+``D`` in capture as well, and ``SI`` low since the flop is on no chain. The
+flops are not ``dont_touch``, because a ``dont_touch`` sink stops the tree
+builder. They stay out of the scan chains, so the chains keep at most 256
+flops within 4 of each other (section 7).
+
+A spare flop clocked at 1.2 GHz draws the power of its clock pin, about
+1 uW at TT: about 0.63 fJ a cycle inside the cell in its held state, from
+the Liberty view, or 0.75 uW, and 0.3 uW for the 0.49 fF pin at 0.7 V. That
+is about 0.03 mW a tile and 0.06 mW at the top, 0.32 mW for the block. It
+is counted in the workload power of sign-off, since the flops are in the
+netlist and clocked.
+
+13.4 Placement
+--------------
+
+The groups are placed after global placement and the stitching of the scan
+chains, before detailed placement. The script finds the strips, channels
+and rows by query. It takes the tiles by their master and the channels
+from the tile rows, uses the rows that reach the group's place, and treats
+taps, end caps, macros and the spares already placed as obstacles. Each
+group goes onto the two neighbouring free rows whose common edge is nearest
+its grid point, within 10 um of it, with each row's cells centred on the
+point and moved at most 5 um east to a free span. A group that finds no
+room stops the flow with an error. The spares are placed ``LOCKED``, so
+that detailed placement moves the other cells around them.
+
+The spares are named ``spare_<group>_<type>``, where the type is the cell
+name in lower case without its drive (``inv``, ``buf``, ``nand2``,
+``sdfh``, ``tielo``, ``tielo_2``, ``tiehi`` and so on). The tie nets are
+``spare_<group>_tie_0`` for row 1 and ``spare_<group>_tie_1`` for row 2.
+The groups are named as follows.
+
+=====  ====================  ============================================
+Level  Groups                Order
+=====  ====================  ============================================
+tile   ``g00`` to ``g37``    grid row (0 to 3 from the south), then column
+                             (0 to 7 from the west)
+top    ``w00`` to ``w12``    west strip, from the south
+top    ``e00`` to ``e07``    east strip, from the south
+top    ``c00`` to ``c46``    channel (0 to 4 from the south), then group
+                             (0 to 6 from the west)
+=====  ====================  ============================================
+
+The flow writes a list of the spares of each level (instance, cell, group,
+and x and y of the lower left corner in um, in the level's own
+coordinates), which goes into the hand-off as ``<level>_spares.csv``.
+
+13.5 Checks
 -----------
 
-The scheduler already holds every state that the new registers read: the
-outstanding and generation bits and the retire timer of each tag, and the
-spacing counter. It gives out four cause bits and the round trip
-R = D x 32 - timer of the tag, both from the cycle of its decision, which
-is also the cycle of the ``FB_ACCEPTED`` and ``FB_DROPPED`` increments. No
-tracking is added. A monitor in the register file takes them in two
-stages, so that acceptance, latency and throughput are unchanged.
+The floorplan check and the repair census count the spares as a step of
+their own, so that the cells that repair adds are still read apart. The
+layout check of the flow exempts the spares of the list by name, because
+their flops are on no chain and a tied input can be reported as an
+unconstrained endpoint. It fails on any other unconstrained pin or
+unchained flop. ``make check-spares`` reads each
+level's layout and list and measures the reach of every type from every
+standard cell (at most 20 um), the share of the level's standard cell area
+against section 13.2, and the ties (every spare input on its group's tie
+net, the tie-high cell and every output open, every spare flop clocked
+from dac_clk). It fails on any miss, and when a list or a layout is
+missing. Sign-off needs no entry for the spares.
 
-=======  =======================================  =====  ==================
-Stage    Registers                                Flops  Clock
-=======  =======================================  =====  ==================
-capture  accept and drop strobes                  2      dac_clk
-capture  causes and R of the feedback             15     gated by fb_valid
-hold     last R and largest R                     22     gated by accept or
-                                                         write
-hold     drop flags and causes of the last drop   8      gated by drop or
-                                                         write
-=======  =======================================  =====  ==================
 
-The three gates take ``scan_en`` as test enable and open during reset, as
-the code store's gates do. The read multiplexer and the error decode of
-the register file take the three new addresses. ``acc_rdata`` and
-``acc_err`` are therefore the only registers of release 1.1 whose next
-state changes.
+14 ECO method
+=============
 
-13.2 Method
------------
+A change to a routed level is made as an ECO on its routed database. The
+RTL, scripts and configurations of the level stay as they are, so that the
+build still makes that database. An RTL or bench change is kept as a patch
+in ``eco/``, which the build applies to a copy of the sources, and the ECO
+is signed off with its own configuration: the level's locked limits, a
+``[frozen]`` table that compares it with the database it starts from, and
+its own goals.
+
+An ECO is either functional or metal-only. A functional ECO places new
+cells in free sites and routes them (sections 14.1 to 14.3). A metal-only
+ECO adds no cell and connects spare cells (section 14.4). Release 1.2 was
+made as a functional ECO of the top of release 1.1 (section 14.7). No
+metal-only ECO has been made.
+
+14.1 Cones
+----------
 
 The patch is applied to a copy of the sources and synthesized with the
 frozen synthesis script. The changed cones are taken by register name: the
@@ -1057,78 +1312,170 @@ the patch changes. Each cone is copied from the new netlist back to the
 nearest register, port or macro pin that both netlists share. Equivalence
 with the new netlist is proved by sign-off.
 
-The routed database of release 1.1 is then edited by script, in the order
-below. Every cell of the release keeps its place throughout.
+14.2 Edit
+---------
+
+The routed database is then edited by script, in the order below. Every
+existing cell keeps its place throughout.
 
 1. Fill and decap are taken out, and the cones are built. Gates are named
    ``eco_<number>``, registers and clock gates keep the names of the RTL,
-   and flops become scan flops (``SDFH``) of the same drive and Vt. The 33
-   registers of ``acc_rdata`` and ``acc_err`` take their new next state,
-   and the cells of their old one are swept back to the first net that
-   still has other loads.
-2. Each clock gate is an ``ICGx4`` in place of the synthesized ``ICGx1``
-   and drives its registers itself: 22 on the round trip gate, 15 on the
-   capture gate and 8 on the cause gate. A buffer behind the gate, as the
-   code store's gates have, put these registers 130 ps after the earliest
-   of the domain at SS in the first trial, over the 100 ps of skew.
-3. The 47 scan enables and the three gates' test enables hang on one new
-   ``BUFx12f`` (``eco_scan_en_buf``), whose input is the scan enable leaf
-   with the fewest pins among the five nearest to the new flops. No release
-   leaf takes more than that one pin.
+   and flops become scan flops (``SDFH``) of the same drive and Vt. The
+   registers of the list take their new next state, and the cells of their
+   old one are swept back to the first net that still has other loads.
+2. Each new clock gate is an ``ICGx4`` in place of the synthesized
+   ``ICGx1`` and drives its registers itself. In release 1.2, a buffer
+   behind the gate, as the code store's gates have, put these registers
+   130 ps after the earliest of the domain at SS, over the 100 ps of skew.
+3. The scan enables of the new flops and the test enables of the new gates
+   hang on one new ``BUFx12f`` (``eco_scan_en_buf``), whose input is the
+   scan enable leaf with the fewest pins among the five nearest to the new
+   flops. No existing leaf takes more than that one pin.
 4. Every new cell starts at the mean place of the cells it connects to, and
-   is legalized with every release cell locked.
-5. The three gates and the two ungated flops each go onto a dac_clk leaf
-   of their own, the one with a sink nearest to them. Leaves that clock a
-   port register (within ten gates of a ``sample_*``, ``fb_*`` or
-   ``sel_*`` port) or a register of the code store are not used, since the
-   port budgets count from those registers' arrivals and the store holds
-   the top's thinnest hold.
+   is legalized with every existing cell locked.
+5. The new clock gates and ungated flops each go onto a dac_clk leaf of
+   their own, the one with a sink nearest to them. A leaf is not used when
+   it clocks a port register (within ten gates of a ``sample_*``, ``fb_*``
+   or ``sel_*`` port) or a register of the code store, or a register with
+   less than 10 ps of hold, since the port budgets count from the port
+   registers' arrivals and the store holds the top's thinnest hold. A
+   spare flop is accepted on the leaf that it already has, whatever that
+   leaf clocks, because a metal-only fix cannot move a flop to another
+   leaf. Its clock pin is already a balanced sink of that leaf, so the fix
+   adds no clock load.
 6. Each new flop joins a chain between two neighbouring dac_clk flops where
    it adds the least wire, on a chain that stays at most 4 flops over the
-   shortest (245 flops). The chain file of the hand-off is written again
-   from the edited chains.
+   shortest. The chain file of the hand-off is written again from the
+   edited chains.
 7. Nets whose pins changed lose their wires and are routed again by
-   incremental global and detailed routing, on the release's layers
-   (signals on M2 to M7).
-8. Three repair rounds follow on extracted wires: two in the flow's
-   constraints, which leave ``scan_en`` and ``test_mode`` free and so cover
-   the paths of func, capture and bist, and one in the shift mode's. A new
-   gate that breaks 80% of the slew limit or a load limit is made stronger
-   (up to drive 4), a release net gets a buffer, and a new net of more than
-   32 loads gives half of them to a buffer. Setup is repaired by sizing new
-   cells, aiming 20 ps past the 5 ps margin, and with buffers only for what
-   sizing leaves. Hold is repaired to 3 ps, with 4 ps more on the sample and
-   feedback inputs, as in the release's ECO stage. Release cells are
-   locked in place, the clock tree is kept from repair, and a release cell
-   that repair gives another width gets its own cell back.
-9. Fill goes back into the free sites, and GDS, DEF, SPEF, the netlist and
-   the views are written.
+   incremental global and detailed routing, on the level's layers (signals
+   on M2 to M7 at the top), with the clock and band nets held and the
+   congestion read as section 14.5 requires.
+8. Fill goes back into the free sites after repair (section 14.3), and GDS,
+   DEF, SPEF, the netlist and the views are written.
 
-13.3 Targets
+14.3 Repair rounds
+------------------
+
+Three repair rounds follow the edit on extracted wires: two in the flow's
+constraints, which leave ``scan_en`` and ``test_mode`` free and so cover
+the paths of func, capture and bist, and one in the shift mode's. A new
+gate that breaks 80% of the slew limit or a load limit is made stronger (up
+to drive 4), an existing net gets a buffer, and a new net of more than 32
+loads gives half of them to a buffer. Setup is repaired by sizing new
+cells, aiming 20 ps past the 5 ps margin, and with buffers only for what
+sizing leaves. Hold is repaired to 3 ps, with 4 ps more on the sample and
+feedback inputs, as in the flow's ECO stage. Existing cells are locked in
+place, the clock tree is kept from repair, and an existing cell that
+repair gives another width gets its own cell back. The spares are
+``dont_touch`` and are neither used nor changed by these rounds.
+
+14.4 Metal-only ECO
+-------------------
+
+A metal-only ECO builds its change from the spare cells of section 13. No
+cell is added or moved, and only the metal and via layers change. The
+steps are as follows.
+
+1. The change is written in the spare types of section 13.1, taken by
+   register name as in section 14.1, and each of its cells is mapped onto
+   a free spare of its type within 20 um of the cells that it connects to.
+2. Each input that the fix uses is freed from its tie net as section 13.3
+   gives: its branch of the tie net is cut, and the pin is connected to
+   the fix net. An input that the fix leaves unused stays tied low, or is
+   moved to the group's ``TIEHIx1`` where it needs a 1.
+3. Each used output is connected to its loads, and a load pin that changes
+   its driver loses its branch of the old net in the same way.
+4. A spare flop used as a fix register keeps its clock and its leaf
+   (section 14.2, step 5). Its ``SI`` and ``SE`` stay tied unless it joins
+   a chain by the rule of section 14.2, step 6, in which case both are
+   freed and the chain file is written again.
+5. The changed nets are routed again as in section 14.2, step 7, with the
+   rules of section 14.5. The repair rounds cannot size or buffer, so a
+   path that fails takes another spare (a ``BUFx2`` as a repeater or a
+   hold delay) by the same steps, or the fix becomes a functional ECO.
+6. Sign-off's frozen check compares every cell, its master and its place
+   with the start, and the goals are no cell added, moved or resized. Fill
+   stays in place.
+
+A fix in the tile changes the one tile layout that the top places eight
+times, so it serves every phase alike, and the tile's abstract and timing
+views must keep their pins.
+
+14.5 Checks of every ECO run
+----------------------------
+
+The review of release 1.2's ECO plan (Carmel-DEM design review, section 6)
+found three faults that release 1.2's runs did not cover. Every later ECO
+run, functional or metal-only, must cover them, and they stay open until an
+ECO run does.
+
+===========================================  ==========================================================
+Rule                                         How it is met
+===========================================  ==========================================================
+arrival shift of the clock sinks on the      the arrival of every sink of every touched dac_clk leaf is
+touched leaves                               reported at SS and FF before and after the edit, one table
+                                             for each leaf. A sink must not move by more than the room
+                                             that the start leaves under the skew limit of 100 ps (flat,
+                                             at SS), and a port register must stay within 41.65 ps of
+                                             the mean (section 10)
+global route congestion                      the congestion report of the ECO's incremental global
+                                             route is read before detailed routing, and its overflow
+                                             must be zero on every layer, or the run stops
+clock and band nets held while the touched   in a scratch session read from the DEF, the clock nets and
+nets are rerouted                            the 328 band nets are held as special wires, the touched
+                                             nets are routed, and the routed changed nets are spliced
+                                             back into the database. The router's ``nets_rerouted``
+                                             must equal the list of touched nets
+===========================================  ==========================================================
+
+Release 1.2's scripts wrote the congestion report without reading it,
+held no net while routing, and reported no arrival shift of the sinks on
+the touched leaves. A leaf with no touched sink, as in a metal-only fix
+that moves no clock pin, is reported as unchanged, and a report that cannot
+be made fails the run.
+
+14.6 Targets
 ------------
 
-The ECO top is signed off with the top's locked limits and its own
-configuration, whose ``[frozen]`` table compares it with the routed top of
-release 1.1. Ports, pins, pin order, outline, placement and clock tree are
+An ECO of the top is signed off with the top's locked limits and its own
+configuration, whose ``[frozen]`` table compares it with the routed top it
+starts from. Ports, pins, pin order, outline, placement and clock tree are
 kept, and so are the layers V7, M8, V8 and M9, which hold only the power
-grid. The exceptions are the swept cells, named one by one as the ECO stage
-lists them, and the new registers and clock gates as new sinks of the tree.
-
-The goals are no cell moved, at most 1,454 cells added and release 1.1's
-cell area goal of 4,410 um2. The cell difference of the two syntheses
-cannot serve as the bound, since it is negative (17,816 cells in release
-1.1 and 17,779 in the patched copy, which restructures unchanged logic
-too). The bound is twice the 727 cells of the changed cones, and was set
-before the first ECO layout run. Fill that goes back in the same gaps is
-not counted as added.
+grid. The exceptions are the swept cells, named one by one as the edit
+lists them, and the new registers and clock gates as new sinks of the
+tree. The goals are no cell moved, the start's cell area goal, and a bound
+on added cells of twice the cells of the changed cones, set before the
+first ECO layout run. Fill that goes back in the same gaps is not counted
+as added. A metal-only ECO has the goals of section 14.4.
 
 The build runs the own checks on the ECO top as on the released one: scan
 shift through every chain on its routed netlist, chain lengths, the
 four-state reset and the latency on the patched RTL, memory BIST through
 the TAP on its final netlist, flat timing of the tile and the ECO top in
 every mode, skew, SLVT share, IR drop of both levels together, band, pins
-against release 1.1's committed order, the census and the stand-alone
-hand-off constraints. The ECO's power and area are reported beside those
-of release 1.1. The hand-off of release 1.2 is the tile and the ECO top.
-Pending rows are kept by configuration name, so those of ``dem_top`` do
-not cover the ECO's configuration.
+against the committed order, the census and the stand-alone hand-off
+constraints. The ECO's power and area are reported beside those of the
+start. Pending rows are kept by configuration name, so those of
+``dem_top`` do not cover the ECO's configuration.
+
+14.7 Release 1.2
+----------------
+
+Release 1.2 was the functional ECO made by this method. It added the
+feedback observation registers of sections 6.3 and 6.6 to the routed top
+of release 1.1, and the tile and its views stayed those of release 1.1.
+Its cones held 727 cells (47 flops, 3 clock gates and 677 gates), and
+the 33 registers of ``acc_rdata`` and ``acc_err`` took a new next state,
+since the read multiplexer and error decode take the three new addresses.
+The edit swept 322 cells of the old read multiplexer. The three gates
+drove 22 registers (round trip), 15 (capture) and 8 (causes), the gates
+and the two ungated flops went onto five free dac_clk leaves, and the 47
+flops joined the 26 top chains, which then held at most 245 flops, 4 over
+the shortest. Its bound on added cells was 1,454, twice the 727 cells of
+the cones. The cell difference of the two syntheses could not serve,
+since it is negative (17,816 cells in release 1.1 and 17,779 in the
+patched copy, which restructures unchanged logic too). Its cell area goal
+was release 1.1's 4,410 um2. Its hand-off was the tile and the ECO top.
+Release 1.2 is rebuilt from its own commit, ``032ae2a``. At the head of
+main its patches are part of the RTL, and its configuration is gone.

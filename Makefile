@@ -212,21 +212,27 @@ runs-pictures:
 # Checks of a placed stage
 # ----------------------------------------------------------------------------
 # Fails on constraints that match nothing, unconstrained endpoints, open
-# supply pins, misplaced macros and broken scan chains.
-CHECK_STAGE ?= 3_3_place_gp
-LEF_DIR      = $(FLOW_HOME)/platforms/$(PLATFORM)/lef
+# supply pins, misplaced macros and broken scan chains. The spare cells of
+# the flow's list are exempt from the endpoint and chain checks, and the
+# layout check stops when the list cannot be read. Its last line is the
+# verdict. Constraints that match nothing only show as warnings of the SDC
+# reader, so the log is searched for those.
+CHECK_STAGE  ?= 3_3_place_gp
+CHECK_SPARES ?= $(RESULTS)/spares.csv
+CHECK_LOG    ?= $(REPORTS)/$(CHECK_STAGE)_check.log
+LEF_DIR       = $(FLOW_HOME)/platforms/$(PLATFORM)/lef
 
 check:
-	mkdir -p $(REPORTS)
-	CHECK_DB=$(RESULTS)/$(CHECK_STAGE).odb CHECK_SDC=$(SDC) \
+	mkdir -p $(REPORTS) $(dir $(CHECK_LOG))
+	CHECK_DB=$(RESULTS)/$(CHECK_STAGE).odb CHECK_SDC=$(SDC) CHECK_SPARES=$(CHECK_SPARES) \
 	  SCAN_CHAIN_FILE=$(RESULTS)/$(LEVEL).chains \
-	  $(PNR_CMD) flow/common/check_layout.tcl > $(REPORTS)/$(CHECK_STAGE)_check.log 2>&1; \
-	  status=$$?; grep -v '^read' $(REPORTS)/$(CHECK_STAGE)_check.log | tail -8; \
-	  if grep -E 'WARNING STA.*(not found|does nothing)|unconstrained endpoints' \
-	       $(REPORTS)/$(CHECK_STAGE)_check.log; then exit 1; fi; exit $$status
+	  $(PNR_CMD) flow/common/check_layout.tcl > $(CHECK_LOG) 2>&1; \
+	  status=$$?; grep -v -E '^(read|wrote) ' $(CHECK_LOG) | tail -24; \
+	  grep -q '^LAYOUT CHECK PASS$$' $(CHECK_LOG) || exit 1; \
+	  if grep -E 'WARNING STA.*(not found|does nothing)' $(CHECK_LOG); then exit 1; fi; exit $$status
 	python3 tests/check_floorplan.py $(subst dem_,,$(LEVEL)) $(RESULTS)/$(CHECK_STAGE).def \
 	  flow/$(LEVEL)/config.mk $(wildcard $(LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) \
-	  --chains $(RESULTS)/$(LEVEL).chains
+	  --chains $(RESULTS)/$(LEVEL).chains --spares $(CHECK_SPARES)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -333,9 +339,11 @@ handoff-level:
 	  $(HANDOFF_CHAINS) --run '$(HANDOFF_RUN)' --out $(LEVEL_HANDOFF)/$(LEVEL)_chains.csv
 	python3 doc/pins/pin_order.py $(RESULTS)/6_final.def --run '$(HANDOFF_RUN)' \
 	  --out $(LEVEL_HANDOFF)/$(LEVEL)_pins.csv
+	python3 flow/handoff/spares_list.py $(RESULTS)/6_final.def $(RESULTS)/spares.csv \
+	  --out $(LEVEL_HANDOFF)/$(LEVEL)_spares.csv
 
 	python3 flow/handoff/manifest.py $(LEVEL_HANDOFF) $(LEVEL) --run '$(HANDOFF_RUN)' \
-	  --modes '$(HANDOFF_MODES)' $(HANDOFF_NOTES) $(HANDOFF_FILES)
+	  --modes '$(HANDOFF_MODES)' $(HANDOFF_NOTES) $(HANDOFF_FILES) $(LEVEL)_spares.csv
 
 # The committed pin order of both levels, written again from their routed
 # DEFs. check-pins compares against these files.

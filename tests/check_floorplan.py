@@ -4,8 +4,11 @@
 # ----------------------------------------------------------------------------
 """Usage: check_floorplan.py LEVEL DEF CONFIG_MK LEF... [--chains FILE]
                                              [--peer-chains FILE]
+                                             [--spares FILE]
                                              [--pin-order FILE [--pins-only]]
 
+--spares names the flow's list of spare cells (instance,cell,group,x,y),
+which the floorplan targets need: the spares are counted apart.
 --pin-order compares every port of the DEF with a committed pin order file.
 --pins-only skips the floorplan targets, for a routed DEF with fill.
 
@@ -51,6 +54,7 @@ TOP = {
     "srams": 4,
 }
 
+SPARE_COLUMNS = "instance,cell,group,x,y"
 CHAIN_MAX = 256
 CHAIN_SPREAD = 4
 PACKAGE = "rtl/dem_pkg.sv"
@@ -185,6 +189,39 @@ def read_config(path):
     except OSError as error:
         stop("cannot read %s: %s" % (path, error))
     return settings
+
+
+def read_spares(path):
+    if path is None:
+        stop("no spare list given (--spares)")
+    try:
+        with open(path) as handle:
+            lines = handle.read().split()
+    except OSError as error:
+        stop("cannot read spare list %s: %s" % (path, error))
+    if not lines or lines[0] != SPARE_COLUMNS or len(lines) < 2:
+        stop("%s does not start with the columns %s, or lists no cell" % (path, SPARE_COLUMNS))
+    spares = {}
+    for line in lines[1:]:
+        fields = line.split(",")
+        if len(fields) != 5:
+            stop("line not understood in %s: %s" % (path, line))
+        spares[fields[0]] = (fields[1], fields[2])
+    return spares
+
+
+def check_spares(design, spares, sizes):
+    """Spare cells of the list, which must all be in the DEF as listed."""
+    found = {c["name"]: c["cell"] for c in design["components"] if c["name"] in spares}
+    absent = sorted(set(spares) - set(found))
+    other = sorted(name for name, cell in found.items() if cell != spares[name][0])
+    if absent:
+        fail("%d listed spares not in the DEF (%s)" % (len(absent), " ".join(absent[:3])))
+    if other:
+        fail("%d listed spares of another cell in the DEF (%s)" % (len(other), " ".join(other[:3])))
+    area = sum(sizes[cell][0] * sizes[cell][1] for cell in found.values() if cell in sizes)
+    groups = len({group for _, group in spares.values()})
+    return area, "%d cells in %d groups" % (len(found), groups)
 
 
 def read_chains(path):
@@ -327,7 +364,7 @@ def chain_count(name):
     return int(match.group(1))
 
 
-def check_tile(design, settings, sizes, chain_path, peer_path):
+def check_tile(design, settings, sizes, chain_path, peer_path, spares):
     check_outline(design, settings, TILE)
     x0, y0, x1, y1 = design["die"]
     width = x1 - x0
@@ -343,22 +380,33 @@ def check_tile(design, settings, sizes, chain_path, peer_path):
     if core <= 0:
         fail("no rows in the DEF")
         core = 1.0
+    spare_area, spare_text = check_spares(design, spares, sizes)
     area = 0.0
+    tap_area = 0.0
     missing = set()
     for component in design["components"]:
         size = sizes.get(component["cell"])
         if size is None:
             missing.add(component["cell"])
-            continue
-        area += size[0] * size[1]
+        elif component["cell"].startswith("TAPCELL"):
+            tap_area += size[0] * size[1]
+        elif component["name"] not in spares:
+            area += size[0] * size[1]
     if missing:
         fail("cells without a LEF size: %s" % ", ".join(sorted(missing)[:5]))
-    utilization = area / core
+    note("cell area %.1f um2: logic %.1f, taps and end caps %.1f, spares %.1f (%s)" % (
+        area + tap_area + spare_area, area, tap_area, spare_area, spare_text))
+
+    # The range holds for every cell of the DEF, spares included
+    utilization = (area + tap_area + spare_area) / core
+    bare = (area + tap_area) / core
     low, high = TILE["utilization"]
     if not low <= utilization <= high:
-        fail("utilization %.1f%%, wants %.0f..%.0f%%" % (100 * utilization, 100 * low, 100 * high))
+        fail("utilization %.1f%% with the spares (%.1f%% without them), wants %.0f..%.0f%%" % (
+            100 * utilization, 100 * bare, 100 * low, 100 * high))
     else:
-        note("utilization %.1f%%" % (100 * utilization))
+        note("utilization %.1f%% with the spares, %.1f%% without them, within %.0f..%.0f%%" % (
+            100 * utilization, 100 * bare, 100 * low, 100 * high))
 
     band = (y0 + height / 3.0, y0 + 2.0 * height / 3.0)
     covered = [box for layer, box in design["blockages"]
@@ -382,8 +430,10 @@ def check_tile(design, settings, sizes, chain_path, peer_path):
             note("every tile chain ends in a lockup latch")
 
 
-def check_top(design, settings, sizes, chain_path, peer_path):
+def check_top(design, settings, sizes, chain_path, peer_path, spares):
     check_outline(design, settings, TOP)
+    spare_area, spare_text = check_spares(design, spares, sizes)
+    note("spares %.1f um2 (%s)" % (spare_area, spare_text))
     counts = {}
     for component in design["components"]:
         want = TOP["macro_orient"].get(component["cell"])
@@ -515,18 +565,23 @@ def check_pin_order(design, path):
 def main(argv):
     chain_path = None
     peer_path = None
+    spare_path = None
     pin_order_path = None
     pins_only = False
     words = []
     index = 0
     while index < len(argv):
-        if argv[index] in ("--chains", "--peer-chains", "--pin-order") and index + 1 >= len(argv):
+        if argv[index] in ("--chains", "--peer-chains", "--spares", "--pin-order") \
+                and index + 1 >= len(argv):
             stop("%s wants a file" % argv[index])
         if argv[index] == "--chains":
             chain_path = argv[index + 1]
             index += 2
         elif argv[index] == "--peer-chains":
             peer_path = argv[index + 1]
+            index += 2
+        elif argv[index] == "--spares":
+            spare_path = argv[index + 1]
             index += 2
         elif argv[index] == "--pin-order":
             pin_order_path = argv[index + 1]
@@ -549,9 +604,9 @@ def main(argv):
     if pins_only:
         pass
     elif level == "tile":
-        check_tile(design, settings, sizes, chain_path, peer_path)
+        check_tile(design, settings, sizes, chain_path, peer_path, read_spares(spare_path))
     else:
-        check_top(design, settings, sizes, chain_path, peer_path)
+        check_top(design, settings, sizes, chain_path, peer_path, read_spares(spare_path))
     if pin_order_path:
         check_pin_order(design, pin_order_path)
 

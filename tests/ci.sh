@@ -104,7 +104,7 @@ bad_floorplan() {
     $CI_DIR/bad_pins.def sample_code[0] east &&
   python3 tests/check_floorplan.py tile $CI_DIR/bad_pins.def flow/dem_tile/config.mk \
     /opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef \
-    --chains $TILE_RESULTS/dem_tile.chains
+    --chains $TILE_RESULTS/dem_tile.chains --spares $TILE_RESULTS/spares.csv
 }
 step_fails floorplan-bad-input bad_floorplan
 
@@ -114,9 +114,37 @@ bad_outline() {
   python3 tests/cases/move_die.py $TILE_RESULTS/3_3_place_gp.def $CI_DIR/bad_outline.def 0.54 &&
   python3 tests/check_floorplan.py tile $CI_DIR/bad_outline.def flow/dem_tile/config.mk \
     /opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef \
-    --chains $TILE_RESULTS/dem_tile.chains
+    --chains $TILE_RESULTS/dem_tile.chains --spares $TILE_RESULTS/spares.csv
 }
 step_fails outline-bad-input bad_outline
+
+# The layout check is shown the tile's spare list without one spare flop,
+# which is then no longer exempt. It must refuse that flop by name as left
+# out of the chains: a refusal for another reason alone does not count.
+bad_spare_list() {
+  python3 tests/cases/drop_spare_row.py $TILE_RESULTS/spares.csv \
+    $CI_DIR/bad_spares.csv spare_g00_sdfh || return 0
+  make --no-print-directory LEVEL=dem_tile check CHECK_SPARES=$CI_DIR/bad_spares.csv \
+    CHECK_LOG=$CI_DIR/bad_spares_check.log
+  local status=$?
+  grep -A1 '^FAIL  scan cells left out' $CI_DIR/bad_spares_check.log | grep -qx ' *spare_g00_sdfh' || return 0
+  return $status
+}
+step_fails spare-list-bad-input bad_spare_list
+
+# The spare check passes the placed tile, and must refuse it with one group
+# of spares removed. Only a miss (exit 1) counts, not a check that cannot run.
+step spares-tile python3 tests/check_spares.py $TILE_RESULTS/3_3_place_gp.def \
+  $TILE_RESULTS/spares.csv /opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef
+
+bad_spares() {
+  python3 tests/cases/drop_spare_group.py $TILE_RESULTS/3_3_place_gp.def \
+    $CI_DIR/bad_spares.def g12 || return 0
+  python3 tests/check_spares.py $CI_DIR/bad_spares.def $TILE_RESULTS/spares.csv \
+    /opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef
+  [ $? -ne 1 ]
+}
+step_fails spares-bad-input bad_spares
 
 # ----------------------------------------------------------------------------
 # Early sign-off of both levels

@@ -5,10 +5,11 @@
 """Usage: power_split.py [--out FILE] TOP_SIGNOFF_DIR TILE_REPORT STAGE_DIR SYNTH_NETLIST CONFIG
 
 Splits the top's sign-off power into clock tree, registers, repair cells,
-other logic, tiles and SRAMs. TOP_SIGNOFF_DIR is the out folder of a
-sign-off run of the top that passed its power check, TILE_REPORT the
-report.json of the tile's run, STAGE_DIR the top's stage DEFs, SYNTH_NETLIST
-the top's synthesized netlist and CONFIG the top's sign-off configuration.
+spare cells, other logic, tiles and SRAMs. TOP_SIGNOFF_DIR is the out
+folder of a sign-off run of the top that passed its power check,
+TILE_REPORT the report.json of the tile's run, STAGE_DIR the top's stage
+DEFs, SYNTH_NETLIST the top's synthesized netlist and CONFIG the top's
+sign-off configuration.
 Exit 2 if an input is missing or of another layout, a line can't be read,
 or the groups do not add up to the sign-off's figure.
 """
@@ -36,6 +37,7 @@ GROUPS = [
     ("clock",    "clock tree"),
     ("register", "registers"),
     ("repair",   "repair cells"),
+    ("spare",    "spare cells"),
     ("other",    "other logic"),
     ("tile",     "tiles"),
     ("sram",     "SRAMs"),
@@ -131,7 +133,8 @@ def read_instances(path):
 # Split
 # ============================================================================
 # The tree's cells go by name, and so do the inverter copies that the
-# census puts in the tree. A lockup latch added by the flow is a register.
+# census puts in the tree. A lockup latch added by the flow is a register,
+# a spare flop a spare cell.
 def group_of(name, master, first, steps):
     if master == TILE:
         return "tile"
@@ -141,6 +144,8 @@ def group_of(name, master, first, steps):
         raise SplitError("%s is a %s, which is neither a kit cell, a tile nor an SRAM"
                          % (name, master))
     step = steps.get(name)
+    if step == "spares":
+        return "spare"
     if CLOCK_TREE.match(name) or step in ("clock", "clock_delay"):
         return "clock"
     if REGISTER.match(master):

@@ -6,8 +6,8 @@
 
 Compares the synthesized netlist of the top with the DEF of each layout
 stage in STAGE_DIR and prints the added cells by step, stage and net group.
-With --most, exit 1 if the cells added in the final top, taps, fill and
-decap left out, number more than CELLS.
+With --most, exit 1 if the cells added in the final top, taps, fill,
+decap and spare cells left out, number more than CELLS.
 Exit 2 if an input is missing, a line can't be parsed or an added cell has
 a name that no step of the flow gives.
 """
@@ -56,7 +56,9 @@ STEP_NAMES = [
     ("eco_fanout", "fanout, ECO"),
 ]
 PHYSICAL_STEPS = [("taps", "taps and end caps"), ("fill", "fill"), ("decap", "decap")]
-STEP_TITLES = dict(STEP_NAMES + PHYSICAL_STEPS)
+SPARE_STEPS = [("spares", "spare cells")]
+STEP_TITLES = dict(STEP_NAMES + PHYSICAL_STEPS + SPARE_STEPS)
+APART = ("taps", "fill", "decap", "spares")
 
 PREFIX_STEPS = [
     (r"input\d+",           {"3_3_place_gp": "ports"}),
@@ -72,13 +74,15 @@ PREFIX_STEPS = [
     (r"remap\d+",           {"3_place": "setup", "4_cts": "setup", "5_1_grt": "setup",
                              "6_final": "setup"}),
     (r"eco_limit\d+",       {"6_final": "slew_eco"}),
-    (r"hold\d+",            {"3_place": "hold", "4_cts": "hold", "5_1_grt": "hold", "6_final": "hold"}),
+    (r"hold\d+",            {"2_floorplan": "hold", "3_place": "hold", "4_cts": "hold", "5_1_grt": "hold",
+                             "6_final": "hold"}),
     (r"clkbuf_\w+",         {"4_cts": "clock"}),
     (r"clkload\d+",         {"4_cts": "clock"}),
     (r"hclk_delay_\d+",     {"4_cts": "clock_delay"}),
     (r"clock_skew_\w+",     {"4_cts": "clock_delay"}),
     (r"scan_lockup_\w+",    {"3_3_place_gp": "scan"}),
     (r"scan_out_buffer_\d+", {"3_3_place_gp": "scan"}),
+    (r"spare_[a-z]\d+_[a-z0-9]+(?:_\d+)?", {"3_3_place_gp": "spares"}),
     (r"PHY_EDGE_ROW_\w+",   {"2_floorplan": "taps"}),
     (r"TAP_TAPCELL_ROW_\w+", {"2_floorplan": "taps"}),
     (r"FILLER_\w+",         {"5_route": "fill", "6_final": "fill"}),
@@ -505,6 +509,7 @@ def census(stage_dir, netlist):
     stage_table = collections.Counter()
     removed = collections.Counter()
     physical = collections.Counter()
+    spares = collections.Counter()
     for name, stage in first.items():
         step = steps[name]
         if name not in final:
@@ -513,6 +518,9 @@ def census(stage_dir, netlist):
         stage_table[(step, stage)] += 1
         if step in ("taps", "fill", "decap"):
             physical[step] += 1
+            continue
+        if step == "spares":
+            spares[final[name]] += 1
             continue
         table[(group_of(layout, name, step, memo), step)] += 1
 
@@ -528,7 +536,7 @@ def census(stage_dir, netlist):
         for name, master in stages[stage].items():
             if name in macros:
                 continue
-            if name in first and steps[name] in ("taps", "fill", "decap") and steps[name] not in keep:
+            if name in first and steps[name] in APART and steps[name] not in keep:
                 continue
             count += 1
         return count
@@ -541,7 +549,7 @@ def census(stage_dir, netlist):
                 continue
             if name not in first:
                 counts["original"] += 1
-            elif steps[name] in ("taps", "fill", "decap"):
+            elif steps[name] in APART:
                 counts[steps[name]] += 1
             else:
                 counts["added"] += 1
@@ -555,6 +563,7 @@ def census(stage_dir, netlist):
         "stage_table": stage_table,
         "removed": removed,
         "physical": physical,
+        "spares": spares,
         "lost": lost,
         "after_swap": own("2_floorplan"),
         "placed_taps": own("3_place", keep=("taps",)),
@@ -601,7 +610,7 @@ def report(result):
         + "%9s%9s" % ("total", "removed")
     lines.append(header)
     lines.append("  " + "-" * (len(header) - 2))
-    for key, title in STEP_NAMES + PHYSICAL_STEPS:
+    for key, title in STEP_NAMES + PHYSICAL_STEPS + SPARE_STEPS:
         row = [result["stage_table"][(key, stage)] for stage in STAGES]
         gone = sum(result["removed"][(key, stage)] for stage in STAGES)
         lines.append("  %-30s" % title + "".join("%9d" % value for value in row)
@@ -619,36 +628,48 @@ def report(result):
     rows = [
         ("synthesized standard cells", result["synthesized"]),
         ("cells after scan swap (2_floorplan, no taps)", result["after_swap"]),
-        ("placed cells with taps (3_place)", result["placed_taps"]),
-        ("placed cells without taps (3_place)", result["placed"]),
-        ("routed cells without fill, decap, taps (6_final)", result["routed"]),
+        ("placed cells with taps, without spares (3_place)", result["placed_taps"]),
+        ("placed cells without taps and spares (3_place)", result["placed"]),
+        ("routed cells without fill, decap, taps, spares (6_final)", result["routed"]),
         ("synthesized cells removed by the flow", lost),
         ("added cells in the final top", added),
         ("taps and end caps", result["physical"]["taps"]),
         ("fill", result["physical"]["fill"]),
         ("decap", result["physical"]["decap"]),
+        ("spare cells, apart from the bound", sum(result["spares"].values())),
         ("macros (tiles and SRAMs)", result["macros"]),
     ]
     for title, value in rows:
-        lines.append("  %-50s %8d" % (title, value))
+        lines.append("  %-56s %8d" % (title, value))
     lines.append("")
     lines.append("  Cells of each stage, macros left out:")
     lines.append("")
     header = "  %-14s" % "stage" + "".join("%12s" % title for title in
-                                           ("original", "added", "logic", "taps", "fill+decap"))
+                                           ("original", "added", "logic", "taps", "fill+decap",
+                                            "spares"))
     lines.append(header)
     lines.append("  " + "-" * (len(header) - 2))
     for stage in STAGES:
         counts = result["by_stage"][stage]
         lines.append("  %-14s" % stage + "".join("%12d" % value for value in (
             counts["original"], counts["added"], counts["original"] + counts["added"],
-            counts["taps"], counts["fill"] + counts["decap"])))
+            counts["taps"], counts["fill"] + counts["decap"], counts["spares"])))
     lines.append("")
     balance = result["synthesized"] - lost + added
     lines.append("  synthesized - removed + added = %d, routed = %d: %s" % (
         balance, result["routed"], "balanced" if balance == result["routed"] else "NOT BALANCED"))
     lines.append("  removed synthesized cells by stage: " + ", ".join(
         "%s %d" % (stage, result["lost"][stage]) for stage in STAGES if result["lost"][stage]))
+    lines.append("")
+
+    lines.append("4. Spare cells in the final top, apart from the bound")
+    lines.append("")
+    lines.append("  %-30s %8s" % ("cell", "count"))
+    lines.append("  " + "-" * 39)
+    for master in sorted(result["spares"]):
+        lines.append("  %-30s %8d" % (master, result["spares"][master]))
+    lines.append("  " + "-" * 39)
+    lines.append("  %-30s %8d" % ("total", sum(result["spares"].values())))
     return "\n".join(lines) + "\n", balance == result["routed"], added
 
 
@@ -672,6 +693,7 @@ def main(argv):
         print("repair census: ERROR %s" % error)
         return 2
     text, balanced, added = report(result)
+    spares = sum(result["spares"].values())
 
     # A bound is judged only on counts that balance
     status = 0
@@ -679,12 +701,12 @@ def main(argv):
         text += "repair census: ERROR the counts do not balance\n"
         status = 2
     elif most is not None and added > most:
-        text += "repair census: FAIL %d cells added by the layout flow, over the bound of %d\n" \
-            % (added, most)
+        text += "repair census: FAIL %d cells added by the layout flow, %d spares apart, " \
+            "over the bound of %d\n" % (added, spares, most)
         status = 1
     elif most is not None:
-        text += "repair census: PASS %d cells added by the layout flow, within the bound of %d\n" \
-            % (added, most)
+        text += "repair census: PASS %d cells added by the layout flow, %d spares apart, " \
+            "within the bound of %d\n" % (added, spares, most)
 
     if options["--out"]:
         out = options["--out"]

@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------------
-# check_layout.tcl  Constraints, supplies, macros and chains of a stage
+# check_layout.tcl  Constraints, supplies, macros, chains and spares of a stage
 # ----------------------------------------------------------------------------
 
-# Unconstrained endpoints and constraints that match nothing are only
-# printed here; the caller fails the run on them from its log.
+# Constraints that match nothing are only printed while the SDC is read, and
+# the caller fails the run on them from its log. Every other check is
+# decided here, and the last line gives the verdict.
 
 source [file dirname [info script]]/asap7_libs.tcl
 read_asap7_libraries slow
@@ -17,6 +18,7 @@ read_sdc $::env(CHECK_SDC)
 
 set block [ord::get_db_block]
 set failures 0
+set spare_reason "spare cells of the list: inputs tied for metal-only fixes, out of the scan chains by design"
 
 proc check_result {name count} {
   if {$count == 0} {
@@ -27,25 +29,121 @@ proc check_result {name count} {
   }
 }
 
+proc check_exempt {name count} {
+  puts [format "      %-28s %d  (%s)" $name $count $::spare_reason]
+}
+
+proc check_names {names} {
+  foreach name [lrange $names 0 9] {
+    puts "      $name"
+  }
+  if {[llength $names] > 10} {
+    puts "      ... and [expr {[llength $names] - 10}] more"
+  }
+}
+
+proc check_stop {text} {
+  puts "LAYOUT CHECK ERROR: $text"
+  exit 2
+}
+
+# ----------------------------------------------------------------------------
+# Spare list
+# ----------------------------------------------------------------------------
+# Exactly the cells that the list names are exempt, and only from the two
+# checks below that they fail by design. A list that cannot be read stops
+# the check, so that no run passes with nothing exempt.
+if {![info exists ::env(CHECK_SPARES)] || $::env(CHECK_SPARES) eq ""} {
+  check_stop "no spare list given (CHECK_SPARES)"
+}
+if {[catch {open $::env(CHECK_SPARES)} file]} {
+  check_stop "cannot read the spare list: $file"
+}
+set lines [split [string trim [read $file]] "\n"]
+close $file
+if {[lindex $lines 0] ne "instance,cell,group,x,y" || [llength $lines] < 2} {
+  check_stop "$::env(CHECK_SPARES) is no spare list (header instance,cell,group,x,y and one row a cell)"
+}
+
+set spares [dict create]
+set spare_faults {}
+foreach line [lrange $lines 1 end] {
+  set fields [split $line ","]
+  if {[llength $fields] != 5} {
+    check_stop "line not understood in $::env(CHECK_SPARES): $line"
+  }
+  lassign $fields name cell
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend spare_faults "$name is not in the database"
+  } elseif {[[$inst getMaster] getName] ne $cell} {
+    lappend spare_faults "$name is a [[$inst getMaster] getName], listed as $cell"
+  }
+  dict set spares $name $cell
+}
+check_result "spares against the list" [llength $spare_faults]
+check_names $spare_faults
+
 # ----------------------------------------------------------------------------
 # Unconstrained endpoints
 # ----------------------------------------------------------------------------
-# check_setup prints their number; the caller fails the run on it.
-check_setup -unconstrained_endpoints
+# The timer lists them pin by pin in a file, under a line that gives their
+# number.
+set report [file tempfile report_path]
+close $report
+check_setup -verbose -unconstrained_endpoints > $report_path
+set report [open $report_path]
+set endpoint_lines [split [read $report] "\n"]
+close $report
+file delete $report_path
+
+set told 0
+set endpoints {}
+foreach line $endpoint_lines {
+  if {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $line -> count]} {
+    set told $count
+  } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
+    lappend endpoints $pin
+  }
+}
+if {$told != [llength $endpoints]} {
+  check_stop "the timer gave $told unconstrained endpoints and listed [llength $endpoints]"
+}
+
+set unconstrained {}
+set exempt_pins 0
+foreach pin $endpoints {
+  set owner [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  if {[dict exists $spares $owner]} {
+    incr exempt_pins
+  } else {
+    lappend unconstrained $pin
+  }
+}
+check_result "unconstrained endpoints" [llength $unconstrained]
+check_names $unconstrained
+check_exempt "spare pins left untimed" $exempt_pins
 
 # ----------------------------------------------------------------------------
 # Supplies
 # ----------------------------------------------------------------------------
 set open_supplies 0
+set open_cells {}
 foreach inst [$block getInsts] {
+  set open 0
   foreach iterm [$inst getITerms] {
     set type [[$iterm getMTerm] getSigType]
     if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
-      incr open_supplies
+      incr open
     }
+  }
+  if {$open > 0} {
+    incr open_supplies $open
+    lappend open_cells [$inst getName]
   }
 }
 check_result "unconnected supply pins" $open_supplies
+check_names $open_cells
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -72,9 +170,12 @@ check_result "misplaced macros" $bad_macros
 # every cell must take its SI (or D, for a latch) from the cell before it,
 # and the last one must drive the scan output.
 if {[info exists ::env(SCAN_CHAIN_FILE)] && $::env(SCAN_CHAIN_FILE) ne ""} {
-  # Hold repair puts buffers into the chains: a net is followed back
-  # through them to the output of the cell before.
+  # Repair puts buffers (BUF, HB) and pairs of inverters into the chains: a
+  # net is followed back through them to the output of the cell before. An
+  # odd number of inverters on the way flips the shifted data, so the net is
+  # then refused.
   proc scan_source {net} {
+    set inversions 0
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
       set driver ""
       foreach iterm [$net getITerms] {
@@ -82,16 +183,19 @@ if {[info exists ::env(SCAN_CHAIN_FILE)] && $::env(SCAN_CHAIN_FILE) ne ""} {
           set driver $iterm
         }
       }
-      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName] kind]} {
         break
+      }
+      if {$kind eq "INV"} {
+        incr inversions
       }
       set net [[[$driver getInst] findITerm A] getNet]
     }
-    return $net
+    return [expr {$inversions % 2 == 0 ? $net : "NULL"}]
   }
 
   set chain_faults 0
-  set listed 0
+  set chained [dict create]
   set file [open $::env(SCAN_CHAIN_FILE)]
   foreach line [split [read $file] "\n"] {
     if {$line eq "" || [string index $line 0] eq "#"} {
@@ -124,31 +228,35 @@ if {[info exists ::env(SCAN_CHAIN_FILE)] && $::env(SCAN_CHAIN_FILE) ne ""} {
         set output [$inst findITerm Q]
       }
       set net [$output getNet]
-      incr listed
+      dict set chained $inst 1
     }
-    # A buffer of the port's own may stand after the last cell
     set port_net [[$block findBTerm "scan_out\[$port\]"] getNet]
-    foreach iterm [$port_net getITerms] {
-      set buffer_input [[$iterm getInst] findITerm A]
-      if {[$iterm isOutputSignal] && $buffer_input ne "NULL" && [$buffer_input getNet] eq $net} {
-        set net $port_net
-      }
-    }
-    if {$net ne $port_net} {
+    if {[scan_source $port_net] ne $net} {
       puts "      chain $port: last cell does not drive scan_out\[$port\]"
       incr chain_faults
     }
   }
   close $file
 
-  set scan_flops 0
+  set left_out {}
+  set exempt_flops 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] || [string match scan_lockup_* [$inst getName]]} {
-      incr scan_flops
+    if {![string match SDFH* [[$inst getMaster] getName]] && ![string match scan_lockup_* [$inst getName]]} {
+      continue
+    }
+    if {[dict exists $chained $inst]} {
+      continue
+    }
+    if {[dict exists $spares [$inst getName]]} {
+      incr exempt_flops
+    } else {
+      lappend left_out [$inst getName]
     }
   }
   check_result "scan chain breaks" $chain_faults
-  check_result "scan cells left out" [expr {$scan_flops - $listed}]
+  check_result "scan cells left out" [llength $left_out]
+  check_names $left_out
+  check_exempt "spare flops left out" $exempt_flops
 }
 
 if {$failures > 0} {

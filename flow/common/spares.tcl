@@ -237,5 +237,8 @@ proc spare_finish {clock_net_name list_file} {
     }
   }
   close $file
+
+  # The grid's connections were made before the spares existed
+  global_connect
   puts [format "spares: %d groups, %d cells, %.1f um2" [llength $::spare_groups] $count $area]
 }

@@ -33,6 +33,7 @@ KINDS = [
     (r"\.sdc$", "layout constraints"),
     (r"_chains\.csv$", "scan chains"),
     (r"_pins\.csv$", "pin order"),
+    (r"_spares\.csv$", "spare cells for metal-only fixes"),
 ]
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 

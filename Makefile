@@ -13,6 +13,7 @@ include tools/tools.mk
 -include flow/dem_top/top.mk
 -include flow/dem_top_eco/eco.mk
 -include tests/checks.mk
+-include tests/survivors.mk
 
 # ----------------------------------------------------------------------------
 # Paths of the level

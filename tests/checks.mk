@@ -372,7 +372,7 @@ power-split-negative:
 OWN_CHECKS = check-scan-tile check-scan-top check-reset check-flat-timing check-skew \
              check-utilization-tile check-utilization-top check-slvt check-chains \
              check-ir-drop check-latency check-mbist check-band check-pins repair-census \
-             check-handoff-sdc check-spares-tile check-spares-top
+             check-handoff-sdc check-spares-tile check-spares-top check-survivors
 
 own-checks:
 	@failed=""; for target in $(OWN_CHECKS); do \

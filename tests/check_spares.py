@@ -13,7 +13,7 @@ centre to centre.
 Exit 1 when a distance exceeds --reach (20 um unless given), a listed spare
 is missing from the DEF or is another cell there, a spare cell of the DEF
 is not listed, a spare flop is not clocked from the dac_clk port through
-buffers and inverters, a spare input is not on its group's tie net, or an
+buffers, inverters and clock gates, a spare input is not on its group's tie net, or an
 output other than a tie-low cell's is connected. Exit 2 when an input
 cannot be read.
 """
@@ -335,7 +335,7 @@ def driver_of(net, nets, components, ports, macros):
 
 
 def clock_source(net, nets, net_of, components, ports, macros):
-    """The port or the cell that the net is clocked from, through repeaters."""
+    """The port or the cell that the net is clocked from, through repeaters and clock gates."""
     for _ in range(64):
         driver = driver_of(net, nets, components, ports, macros)
         if driver is None:
@@ -344,6 +344,11 @@ def clock_source(net, nets, net_of, components, ports, macros):
         if inst == "PIN":
             return "port " + pin
         cell = components[inst]["cell"]
+        if cell.startswith("ICG"):
+            net = net_of.get((inst, "CLK"))
+            if net is None:
+                return "%s (%s) with an open clock" % (inst, cell)
+            continue
         if not REPEATER.match(cell):
             return "%s (%s)" % (inst, cell)
         net = net_of.get((inst, "A"))

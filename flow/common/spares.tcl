@@ -199,11 +199,65 @@ proc spare_build_group {block name spots} {
 # ============================================================================
 # Clock, protection and the list
 # ============================================================================
-# A spare flop joins the root net of dac_clk before the tree is built, so
-# that the tree builder hangs it on a leaf near it and balances it with its
-# neighbours. Gates, ties and tie nets are dont_touch, so that repair,
-# sizing and buffering leave them alone; the flops are not, because a
-# dont_touch sink stops the tree builder.
+# A spare flop takes the clock net of the nearest register of the design
+# within SPARE_CLOCK_REACH um whose clock comes from dac_clk, gated or not,
+# so that a fix register runs on the clock of the logic around it. Where no
+# such register is near (the channels), it takes the root net of dac_clk.
+# Either way it joins before the tree is built, so that the tree builder
+# hangs it on a leaf near it and balances it. On the root net alone, the
+# tile's spares took 14 clock buffers of their own and 0.21 mW (run 18).
+# Gates, ties and tie nets are dont_touch, so that repair, sizing and
+# buffering leave them alone; the flops are not, because a dont_touch sink
+# stops the tree builder.
+proc spare_clock_root {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc spare_clock_net {block flop root_net reach} {
+  lassign [$flop getLocation] x y
+  set best $root_net
+  set best_distance $reach
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$distance >= $best_distance} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL" && [spare_clock_root $net] eq [$root_net getName]} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 proc spare_finish {clock_net_name list_file} {
   set block [ord::get_db_block]
   set clock_net [$block findNet $clock_net_name]
@@ -220,7 +274,9 @@ proc spare_finish {clock_net_name list_file} {
     foreach inst $insts {
       set master [$inst getMaster]
       if {[string match SDFH* [$master getName]]} {
-        [$inst findITerm CLK] connect $clock_net
+        set net [spare_clock_net $block $inst $clock_net [expr {$::env(SPARE_CLOCK_REACH) * $dbu}]]
+        [$inst findITerm CLK] connect $net
+        puts "spares: [$inst getName] clocked by [$net getName]"
       } else {
         set_dont_touch [get_cells [$inst getName]]
       }

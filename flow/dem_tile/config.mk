@@ -63,9 +63,11 @@ export GPL_TIMING_DRIVEN     = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/dem_tile/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/dem_tile/post_detail_place.tcl
 
-# Spare groups on a grid of 8 by 4 over the core, 14.0 um apart
+# Spare groups on a grid of 8 by 4 over the core, 14.0 um apart. A spare
+# flop takes the clock of the nearest register within the reach.
 export SPARE_COLUMNS         = 8
 export SPARE_ROWS            = 4
+export SPARE_CLOCK_REACH     = 20
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -96,10 +96,12 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 
 # Spare groups: a column in each strip and a row along each horizontal
-# channel, at most 34.1 um apart
+# channel, at most 34.1 um apart. A spare flop takes the clock of the
+# nearest register within the reach, else the root.
 export SPARE_WEST_GROUPS     = 13
 export SPARE_EAST_GROUPS     = 8
 export SPARE_CHANNEL_GROUPS  = 7
+export SPARE_CLOCK_REACH     = 20
 
 # ============================================================================
 # Scan

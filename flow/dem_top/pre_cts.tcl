@@ -38,3 +38,34 @@ puts "pre_cts: [llength $input_register_pins] input registers asked $::env(TOP_I
 set output_register_pins [get_pins -of_objects [get_cells u_out_regs.*] -filter "name == CLK"]
 set_clock_latency $::env(TOP_OUTPUT_CLOCK_LAG) $output_register_pins
 puts "pre_cts: [llength $output_register_pins] output registers asked $::env(TOP_OUTPUT_CLOCK_LAG) ps behind"
+
+# A spare flop beside port registers asks the same latency, so that the
+# tree builder puts it on their leaf and not on a leaf of its own.
+set spare_lead 0
+set spare_lag 0
+foreach spare [get_cells spare_*_sdfh] {
+  set flop [[ord::get_db_block] findInst [get_full_name $spare]]
+  set net [[$flop findITerm CLK] getNet]
+  lassign [$flop getLocation] x y
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getMTerm] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK" || $inst eq $flop} {
+      continue
+    }
+    lassign [$inst getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest [$inst getName]
+      set nearest_distance $distance
+    }
+  }
+  if {[string match u_out_regs.* $nearest]} {
+    set_clock_latency $::env(TOP_OUTPUT_CLOCK_LAG) [get_pins [get_full_name $spare]/CLK]
+    incr spare_lag
+  } elseif {[string match u_in_regs.* $nearest]} {
+    set_clock_latency -$::env(TOP_INPUT_CLOCK_LEAD) [get_pins [get_full_name $spare]/CLK]
+    incr spare_lead
+  }
+}
+puts "pre_cts: spare flops asked ahead $spare_lead, behind $spare_lag"

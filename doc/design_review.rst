@@ -591,3 +591,200 @@ covers each after the ECO's trials of run 16, and what stays open.
        configuration carries over.
      - specification, section 13.3; the ECO's sign-off and own checks run
        in make signoff
+
+
+7 Review of the release 2.0 spare cells and ECO method
+======================================================
+
+The spare cells of release 2.0 and the ECO method for later changes were
+reviewed apart from the plan. The reviewer had no part in the plan and was
+given the statement of work, the sections of the Carmel-DEM specification
+on spare cells and the ECO method (sections 13 and 14), and the RTL fold
+of release 1.2's registers (commit ``2888a75``). The cases were worked on
+the built layouts of both levels and on the flow's spare, clock tree and
+ECO scripts, in read-only timing sessions, with trial edits timed on
+placement estimates and written nowhere. Rows P1 to P5 of Table 5 were
+found while the plan was made and tried, before the review, and rows R1 to
+R9 are the review's findings. Run 18 is the set of trials of release 2.0.
+
+The review found no fault in the reach of the built layouts (10.84 um at
+worst in the tile, 19.23 um at the top), the clock arrivals of the spare
+flops against each level's range, the scan chains, the names, masters and
+ties of the spares, their area, or the RTL fold. It made no ECO run, timed
+no edit on extracted wires, ran no hold check at the top's ports with a
+spare driving ``sel_*``, and estimated the IR drop of the tile's spare
+flops (about 0.404% against 0.5%) without an IR run. The fold was read
+against the specification and the interface document, with no gate-level
+or formal check.
+
+P1 to P5, R5 and R6 are fixed in the flow, CI or the specification. They
+and R9 are covered by a check, CI, run 18 or the sign-off of release 2.0.
+R8 needs no test. R1 to R4 and R7 change the ECO method only and stay open
+until an ECO run applies it.
+
+.. list-table:: Table 5. Findings of the spare cell and ECO method review, with the run or test that covers each
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Channel cells out of reach. Release 1.2's top had 2,093 cells in the
+       five horizontal channels, spread over the whole array width
+       (x = 30 to 270 um). A buffer under the middle of a west tile is
+       about 85 um from the west strip, so groups in the strips alone
+       leave it far beyond the 20 um reach.
+     - serious
+     - Seven groups along each channel, 34.1 um apart.
+     - check-spares-top (reach at most 20 um), run 18
+   * - P2
+     - East strip spare flops on leaves of their own. With every spare flop
+       on the dac_clk root net, the tree builder gave the east strip's
+       spares leaves of their own, because the output registers ask
+       15 ps of late latency and the spares did not. R5 measured them
+       6.7 to 16.6 ps ahead of ``u_out_regs``.
+     - minor
+     - A spare flop takes the clock net of its nearest dac_clk register
+       within 20 um, and a spare flop beside port registers asks their
+       latency.
+     - run 18 (trial 2)
+   * - P3
+     - Spare clock power against the power goal. The goal of 77.8 mW
+       leaves 0.80 mW for the spread of the trials and 0.03 mW for each
+       tile. In run 18's first trial, with every spare flop on the root
+       net, each tile drew 4.811 mW against 4.597 mW, 0.21 mW more, with
+       14 more clock buffers. The top took 116 more clock buffers in the
+       channels and the east strip.
+     - moderate
+     - The nearest-register clock of P2. With the spare flops on the
+       leaves of their nearest registers a tile drew 4.657 mW.
+     - sign-off power goal of release 2.0
+   * - P4
+     - Tied spare flops fail the layout check. The flow's layout check
+       fails on unconstrained endpoints and on flops left out of the
+       chains, and by plan the tied spare flops are both.
+     - moderate
+     - The check reads the spare list and exempts exactly the listed
+       spares by name, with the reason printed beside the count, and still
+       fails on any other pin or flop. The timer reported no unconstrained
+       spare pin, since the inputs are constant, so the exemption counts
+       0 pins and 32 unchained flops in the tile and 56 at the top.
+     - CI step spare-list-bad-input (a list without ``spare_g00_sdfh`` is
+       refused by name)
+   * - P5
+     - CI's ECO step fails on folded sources. The function-eco step of CI
+       patched a copy of the sources with release 1.2's RTL patch, which
+       fails on sources that already hold the change.
+     - moderate
+     - The fold commit ``2888a75`` removed the step from CI and from
+       ``make signoff``, together with ``eco/`` and the ECO top's
+       configuration. The ECO build's ``eco-src`` now refuses an empty
+       ``eco/``.
+     - CI on ``2888a75`` (10 steps passed)
+   * - R1
+     - A tile fix can be routed on M6 in the band. The routed tile holds
+       its M6 obstruction over the band (y = 19.456 to 38.848 um), but
+       its final DEF is written without it. The ECO method reroutes in a
+       scratch session read from that DEF, holding only the clock nets and
+       the top's 328 band nets, none of which are in the tile. A fix wire
+       at group g15 (78.2, 22.1 um) or g25 (78.2, 36.2 um) could then run
+       on M6 inside the band.
+     - serious
+     - In the ECO method, the scratch session re-creates the tile's M6
+       band obstruction before routing, and the ECO run scans the tile for
+       M6 wires in the band.
+     - open until the first metal-only ECO run of the tile
+   * - R2
+     - Freeing a tie input strands others. The tie nets are routed as
+       trunks from pin to pin, and 702 of the 800 tie pin vias of the tile
+       and 1,270 of the 1,400 of the top lie mid-trunk. In
+       ``spare_g15_tie_1`` the tie cell reaches its other 14 loads only
+       through the via of ``spare_g15_sdfh/SE``, the pin that a fix flop
+       frees to join a chain, so cutting that branch leaves ``D``, ``SI``
+       and 12 gate inputs floating. The database also refuses to
+       disconnect a pin of a ``dont_touch`` spare, which the method did
+       not handle.
+     - moderate
+     - In the method, only the freed pin's via (its pin access) is
+       removed and the tie trunk is kept. Every remaining tie pin is
+       checked to still reach its tie cell. ``dont_touch`` is cleared on
+       the cell and the tie net for the edit and set again after it.
+     - open until the first metal-only ECO run
+   * - R3
+     - The zero-overflow rule fails on the start database. The tile's
+       final global route leaves 8 gcell edges over capacity (M2 to M4, in
+       the band beside g13 and g23) and the top's leaves 2. An ECO's
+       incremental report carries them, so every ECO run would stop,
+       whatever its fix.
+     - moderate
+     - In the method, an ECO adds no overflowing edge against the start
+       database's report, and leaves none on a gcell of a touched net.
+     - open until the first ECO run
+   * - R4
+     - The timing cost of a spare is not budgeted. The tile's worst D pin
+       has +26.7 ps at SS. Spares of group g33, 3 um from it, cost
+       24.6 ps (``INVx2``), 34.0 ps (``XOR2x2``) and 36.0 ps (``AO22x1``
+       as a 2:1 select), and an ``INVx2`` 11.3 um away in the densest
+       window cost 37.3 ps. 49 tile endpoints have less than 36 ps at SS,
+       so a select fix on any of them fails setup, and a metal-only ECO
+       cannot size.
+     - moderate
+     - The specification gives the cost of each type at SS as measured
+       here (``INVx2`` about 25 to 37 ps, ``XOR2x2`` 34 ps, ``AO22x1`` as
+       a select 36 ps, on placement estimates). A fix on an endpoint with
+       less slack than that goes to a functional ECO.
+     - open until an ECO run
+   * - R5
+     - East strip spare flops on leaves of their own. Groups e00 to e07
+       hung on five leaves that clocked spares only. At SS they arrived
+       at 435.7 to 445.6 ps, within 41.65 ps of the port registers' mean
+       but 6.7 to 16.6 ps ahead of ``u_out_regs``, without the 15 ps late
+       offset. No failure was shown, since the worst ``sel_*`` hold at FF
+       is +26.1 ps.
+     - minor
+     - As P2.
+     - run 18 (trial 2)
+   * - R6
+     - Spare clock power is missing from the power goal. At TT, 18 top
+       leaf buffers that clock only 28 spare flops drew 118 uW, the 56 top
+       spare flops 84 uW, and the 32 spare flops of each tile 48 uW
+       against the planned 30. About 0.34 mW was unbudgeted, 43% of the
+       0.80 mW spread. The planned block sum of 8 x 0.03 + 0.06 mW is
+       0.30 mW, not the 0.32 mW stated.
+     - minor
+     - The nearest-register clock cut the tiles' part (P3), and the sum is
+       corrected to 0.30 mW. The goal stays at 77.8 mW as the
+       configuration sets it, and sign-off judges it.
+     - sign-off power goal of release 2.0
+   * - R7
+     - The spare section and the ECO method disagree on ``dont_touch``.
+       The ECO method's repair rounds take every spare as ``dont_touch``,
+       while the spare section and the flow leave the 88 spare flops (32
+       in the tile, 56 at the top) without it, so a functional ECO's
+       repair could size them.
+     - minor
+     - The ECO method states that the spare flops are not ``dont_touch``
+       in the flow, and that an ECO session sets it on them before any
+       repair, when the tree exists.
+     - open until an ECO run
+   * - R8
+     - The tie fanout limit has no source. The spare section cited a
+       fanout limit of 40, but the kit's Liberty gives ``TIELOx1`` no
+       ``max_fanout`` or ``max_capacitance``, the library sets no default
+       fanout, and the locked limits hold none.
+     - minor
+     - The claim is dropped. 12 and 15 loads of a constant carry no
+       electrical risk.
+     - no test needed
+   * - R9
+     - ``make check-spares`` seemed to run only in CI, on the tile's global
+       placement, so the top and both final layouts were never checked,
+       although the top's worst reach (19.23 um) is close to the limit.
+     - minor
+     - None. The review read an earlier tree. ``check-spares-tile`` and
+       ``check-spares-top`` run among the own checks of ``make signoff``
+       on both final layouts.
+     - ``make signoff`` of release 2.0

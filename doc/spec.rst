@@ -1074,8 +1074,8 @@ From release 2.0 on, both levels carry groups of unused cells, so that a
 later fix can be made by changing metal and vias only (section 14.4). Every
 group holds the same fifteen cells, placed after global placement and tied
 so that they hold constant values. The figures of this section are
-planned. The measured reach, area and power of release 2.0 are given in its
-release note.
+planned, except where a measurement or run is named. The measured reach,
+area and power of release 2.0 are given in its release note.
 
 13.1 Mix
 --------
@@ -1140,6 +1140,22 @@ cell area. In the figures below, the farthest distance of a cell from a
 group is the distance to the group's centre, plus up to 1.8 um for the
 place of a type inside the group.
 
+The reach bounds the load of a fix, not its delay. A spare put into a path
+adds the delays below at SS. They were measured on the tile's built layout
+(Carmel-DEM design review, section 7) by inserting spares into paths 3 to
+11.3 um away, with placement estimates for the wires. The other types were
+not measured. A metal-only ECO cannot size, so a fix on an endpoint with
+less setup slack than the cost of its spares is made as a functional ECO
+(section 14.4).
+
+===========  ===================  ============
+Cell         Use                  Cost at SS
+===========  ===================  ============
+``INVx2``    inversion            25 to 37 ps
+``XOR2x2``   exclusive-or         34 ps
+``AO22x1``   2:1 select           36 ps
+===========  ===================  ============
+
 The tile's logic fills its whole core, so its groups sit on a regular
 grid. The reach alone would allow a coarser grid, so the grid was chosen by
 the area share, with pitches near square on the core of 111.996 x
@@ -1200,38 +1216,58 @@ new cell. In each group the first ``TIELOx1`` holds the 12 inputs of the
 gates of row 1 (one each on ``INVx2`` and ``BUFx2``, two each on the five
 two-input gates). The second holds the 12 inputs of the gates of row 2
 (2 on ``XNOR2x2``, 3 on ``AOI21x1``, 3 on ``OAI21x1`` and 4 on ``AO22x1``)
-and ``D``, ``SI`` and ``SE`` of the flop, 15 in all. Both stay well within
-the fanout limit of 40. The ``TIEHIx1`` is left open for a fix that needs a
-constant 1, such as an ``OAI21x1`` used as a NOR2 or an ``AND2x2`` used as
-a buffer. Every output of a spare is left open, and with its inputs low
-every spare gate holds a constant output.
+and ``D``, ``SI`` and ``SE`` of the flop, 15 in all. The ``TIEHIx1`` is
+left open for a fix that needs a constant 1, such as an ``OAI21x1`` used as
+a NOR2 or an ``AND2x2`` used as a buffer. Every output of a spare is left
+open, and with its inputs low every spare gate holds a constant output.
 
-A fix frees one input without touching the others. The branch of the tie
-net that reaches the input is cut (its wire and via to that pin are
-removed) and the pin is connected to the fix net. The other branches of the
-tie net stay as they are. A tie net whose loads have all been freed is left
-with its tie cell alone.
+A fix frees one input without touching the others. The router lays each
+tie net as a trunk from pin to pin, and most tie pins lie mid-trunk (702 of
+the 800 in the tile), so the wire at one pin often carries the tie on to
+the pins beyond it. Only the via of the freed pin (its pin access) is
+removed, the trunk stays, and the pin is connected to the fix net. Every
+remaining pin of the tie net must still reach its tie cell afterwards. A
+tie net whose loads have all been freed is left with its tie cell alone.
 
 The gates, tie cells and tie nets are ``dont_touch``, so repair, sizing,
-buffering and fill neither use, resize nor remove them.
+buffering and fill neither use, resize nor remove them. The database
+refuses to disconnect a pin of a ``dont_touch`` cell, so an ECO lifts it
+for the edit (section 14.4).
 
-The spare flops are clocked at build time from the dac_clk tree. Each
-flop's ``CLK`` joins the root net of dac_clk before the tree is built, so
-the tree builder puts it on a nearby leaf and balances it with the other
-sinks. In the east strip that is a leaf of the output registers, because
-every leaf there clocks a port register. ``D`` is tied low so that the flop
-holds a known state and no input floats, ``SE`` low so that the flop takes
-``D`` in capture as well, and ``SI`` low since the flop is on no chain. The
-flops are not ``dont_touch``, because a ``dont_touch`` sink stops the tree
-builder. They stay out of the scan chains, so the chains keep at most 256
-flops within 4 of each other (section 7).
+The spare flops are clocked at build time from the dac_clk tree. Before
+the tree is built, each flop's ``CLK`` joins the clock net of the nearest
+register of the design within 20 um whose clock comes from dac_clk, gated
+or not, traced through clock gates and buffers to the dac_clk port. Where
+no such register is near, as in the channels, it joins the root net of
+dac_clk. At the top, a spare flop whose nearest register is an output
+register asks the output registers' 15 ps of late latency, and one beside
+an input register the input registers' 20 ps lead (section 10), so the
+tree builder puts it on their leaf. On the root net alone, the spares of a
+tile took 14 clock buffers of their own and 0.21 mW in the first trial of
+release 2.0 (run 18), and the spares of the east strip were given leaves
+of their own, ahead of the output registers.
 
-A spare flop clocked at 1.2 GHz draws the power of its clock pin, about
-1 uW at TT: about 0.63 fJ a cycle inside the cell in its held state, from
-the Liberty view, or 0.75 uW, and 0.3 uW for the 0.49 fF pin at 0.7 V. That
-is about 0.03 mW a tile and 0.06 mW at the top, 0.32 mW for the block. It
-is counted in the workload power of sign-off, since the flops are in the
-netlist and clocked.
+A spare flop on a gated leaf is clocked only while that gate is open, so
+it serves a fix of the logic around it. A fix that needs a free-running
+clock reconnects the flop's ``CLK`` to a free-running leaf nearby, which
+changes metal only.
+
+``D`` is tied low so that the flop holds a known state and no input
+floats, ``SE`` low so that the flop takes ``D`` in capture as well, and
+``SI`` low since the flop is on no chain. The flops are not
+``dont_touch`` in the flow, because a ``dont_touch`` sink stops the tree
+builder (section 14.3 gives how an ECO protects them). They stay out of
+the scan chains, so the chains keep at most 256 flops within 4 of each
+other (section 7).
+
+A spare flop on a free-running leaf draws the power of its clock pin at
+1.2 GHz, about 1 uW at TT: about 0.63 fJ a cycle inside the cell in its
+held state, from the Liberty view, or 0.75 uW, and 0.3 uW for the 0.49 fF
+pin at 0.7 V. A spare flop on a gated leaf draws it only while its gate is
+open. The flops therefore take at most about 0.03 mW a tile and 0.06 mW at
+the top, 0.30 mW for the block, and a clock buffer that the tree adds for
+them comes on top of that. They are counted in the workload power of
+sign-off, since the flops are in the netlist and clocked.
 
 13.4 Placement
 --------------
@@ -1276,13 +1312,15 @@ their own, so that the cells that repair adds are still read apart. The
 layout check of the flow exempts the spares of the list by name, because
 their flops are on no chain and a tied input can be reported as an
 unconstrained endpoint. It fails on any other unconstrained pin or
-unchained flop. ``make check-spares`` reads each
-level's layout and list and measures the reach of every type from every
-standard cell (at most 20 um), the share of the level's standard cell area
-against section 13.2, and the ties (every spare input on its group's tie
-net, the tie-high cell and every output open, every spare flop clocked
-from dac_clk). It fails on any miss, and when a list or a layout is
-missing. Sign-off needs no entry for the spares.
+unchained flop. The spare check reads each level's final layout and list
+and measures the reach of every type from every standard cell (at most
+20 um), the share of the level's standard cell area against section 13.2,
+and the ties (every spare input on its group's tie net, the tie-high cell
+and every output open, every spare flop clocked from the dac_clk port
+through buffers, inverters and clock gates). It fails on any miss, and
+when a list or a layout is missing. It runs for both levels
+(``check-spares-tile`` and ``check-spares-top``) among the own checks of
+``make signoff``. Sign-off needs no entry for the spares.
 
 
 14 ECO method
@@ -1340,9 +1378,10 @@ existing cell keeps its place throughout.
    less than 10 ps of hold, since the port budgets count from the port
    registers' arrivals and the store holds the top's thinnest hold. A
    spare flop is accepted on the leaf that it already has, whatever that
-   leaf clocks, because a metal-only fix cannot move a flop to another
-   leaf. Its clock pin is already a balanced sink of that leaf, so the fix
-   adds no clock load.
+   leaf clocks, since its clock pin is already a balanced sink there and
+   the fix adds no clock load. Only a fix that needs a free-running clock
+   moves a gated spare flop's ``CLK`` to a free-running leaf (section
+   13.3), and that leaf counts as touched.
 6. Each new flop joins a chain between two neighbouring dac_clk flops where
    it adds the least wire, on a chain that stays at most 4 flops over the
    shortest. The chain file of the hand-off is written again from the
@@ -1367,8 +1406,13 @@ cells, aiming 20 ps past the 5 ps margin, and with buffers only for what
 sizing leaves. Hold is repaired to 3 ps, with 4 ps more on the sample and
 feedback inputs, as in the flow's ECO stage. Existing cells are locked in
 place, the clock tree is kept from repair, and an existing cell that
-repair gives another width gets its own cell back. The spares are
-``dont_touch`` and are neither used nor changed by these rounds.
+repair gives another width gets its own cell back.
+
+The spare gates, tie cells and tie nets come from the flow as
+``dont_touch``. The spare flops do not, because the tree builder needs
+them free (section 13.3), so the ECO session sets ``dont_touch`` on them
+before any repair, once the tree exists. No round then uses or changes a
+spare.
 
 14.4 Metal-only ECO
 -------------------
@@ -1380,20 +1424,28 @@ steps are as follows.
 1. The change is written in the spare types of section 13.1, taken by
    register name as in section 14.1, and each of its cells is mapped onto
    a free spare of its type within 20 um of the cells that it connects to.
-2. Each input that the fix uses is freed from its tie net as section 13.3
-   gives: its branch of the tie net is cut, and the pin is connected to
-   the fix net. An input that the fix leaves unused stays tied low, or is
-   moved to the group's ``TIEHIx1`` where it needs a 1.
+   A fix on an endpoint whose setup slack at SS is less than the cost of
+   its spares (section 13.2) goes to a functional ECO instead.
+2. ``dont_touch`` is cleared on each spare that the fix uses and on its
+   tie nets. Each input that the fix uses is freed as section 13.3 gives,
+   by removing only the via of its pin, and is connected to the fix net.
+   Every remaining pin of the tie net is then checked to reach its tie
+   cell, and ``dont_touch`` is set again. An input that the fix leaves
+   unused stays tied low, or is moved to the group's ``TIEHIx1`` where it
+   needs a 1.
 3. Each used output is connected to its loads, and a load pin that changes
-   its driver loses its branch of the old net in the same way.
+   its driver loses its via to the old net in the same way.
 4. A spare flop used as a fix register keeps its clock and its leaf
-   (section 14.2, step 5). Its ``SI`` and ``SE`` stay tied unless it joins
-   a chain by the rule of section 14.2, step 6, in which case both are
-   freed and the chain file is written again.
+   (section 14.2, step 5), unless the fix needs a free-running clock that
+   its gated leaf does not give. Its ``SI`` and ``SE`` stay tied unless it
+   joins a chain by the rule of section 14.2, step 6, in which case both
+   are freed and the chain file is written again.
 5. The changed nets are routed again as in section 14.2, step 7, with the
-   rules of section 14.5. The repair rounds cannot size or buffer, so a
-   path that fails takes another spare (a ``BUFx2`` as a repeater or a
-   hold delay) by the same steps, or the fix becomes a functional ECO.
+   rules of section 14.5, which keep a tile fix off M6 in the band. The
+   tie nets keep their trunks. The repair rounds cannot size or buffer,
+   so a path that fails takes another spare (a ``BUFx2`` as a repeater or
+   a hold delay) by the same steps, or the fix becomes a functional
+   ECO.
 6. Sign-off's frozen check compares every cell, its master and its place
    with the start, and the goals are no cell added, moved or resized. Fill
    stays in place.
@@ -1405,10 +1457,10 @@ views must keep their pins.
 14.5 Checks of every ECO run
 ----------------------------
 
-The review of release 1.2's ECO plan (Carmel-DEM design review, section 6)
-found three faults that release 1.2's runs did not cover. Every later ECO
-run, functional or metal-only, must cover them, and they stay open until an
-ECO run does.
+The reviews of release 1.2's ECO plan and of release 2.0's ECO method
+(Carmel-DEM design review, sections 6 and 7) found faults that no run has
+covered yet. Every later ECO run, functional or metal-only, must meet the
+rules below, and they stay open until an ECO run does.
 
 ===========================================  ==========================================================
 Rule                                         How it is met
@@ -1420,13 +1472,21 @@ touched leaves                               reported at SS and FF before and af
                                              at SS), and a port register must stay within 41.65 ps of
                                              the mean (section 10)
 global route congestion                      the congestion report of the ECO's incremental global
-                                             route is read before detailed routing, and its overflow
-                                             must be zero on every layer, or the run stops
+                                             route is read before detailed routing and compared with
+                                             the start's report, since a routed start may keep some
+                                             overflow of its own. The run stops on any overflowing
+                                             edge that the start does not have, and on any overflow on
+                                             a gcell that a touched net crosses
 clock and band nets held while the touched   in a scratch session read from the DEF, the clock nets and
 nets are rerouted                            the 328 band nets are held as special wires, the touched
                                              nets are routed, and the routed changed nets are spliced
                                              back into the database. The router's ``nets_rerouted``
                                              must equal the list of touched nets
+no tile wire on M6 in the band               the tile's DEF is written without its M6 obstruction over
+                                             the band (section 8.1), so the scratch session of a tile
+                                             ECO creates it again before routing. The ECO's tile is
+                                             then scanned for M6 wires inside the band, and one fails
+                                             the run
 ===========================================  ==========================================================
 
 Release 1.2's scripts wrote the congestion report without reading it,

@@ -86,8 +86,12 @@ export SCAN_CHAIN_FILE       = $(RESULTS_DIR)/dem_tile.chains
 # ----------------------------------------------------------------------------
 # Timing is repaired in POST_CTS_TCL, once the SDC has been read again with
 # the tree in place, so that port budgets count from the mean arrival.
-export CTS_ARGS               = -buf_list BUFx12f_ASAP7_75t_L -max_skew 25
+# The tree takes the same buffer sizes as the top's. With BUFx12f alone it
+# drew 1.15 to 1.23 mW of the tile's 4.72 to 4.81 mW in run 18, and 1.06 of
+# 4.62 mW with the four sizes, at the same skew and slew.
+export CTS_ARGS               = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/dem_tile/pre_cts.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/dem_tile/post_cts.tcl
 export TILE_SDC_FILE          = $(FLOW_SDC)
 

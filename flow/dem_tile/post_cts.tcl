@@ -2,6 +2,9 @@
 # post_cts.tcl  Port budgets on the built tree and timing repair
 # ----------------------------------------------------------------------------
 
+# Spare flops onto the leaves of their neighbours
+spare_clock_attach
+
 # ----------------------------------------------------------------------------
 # Constraints on the propagated tree
 # ----------------------------------------------------------------------------

@@ -6,6 +6,9 @@ source $::env(TOP_FLOW_DIR)/clock_levels.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Spare flops onto the leaves of their neighbours
+spare_clock_attach
+
 # ============================================================================
 # SRAM clock pins
 # ============================================================================

@@ -39,6 +39,11 @@ set output_register_pins [get_pins -of_objects [get_cells u_out_regs.*] -filter 
 set_clock_latency $::env(TOP_OUTPUT_CLOCK_LAG) $output_register_pins
 puts "pre_cts: [llength $output_register_pins] output registers asked $::env(TOP_OUTPUT_CLOCK_LAG) ps behind"
 
+# Spare flops with a register near leave the tree build and join its leaf
+# in post_cts.tcl. The others, in the channels, stay on the root net.
+source $::env(PROJECT_DIR)/flow/common/spare_clocks.tcl
+spare_clock_detach [expr {$::env(SPARE_CLOCK_REACH) * [$block getDbUnitsPerMicron]}]
+
 # A spare flop beside port registers asks the same latency, so that the
 # tree builder puts it on their leaf and not on a leaf of its own.
 set spare_lead 0
@@ -46,6 +51,9 @@ set spare_lag 0
 foreach spare [get_cells spare_*_sdfh] {
   set flop [[ord::get_db_block] findInst [get_full_name $spare]]
   set net [[$flop findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
   lassign [$flop getLocation] x y
   set nearest ""
   foreach iterm [$net getITerms] {

@@ -536,16 +536,16 @@ on ``spare_<group>_tie_1``. The ``TIEHIx1`` and every spare output are open,
 so each spare gate holds a constant output and draws leakage only, about
 18 nW a group at TT.
 
-The spare flops are clocked by ``dac_clk``. Before the tree was built,
-each was joined to the clock net of the nearest register within 20 um whose
-clock comes from ``dac_clk``, or to the root where no such register is near
-(the horizontal channels of the top). The tree builder therefore put each
-on a leaf beside that register and balanced it with the other sinks. In
-the tile most spare flops share a gated leaf with the accumulators around
-them, and such a flop is clocked only while its gate is open. A fix that
-needs a free-running clock moves the flop's ``CLK`` to a free-running leaf,
-in metal only. In the east strip the spare flops share the leaves of the
-output registers and, like them, are built 15 ps behind the tree
+The spare flops are clocked by ``dac_clk``. Each spare flop that has a
+register within 20 um whose clock comes from ``dac_clk`` sits on that
+register's leaf, joined once the tree was built, so both arrive together.
+The others, in the horizontal channels of the top, were built into the
+tree from its root and are balanced with the other sinks. In the tile most
+spare flops share a gated leaf with the accumulators around them, and such
+a flop is clocked only while its gate is open. A fix that needs a
+free-running clock moves the flop's ``CLK`` to a free-running leaf, in
+metal only. In the east strip the spare flops share the leaves of the
+output registers and arrive with them, 15 ps behind the tree
 (section 4). The flops are on no scan chain, so the chain file and the
 chain lengths of section 7.1 do not include them. Their clock power is
 counted in the workload power of sign-off.

@@ -1234,18 +1234,22 @@ buffering and fill neither use, resize nor remove them. The database
 refuses to disconnect a pin of a ``dont_touch`` cell, so an ECO lifts it
 for the edit (section 14.4).
 
-The spare flops are clocked at build time from the dac_clk tree. Before
-the tree is built, each flop's ``CLK`` joins the clock net of the nearest
+The spare flops are clocked at build time from the dac_clk tree. When the
+groups are placed, each flop's ``CLK`` joins the clock net of the nearest
 register of the design within 20 um whose clock comes from dac_clk, gated
 or not, traced through clock gates and buffers to the dac_clk port. Where
 no such register is near, as in the channels, it joins the root net of
-dac_clk. At the top, a spare flop whose nearest register is an output
-register asks the output registers' 15 ps of late latency, and one beside
-an input register the input registers' 20 ps lead (section 10), so the
-tree builder puts it on their leaf. On the root net alone, the spares of a
-tile took 14 clock buffers of their own and 0.21 mW in the first trial of
-release 2.0 (run 18), and the spares of the east strip were given leaves
-of their own, ahead of the output registers.
+dac_clk. A flop that has such a neighbour leaves the clock net while the
+tree is built and joins its neighbour's leaf once the tree stands, so its
+arrival is that of its neighbour and it adds no branch to the tree. The
+flops of the channels stay on the root net, and the tree builder balances
+them on branches of their own. At the top, a channel flop whose nearest
+register is an output register asks the output registers' 15 ps of late
+latency, and one nearest an input register the input registers' 20 ps
+lead (section 10). In the first trial of release 2.0 (run 18) every spare
+flop was built into the tree, and the spares of a tile took 14 clock
+buffers and 0.21 mW, while the east strip's spares were given leaves of
+their own, ahead of the output registers.
 
 A spare flop on a gated leaf is clocked only while that gate is open, so
 it serves a fix of the logic around it. A fix that needs a free-running

@@ -70,7 +70,8 @@ $(SYNTH_NETLIST): $(SYNTH_INPUTS)
 
 # Scripts that only read a finished layout are no layout inputs.
 LAYOUT_SCRIPTS = $(filter-out %/eco.tcl %/write_views.tcl %/picture_route.tcl, \
-                   $(wildcard flow/$(LEVEL)/*) $(wildcard flow/common/*.tcl)) $(FLOW_HOOKS)
+                   $(wildcard flow/$(LEVEL)/*) $(wildcard flow/common/*.tcl)) $(FLOW_HOOKS) \
+                 $(if $(filter dem_top,$(LEVEL)),doc/pins/dem_top_pins.csv)
 
 synth: $(SYNTH_NETLIST)
 	mkdir -p $(RESULTS)

@@ -73,6 +73,7 @@ export TAPCELL_TCL        = $(TOP_FLOW_DIR)/tapcell.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/post_floorplan.tcl
 export TOP_PIN_LAYER_H    = M4
 export TOP_PIN_LAYER_V    = M5
+export TOP_PIN_ORDER      = $(PROJECT_DIR)/doc/pins/dem_top_pins.csv
 
 # ============================================================================
 # Power grid

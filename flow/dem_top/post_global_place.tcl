@@ -9,6 +9,10 @@ source $::env(PROJECT_DIR)/flow/common/scan_stitch.tcl
 # floorplan.
 place_pins -hor_layers $::env(TOP_PIN_LAYER_H) -ver_layers $::env(TOP_PIN_LAYER_V)
 
+# The pins of the integration's committed order, which the placer would move
+source $::env(PROJECT_DIR)/flow/common/pin_order.tcl
+place_committed_pins $::env(TOP_PIN_ORDER)
+
 # Spare groups after the chains, so that no chain takes a spare flop
 source $::env(TOP_FLOW_DIR)/spares.tcl
 

@@ -647,10 +647,11 @@ until an ECO run applies it.
        15 ps of late latency and the spares did not. R5 measured them
        6.7 to 16.6 ps ahead of ``u_out_regs``.
      - minor
-     - A spare flop takes the clock net of its nearest dac_clk register
-       within 20 um, and a spare flop beside port registers asks their
-       latency.
-     - run 18 (trial 2)
+     - A spare flop with a dac_clk register within 20 um leaves the tree
+       build and joins that register's leaf once the tree stands, so it
+       arrives with it. Only the channels' spare flops, with no register
+       near, are built into the tree.
+     - run 18 (trials 2 and 3), check-skew of release 2.0
    * - P3
      - Spare clock power against the power goal. The goal of 77.8 mW
        leaves 0.80 mW for the spread of the trials and 0.03 mW for each
@@ -659,8 +660,12 @@ until an ECO run applies it.
        14 more clock buffers. The top took 116 more clock buffers in the
        channels and the east strip.
      - moderate
-     - The nearest-register clock of P2. With the spare flops on the
-       leaves of their nearest registers a tile drew 4.657 mW.
+     - The spare flops on their neighbours' leaves (P2), the tile's tree
+       from four buffer sizes (tile 4.619 mW, clock tree 1.06 mW against
+       1.15 to 1.23), and BUFx6f leaves at the top, a BUFx12f where an SRAM
+       pin loads a leaf (top without tiles 39.995 mW against 40.862 in
+       trial 5). Found because the tree builder gave 349 of the top's 560
+       tree cells a BUFx12f.
      - sign-off power goal of release 2.0
    * - P4
      - Tied spare flops fail the layout check. The flow's layout check

@@ -132,10 +132,14 @@ export SCAN_CHAIN_FILE    = $(RESULTS_DIR)/dem_top.chains
 # output registers TOP_OUTPUT_CLOCK_LAG ps behind it, as pin latencies that
 # the tree builder turns into skew (CTS_TOOL_ARGS). The builder sizes each
 # cell by its load; a tree of BUFx12f alone took 0.4 mW more in a trial.
-export CTS_ARGS               = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 30 $(CTS_TOOL_ARGS)
+# The leaves are BUFx6f: left to the builder, 349 of 560 tree cells were
+# BUFx12f in run 18 and the tree drew 4.25 mW, against 3.44 mW with BUFx6f
+# leaves at the same skew.
+export CTS_ARGS               = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_buffer BUFx6f_ASAP7_75t_L -max_skew 30 $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_INPUT_CLOCK_LEAD   = 20
 export TOP_OUTPUT_CLOCK_LAG   = 15
+export TOP_LEAF_SLEW          = 40
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_SDC_FILE           = $(FLOW_SDC)

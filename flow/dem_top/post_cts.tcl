@@ -94,6 +94,33 @@ source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 # ============================================================================
+# Leaf buffers
+# ============================================================================
+# The leaves are BUFx6f. The SRAM clock pins and the spare flops join leaves
+# once the tree is built, and an SRAM pin loads its leaf to about 90 ps of
+# slew, so a leaf whose slowest sink sees more than TOP_LEAF_SLEW ps takes
+# a BUFx12f.
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]] || [[$inst getMaster] getName] ne "BUFx6f_ASAP7_75t_L"} {
+    continue
+  }
+  set worst 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [get_property [get_pins [$iterm getName]] slew_max_rise]
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  if {$worst > $::env(TOP_LEAF_SLEW)} {
+    replace_cell [get_cells [$inst getName]] BUFx12f_ASAP7_75t_L
+    incr upsized
+  }
+}
+estimate_parasitics -placement
+puts "post_cts: $upsized leaf buffers upsized to BUFx12f"
+
+# ============================================================================
 # Tiles against the top's registers, hclk against dac_clk
 # ============================================================================
 set added [balance_tiles BUFx4f_ASAP7_75t_L 15]

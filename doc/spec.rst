@@ -853,6 +853,13 @@ would clock them well before the registers around them. Each joins the
 nearest leaf that the dac_clk port reaches through buffers and inverters
 alone, never a leaf behind a clock gate.
 
+Both trees are built from ``BUFx4f``, ``BUFx6f``, ``BUFx8`` and
+``BUFx12f``. The top's leaves are ``BUFx6f``, and a leaf whose slowest sink
+sees more than 40 ps of estimated slew once the SRAM pins and the spare
+flops have joined it takes a ``BUFx12f``. Left to the tree builder, the
+top's leaves were mostly ``BUFx12f``, which cost 0.8 mW at TT for no
+timing gain (release 2.0, run 18).
+
 The tile's own insertion delay comes from its timing view, and the top's
 tree delivers the tile pins that much earlier, so tile flops and top flops
 are clocked together. The tile as built (run 8) has the insertion delays

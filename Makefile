@@ -61,8 +61,11 @@ all: final views
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
+# The top is synthesized against the tile's timing view, so a new tile
+# view synthesizes the top again.
 SYNTH_INPUTS = $(RTL_FILES) $(wildcard $(RTL_LIBRARY)/*.sv) \
-               $(SDC) $(wildcard constraints/$(LEVEL)_common.sdc) tools/synth.tcl
+               $(SDC) $(wildcard constraints/$(LEVEL)_common.sdc) tools/synth.tcl \
+               $(SYNTH_MACRO_LIBS)
 
 $(SYNTH_NETLIST): $(SYNTH_INPUTS)
 	mkdir -p $(SYNTH_DIR)

@@ -45,6 +45,10 @@ produce the figure.
    17    032ae2a   tile   sign-off     +30.5     0         +12.7     6 edges   0      3,768        release_1_2.rst
    17    032ae2a   top    sign-off     +98.1     0         +1.8      -         0      4,255        release_1_2.rst
    17    032ae2a   ECO    sign-off     +32.0     0         +2.1      -         0      4,327        release_1_2.rst
+   18    7d84c8f   tile   sign-off     +34.8     0         +13.1     -         0      3,821        release_2_0.rst
+   18    7d84c8f   top    sign-off     +51.3     0         +2.3      -         0      4,349        release_2_0.rst
+   19    5330648   tile   sign-off     +30.6     0         +12.9     -         0      3,792        release_2_0.rst
+   19    5330648   top    sign-off     +90.9     0         +0.8      -         0      4,431        release_2_0.rst
    ====  ========  =====  ===========  ========  ========  ========  ========  =====  ===========  ==========================
 
 Run 16 is the set of trials of release 1.2's functional ECO of the top
@@ -83,3 +87,12 @@ of ``release_1_1.rst``. Run 15 is the sign-off of release 1.1: a clean
 tile and SIGNOFF OPEN on the top (its power goal open), followed by
 ``signoff run --release`` on each level. ``signoff.csv`` now holds run
 15's figures.
+
+Run 18 is the set of trial builds of release 2.0, which decided how the
+spare flops are clocked and how both clock trees are built; its first trial
+was signed off whole and listed above, the others were judged with
+``--only`` and are in table 1 of ``release_2_0.rst``. Run 19 is the release
+run of 2.0: a clean ``make signoff`` of commit ``5330648`` that ended in
+SIGNOFF PASS on both levels with every own check passed but the census,
+followed by ``signoff run --release`` on each level. ``signoff.csv`` now
+holds run 19's figures.

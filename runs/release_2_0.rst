@@ -100,6 +100,8 @@ at a time and with nothing else on the machine, at eight jobs.
    SIGNOFF PASS dem_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ``runs/signoff.csv`` holds the figures that run 19's ``--record`` wrote.
+Continuous integration (13 steps) passed afterwards in a clean clone with
+an empty HOME on commit ``c9e09b9``, which adds only these records.
 
 Timing by mode at SS (setup) and FF (hold) is given below against release
 1.2 (run 17), in ps of slack from each level's sign-off run. Flat timing of

@@ -860,6 +860,14 @@ flops have joined it takes a ``BUFx12f``. Left to the tree builder, the
 top's leaves were mostly ``BUFx12f``, which cost 0.8 mW at TT for no
 timing gain (release 2.0, run 18).
 
+The sinks of one top leaf may span 80 um. With the tree builder's own
+span, the leaves of release 2.0's run 19 held 10.7 sinks on average at a
+slew of 32 ps, short of the 33 ps that the builder aims at, so the span
+and not the slew bounded them; the tree took 892 cells over up to 19
+levels, and the top's scan hops took 919 hold buffers. With the span of
+80 um the same placement gave 432 leaves and 558 tree cells, and the top's
+scan hops took 268 hold buffers (release 2.0, trial 9).
+
 The tile's own insertion delay comes from its timing view, and the top's
 tree delivers the tile pins that much earlier, so tile flops and top flops
 are clocked together. The tile as built (run 8) has the insertion delays

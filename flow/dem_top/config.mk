@@ -135,7 +135,16 @@ export SCAN_CHAIN_FILE    = $(RESULTS_DIR)/dem_top.chains
 # The leaves are BUFx6f: left to the builder, 349 of 560 tree cells were
 # BUFx12f in run 18 and the tree drew 4.25 mW, against 3.44 mW with BUFx6f
 # leaves at the same skew.
-export CTS_ARGS               = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_buffer BUFx6f_ASAP7_75t_L -max_skew 30 $(CTS_TOOL_ARGS)
+# A leaf's sinks may span TOP_LEAF_DIAMETER um. With the builder's own span,
+# run 19's leaves held 10.7 sinks on average at 32 ps of slew, short of the
+# 33 ps that they aim at; the tree took 892 cells over up to 19 levels and
+# the top's scan hops took 919 hold buffers. From run 19's placement, the
+# tree step gave 27,140 cells with the builder's span, 26,484 at 60 um,
+# 26,314 at 80 um (558 tree cells in 432 leaves, 450 hold buffers), 26,538
+# at 100 um and 26,321 at 120 um. Trial 9 built the top at 80 um: 600 clock
+# tree and 680 hold cells in the census, against 949 and 1,401 in run 19.
+export CTS_ARGS               = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_buffer BUFx6f_ASAP7_75t_L -sink_clustering_max_diameter $(TOP_LEAF_DIAMETER) -max_skew 30 $(CTS_TOOL_ARGS)
+export TOP_LEAF_DIAMETER      = 80
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_INPUT_CLOCK_LEAD   = 20
 export TOP_OUTPUT_CLOCK_LAG   = 15

@@ -14,18 +14,17 @@ JTAG port. The block contains eight copies of the hard tile ``dem_tile``
 and four ``fakeram7_256x32`` macros. The function is given in the Carmel-DEM
 specification and the ports in the Carmel-DEM interface document.
 
-Figures in these notes name the run that made them. Run 15 is the
-sign-off of release 1.1 (commit ``2d28259``), and the hand-off that
-``make signoff HANDOFF_RUN=run15`` wrote from its layouts is the one handed
-off. Its sign-off passed on the tile, and on the top in every check but the
-power goal (section 13). Run 13 is the sign-off of release 1.0 (commit
-``644c748``), and run 14 is the set of trial layouts of the top that led to
-release 1.1. Release 1.2 and its run 17 are described in section 14.
-
-Release 2.0 is in progress. It holds the feedback observation registers of
-release 1.2 in the RTL and adds spare cells to both levels (section 12).
-No layout of release 2.0 has been signed off, so the figures of these notes
-are those of releases 1.1 and 1.2, and those of section 12 are planned.
+Figures in these notes name the run that made them. Run 20 is the
+sign-off of release 2.0 (commit ``5f2a20e``), and the hand-off that
+``make signoff HANDOFF_RUN=run20`` wrote from its layouts is the one handed
+off. Its sign-off passed on both levels, also with ``--release``, and
+every own check of the project passed. Release 2.0 holds the feedback
+observation registers of release 1.2 in the RTL (section 14) and adds
+spare cells to both levels (section 12); its pins, pin order, outlines,
+power grid and bumps are those of release 1.2. Run 15 is the sign-off of
+release 1.1 (commit ``2d28259``), run 13 that of release 1.0 (commit
+``644c748``), and run 14 the set of trial layouts of the top that led to
+release 1.1; figures of these runs are named where they still stand.
 
 
 2 Hand-off views
@@ -84,7 +83,7 @@ constraints derate by 10% early and late at every corner. Every arc of the
 top's views that passes an SRAM is therefore an estimate, and so are the
 SRAM power and the top's power figure. Sign-off counts each SRAM at its
 Liberty power plus the 3 mW that the configuration states for it (6.36 mW
-each, 25.44 mW for the four in run 15). The tile's views do not
+each, 25.44 mW for the four in run 20). The tile's views do not
 depend on the SRAM.
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level
@@ -246,14 +245,14 @@ west edge and its tree reaches the strips, the SRAMs and each tile's clock
 pin. ``hclk`` and ``tck`` enter on the south edge. The clock trees do not
 change between modes, so the insertion delays below hold in func, shift,
 capture and bist alike. They are the mean clock arrival at the port
-registers of each clock, from the sign-off clocks check of run 15.
+registers of each clock, from the sign-off clocks check of run 20.
 
 =========  =========  =========  =========  ==========================
 Clock      SS (ps)    TT (ps)    FF (ps)    Port registers
 =========  =========  =========  =========  ==========================
-dac_clk    410.6      306.2      246.9      954, within 27.3 ps
-hclk       441.7      322.6      252.5      73, within 1.2 ps
-tck        159.2      117.2      93.5       8, within 1.9 ps
+dac_clk    424.9      315.1      253.5      956, within 25.1 ps
+hclk       453.3      334.5      265.1      73, within 1.5 ps
+tck        199.8      146.1      115.5      8, within 3.9 ps
 =========  =========  =========  =========  ==========================
 
 The dac_clk port registers are clocked off the mean on purpose. The 248
@@ -261,11 +260,11 @@ input registers are built 20 ps ahead of the tree at SS and the 663 output
 registers 15 ps behind it, and the tree builder scales these offsets with
 the corner (Carmel-DEM specification, section 10). The port budgets still
 count from the mean arrival in the table above. The specification's limit
-for a port register is 41.65 ps from that mean, and in run 15 every one
-lay within 27.3 ps of it.
+for a port register is 41.65 ps from that mean, and in run 20 every one
+lay within 25.1 ps of it.
 
-The tile's own insertion at its 219 port registers was 222.4 ps at SS,
-164.2 ps at TT and 131.6 ps at FF in the tile's clocks check of run 15.
+The tile's own insertion at its 219 port registers was 226.2 ps at SS,
+164.6 ps at TT and 130.0 ps at FF in the tile's clocks check of run 20.
 ``hclk`` has a delay chain at its root, which brings it close to the late
 ``dac_clk`` tree, because shift mode clocks the two together (section 7.1).
 
@@ -278,7 +277,7 @@ for every phase. The 8 cycles are one top input register, the six stages
 T1 to T6 of the tile and one top output register, and the specification
 allows 9. The path is the same for all eight phases, so the latency is
 equal across phases. The bench's workload measured 8 cycles with a spread
-of 0 between phases in the sign-off of run 15, and the own latency check
+of 0 between phases in the sign-off of run 20, and the own latency check
 of the same run found the same.
 
 
@@ -350,11 +349,11 @@ bist       0              0            1.2 GHz   400 MHz   50 MHz    memory BIST
 
 The block has 178 scan chains. Bits 19t to 19t + 18 of ``scan_in`` and
 ``scan_out`` serve the 19 chains of tile t, and bits 152 to 177 the 26
-chains of the top's own logic. Every chain holds 241 to 243 flops
-(check-chains, run 15). The scan chain file of the top's hand-off lists
-every chain with its ports and length, and every cell in shift order with
-lockup latches marked and the inversions before it, since each scan flop
-shifts out its inverted output.
+chains of the top's own logic. Every chain holds 241 to 244 flops, 241 to
+242 in the tile and 242 to 244 at the top (check-chains, run 20). The scan
+chain file of the top's hand-off lists every chain with its ports and
+length, and every cell in shift order with lockup latches marked and the
+inversions before it, since each scan flop shifts out its inverted output.
 
 In shift the tester drives ``dac_clk`` and ``hclk`` from one clock of
 200 MHz (5 ns) with ``test_mode`` and ``scan_en`` at 1, and holds ``tck``
@@ -415,18 +414,18 @@ supplies at exactly these points.
 
 The limit on static IR drop is 3% per rail at 1.25 times peak power, or
 2.4% at peak power. The drops of the two levels add, so the limit is
-shared as below, with the figures of run 15.
+shared as below, with the figures of run 20.
 
 ==============  ========  =========================
-Level           Share     Drop at peak, run 15
+Level           Share     Drop at peak, run 20
 ==============  ========  =========================
-tile            0.5%      0.28%
-top             1.9%      1.67%
-tile and top    2.4%      1.94% (2.43% at x 1.25)
+tile            0.5%      0.26%
+top             1.9%      1.73%
+tile and top    2.4%      1.99% (2.49% at x 1.25)
 ==============  ========  =========================
 
-Peak power in the workload at TT was 4.60 mW for one tile and 76.61 mW for
-the block (run 15), with each SRAM taken at its Liberty power plus 3 mW
+Peak power in the workload at TT was 4.62 mW for one tile and 77.07 mW for
+the block (run 20), with each SRAM taken at its Liberty power plus 3 mW
 (25.44 mW for the four).
 
 
@@ -487,10 +486,10 @@ The block relies on the following from its surroundings.
 ==============
 
 From release 2.0 on, the tile and the top carry groups of spare cells, so
-that a later fix can be made in metal and vias alone. The figures of this
-section are the plan in the Carmel-DEM specification, section 13. No layout
-with spares has been built yet, and the measured figures will come from
-the first layout run of release 2.0.
+that a later fix can be made in metal and vias alone. The plan is in the
+Carmel-DEM specification, section 13, and the figures of this section are
+those of the routed layouts of run 20 (check-spares-tile and
+check-spares-top).
 
 12.1 Groups
 -----------
@@ -520,9 +519,11 @@ top    35      525    7 along the centre of each of the five horizontal channels
                       34.1 um apart over the array width
 =====  ======  =====  ==================================================================
 
-The top holds 56 groups and 93.1 um2 of spares, about 2.1% of its standard
-cell area, and each tile 53.2 um2, about 1.4% of its own. The top has no
-spare in the vertical channel between the tile columns, nor over the tiles.
+The top holds 56 groups and 93.1 um2 of spares, 2.16% of its standard cell
+area, and each tile 53.2 um2, 1.40% of its own. In run 20 every standard
+cell lay within 10.7 um of a spare of each type in the tile and within
+19.1 um at the top. The top has no spare in the vertical channel between
+the tile columns, nor over the tiles.
 Each tile instance holds the tile's 32 groups, so a tile spare is named
 through its instance (``u_tile_3/spare_g21_nand2``, for one).
 
@@ -539,8 +540,10 @@ so each spare gate holds a constant output and draws leakage only, about
 The spare flops are clocked by ``dac_clk``. Each spare flop that has a
 register within 20 um whose clock comes from ``dac_clk`` sits on that
 register's leaf, joined once the tree was built, so both arrive together.
-The others, in the horizontal channels of the top, were built into the
-tree from its root and are balanced with the other sinks. In the tile most
+The others, 19 in the horizontal channels of the top, were built into the
+tree from its root and are balanced with the other sinks; 37 of the top's
+56 spare flops and all 32 of the tile's sit on a neighbour's leaf. In run
+20, 14 of the channel spare flops sat on 9 leaves that clock only spares. In the tile most
 spare flops share a gated leaf with the accumulators around them, and such
 a flop is clocked only while its gate is open. A fix that needs a
 free-running clock moves the flop's ``CLK`` to a free-running leaf, in
@@ -602,36 +605,27 @@ top's GDS is then merged again with the new tile.
 13 Known weak points
 ====================
 
-The points below are open at release 1.1.
+The points below are open at release 2.0 (run 20).
 
-* Two targets of release 1.1 are open in run 15. The top's layout flow
-  adds 8,228 cells to its own logic (``make repair-census``), against the
-  specification's bound of 7,250 and the 14,492 of run 13, on 4,254.8 um2
-  of cell area. The block draws 76.61 mW at TT in the workload, against
-  the specification's goal of 75.5 mW, which leaves the top's sign-off
-  open. The tiles and SRAMs do not change with the top's layout, and the
-  top's own cells draw 14.40 mW of the total.
-* Apart from 1,338 cells on other nets, the largest groups of added cells
-  in run 15 are the data ports (1,220, among them 912 port buffers and 270
-  hold buffers), the broadcast of the capture and residual tags to all
-  eight tiles (1,107), the scan hops of the tiles' chains (998) and the
-  residual fan-out (920).
+* Hold at FF is thin at the top, though met everywhere by sign-off: +2.0 ps
+  in every mode, on a scan step between two store entries of the capture
+  scheduler, and the tile +12.9 ps. Timed flat, the two levels together
+  have +3.1 ps (check-flat-timing).
+* The block draws 77.07 mW at TT in the workload against the
+  specification's goal of 77.8 mW. Trials of the same flow spread by
+  about 0.2 mW at the top and 0.2 mW a tile.
 * The tile's port budgets were derived for the planned 290 um die and are
   pessimistic for the built 274.8 um one.
-* Hold at FF is thin at both levels in run 15, though met everywhere by
-  sign-off. The top has +1.8 ps in every mode, on a scan step in the
-  capture scheduler's store, and the tile +12.7 ps. Timed flat, the two
-  levels together have +3.1 ps (check-flat-timing).
 * Every top view that passes an SRAM rests on its typical view (section
   2.1), and the views leave out exceptions given with ``-through`` or
   ``-to``.
-* Eight mutants of the sign-off survive in run 15, within its bars: tile
-  17, 23, 26 and 94, as in run 13, and top 5, 27, 96 and 100. None of them
-  was proved equivalent. By reading the RTL none of run 13's survivors
-  changes an output, and top 5, 96 and 100 are of the same kind as three
-  of them (a reset value of a snapshot queue entry, an update flag stuck
-  on, a reset value of the engine's word counter). Top 27, bit 22 of the
-  sum of one accumulator of tile 7 stuck at 1, has not been read.
+* Seven mutants survive the sign-off's bench, within its bars: tile 17,
+  23, 26 and 94 and top 6, 96 and 100. Beside the locked bench, directed
+  benches kill tile 17 and top 6 and 100, and a sequential proof of the
+  correlation bank shows tile 23, 26 and 94 and top 96 equivalent
+  (``make check-survivors``, run 20).
+* No metal-only fix has been made with the spares yet, so the steps of
+  section 12.4 have not been tried on a layout.
 
 14 Release 1.2
 ==============

@@ -866,7 +866,7 @@ slew of 32 ps, short of the 33 ps that the builder aims at, so the span
 and not the slew bounded them; the tree took 892 cells over up to 19
 levels, and the top's scan hops took 919 hold buffers. With the span of
 80 um the same placement gave 432 leaves and 558 tree cells, and the top's
-scan hops took 268 hold buffers (release 2.0, trial 9).
+scan hops took 268 hold buffers (release 2.0, trial 9 and run 20).
 
 The tile's own insertion delay comes from its timing view, and the top's
 tree delivers the tile pins that much earlier, so tile flops and top flops

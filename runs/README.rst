@@ -49,6 +49,8 @@ produce the figure.
    18    7d84c8f   top    sign-off     +51.3     0         +2.3      -         0      4,349        release_2_0.rst
    19    5330648   tile   sign-off     +30.6     0         +12.9     -         0      3,792        release_2_0.rst
    19    5330648   top    sign-off     +90.9     0         +0.8      -         0      4,431        release_2_0.rst
+   20    5f2a20e   tile   sign-off     +30.6     0         +12.9     -         0      3,792        release_2_0.rst
+   20    5f2a20e   top    sign-off     +66.2     0         +2.0      -         0      4,309        release_2_0.rst
    ====  ========  =====  ===========  ========  ========  ========  ========  =====  ===========  ==========================
 
 Run 16 is the set of trials of release 1.2's functional ECO of the top
@@ -91,8 +93,12 @@ tile and SIGNOFF OPEN on the top (its power goal open), followed by
 Run 18 is the set of trial builds of release 2.0, which decided how the
 spare flops are clocked and how both clock trees are built; its first trial
 was signed off whole and listed above, the others were judged with
-``--only`` and are in table 1 of ``release_2_0.rst``. Run 19 is the release
+``--only`` and are in table 1 of ``release_2_0.rst``. Run 19 is the first release
 run of 2.0: a clean ``make signoff`` of commit ``5330648`` that ended in
 SIGNOFF PASS on both levels with every own check passed but the census,
-followed by ``signoff run --release`` on each level. ``signoff.csv`` now
-holds run 19's figures.
+followed by ``signoff run --release`` on each level. Trial 9, after run 19,
+changed the top's clock leaves for the census and is in table 1 of
+``release_2_0.rst``. Run 20 is the release run of 2.0: a clean ``make
+signoff`` of commit ``5f2a20e`` that ended in SIGNOFF PASS on both levels
+with every own check passed, followed by ``signoff run --release`` on each
+level. ``signoff.csv`` now holds run 20's figures.

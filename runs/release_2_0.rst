@@ -1,12 +1,15 @@
 ==========================================================
-Runs 18 and 19: release 2.0, folded RTL and spare cells
+Runs 18 to 20: release 2.0, folded RTL and spare cells
 ==========================================================
 
 Release 2.0 takes release 1.2's feedback observation registers into the
 RTL and adds spare cells to both levels (specification, section 13). Run 18
 is the set of trial builds of 2026-12-23, each from a commit of the
 working tree in a checkout of its own, judged by sign-off in whole or in
-part. Run 19 is the release run.
+part. Run 19 is the first release run, at ``5330648``: both levels passed
+sign-off, but the census of cells that the top's layout adds missed its
+bound. Trial 9 changed the top's clock leaves for the census, and run 20,
+at ``5f2a20e``, is the release run of release 2.0.
 
 The fold
 ========
@@ -53,6 +56,8 @@ and the total adds eight times the tile's figure.
                                                                    + tiles     pins (limit 60), on SRAM leaves
    8      trial 7, a BUFx12f on each leaf above 40 ps  4.619       40.045      77.00 mW; clocks and slack pass;
           of estimated slew                                        + tiles     commit 5330648
+   9      run 19 with a top leaf span of at most       4.619       -           census 8,095 against 9,063;
+          80 um (after run 19)                                                 commit 5f2a20e
    =====  ===========================================  ==========  ==========  ================================
 
 Trial 1 was ``7d84c8f`` with the goals of ``4f7e15e``, trial 2
@@ -73,8 +78,8 @@ clean checkout, synthesized the top against the final tile view and gave a
 different top. Commit ``3108f6d`` adds the tile's view to the inputs of the
 top's synthesis.
 
-Run 19: the release run
-=======================
+Run 19: the first release run
+=============================
 
 ``make signoff HANDOFF_RUN=run19 NUM_CORES=8`` ran on 2026-12-23 in a clean
 checkout of ``5330648`` beside the lock, with an empty build folder. The
@@ -99,73 +104,159 @@ at a time and with nothing else on the machine, at eight jobs.
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS dem_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-``runs/signoff.csv`` holds the figures that run 19's ``--record`` wrote.
-Continuous integration (13 steps) passed afterwards in a clean clone with
-an empty HOME on commit ``c9e09b9``, which adds only these records.
+Run 19's slack is in the run log's table, and its clock, power and area
+figures are kept in Table 4 beside run 20's. Continuous
+integration (13 steps) passed afterwards in a clean clone with an empty
+HOME on commit ``c9e09b9``, which adds only the records of run 19.
 
-Timing by mode at SS (setup) and FF (hold) is given below against release
-1.2 (run 17), in ps of slack from each level's sign-off run. Flat timing of
-both levels together comes from ``check-flat-timing``.
+The census after run 19
+=======================
 
-.. table:: Table 2. Slack by mode, release 2.0 and release 1.2
+Run 19's census counted 9,170 cells added by the top's layout against the
+bound of 9,063: 949 in the clock tree, against 525 in trial 5, and 1,401
+hold buffers, 919 of them on the scan hops of the top's own chains. The
+tree's log and the tree itself were read. The top's leaves held 10.7 sinks
+on average, at an estimated slew of 32 ps, short of the 33 ps that the
+tree builder aims a leaf at, so the largest span of a leaf's sinks, and not
+the slew, bounded the leaves. The tree had 892 cells over up to 19 levels.
+Neighbouring scan flops on different leaves see the spread of the leaves'
+arrivals, and that spread, by reasoning and not by a measurement of each
+hop, is what the hold buffers of the scan hops paid for.
+
+Each probe below reran the flow's tree step alone on run 19's placement
+with one setting of the tree builder changed, and counted the cells of the
+top after that step (spares included), the tree's cells and the hold
+buffers that the step inserted. The probes' scripts and builds were not
+kept and are not committed.
+
+.. table:: Table 2. The top's tree step on run 19's placement
+
+   ======================================  ==========  ==========  ============
+   Setting                                 Top cells   Tree cells  Hold buffers
+   ======================================  ==========  ==========  ============
+   as run 19 (590 leaves)                  27,140      943         901
+   leaf slew at most 40 ps                 26,924      889         705
+   leaf slew at most 45 ps                 27,150      927         751
+   at most 30 sinks a leaf                 27,100      860         860
+   leaf span at most 60 um                 26,484      734         441
+   leaf span at most 80 um (432 leaves)    26,314      594         450
+   leaf span at most 100 um                26,538      586         590
+   leaf span at most 120 um                26,321      721         332
+   span 80 um and slew at most 40 ps       26,962      915         713
+   ======================================  ==========  ==========  ============
+
+The span of 80 um gave the fewest cells and the fewest tree cells but one,
+and is the setting of commit ``5f2a20e`` (``TOP_LEAF_DIAMETER`` in the
+top's configuration; specification, section 10). Trial 9 built the top of
+that setting from run 19's synthesis and tile, with ``make handoff`` at
+eight threads: 558 tree cells in 432 leaves, and a census of 8,095 cells,
+600 of them in the clock tree and 680 hold buffers, 268 on the top's scan
+hops. Its top sign-off was stopped with the machine after 23 checks had
+passed, so it is not counted; its instances' power summed 0.7 mW below run
+19's.
+
+Run 20: the release run
+=======================
+
+``make signoff HANDOFF_RUN=run20 NUM_CORES=8`` ran on 2026-12-23 in a clean
+checkout of ``5f2a20e`` beside the lock, with an empty build folder, from
+08:13 to 09:07 UTC: the hand-off took 8 minutes, the tile's sign-off 9,
+the top's 22 and the own checks 15. Both levels ended in SIGNOFF PASS and
+every own check passed. The census gave trial 9's figure to the cell.
+
+::
+
+   SIGNOFF PASS dem_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS dem_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   repair census: PASS 8095 cells added by the layout flow, 840 spares apart, within the bound of 9063
+   OWN CHECKS PASS
+
+``signoff run --release`` then ran on each level in the same checkout, one
+at a time and with nothing else on the machine, at eight jobs.
+
+::
+
+   SIGNOFF PASS dem_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dem_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile's run took 8.5 minutes and the top's 23.
+
+``runs/signoff.csv`` holds the figures that run 20's ``--record`` wrote.
+Continuous integration (13 steps) passed in a clean clone with an empty
+HOME on ``5f2a20e`` before the release run.
+
+Timing by mode at SS (setup) and FF (hold) is given below for run 20, with
+release 1.2 (run 17) in brackets, in ps of slack from each level's
+sign-off run. Flat timing of both levels together comes from
+``check-flat-timing``. The tile's figures and picture are those of run 19.
+
+.. table:: Table 3. Slack by mode, release 2.0 (run 20) and release 1.2
 
    =======  =============  =============  ===============  ===========  =================
    Mode     Tile setup SS  Tile hold FF   Top setup SS     Top hold FF  Flat setup / hold
    =======  =============  =============  ===============  ===========  =================
-   func     +30.6 (+30.5)  +12.9 (+12.7)  +90.9 (+32.0)    +0.8 (+2.1)  +26.1 / +2.6
-   shift    +1136.7        +12.9 (+12.7)  +448.2 (+413.6)  +0.8 (+2.1)  +436.7 / +2.6
-   capture  +30.6 (+30.5)  +12.9 (+12.7)  +90.9 (+32.0)    +0.8 (+2.1)  +26.1 / +2.6
-   bist     -              -              +90.9 (+32.0)    +0.8 (+2.2)  +26.1 / +2.6
+   func     +30.6 (+30.5)  +12.9 (+12.7)  +66.2 (+32.0)    +2.0 (+2.1)  +26.1 / +3.1
+   shift    +1136.7        +12.9 (+12.7)  +443.7 (+413.6)  +2.0 (+2.1)  +428.8 / +3.1
+   capture  +30.6 (+30.5)  +12.9 (+12.7)  +66.2 (+32.0)    +2.0 (+2.1)  +26.1 / +3.1
+   bist     -              -              +66.2 (+32.0)    +2.0 (+2.2)  +26.1 / +3.1
    =======  =============  =============  ===============  ===========  =================
 
 Release 1.2's flat figures were setup +20.8 and hold +3.0 ps. The top's
-hold at FF is +0.8 ps, on a scan step of the top's chains, within the
-flow's hold margin of 2 ps but above 0.
+worst setup path, from ``u_residual.seq_phase_q`` to
+``u_residual.s0_triple_q``, has 24.7 ps less slack than in run 19 (+90.9).
+The top's hold at FF is +2.0 ps, on a scan step between two store entries
+of the scheduler (``u_sched.g_store``), against +0.8 ps in run 19.
 
-.. table:: Table 3. Clock, power and area, release 2.0 and release 1.2
+.. table:: Table 4. Clock, power and area, runs 20 and 19 and release 1.2
 
-   ======================================  ===============  ===============
-   Figure                                  Release 2.0      Release 1.2
-   ======================================  ===============  ===============
-   dac_clk skew through the hierarchy, SS  55.3 ps          97.4 ps
-   dac_clk skew through the hierarchy, FF  36.0 ps          -
-   port register skew, top / tile          27.4 / 5.5 ps    27.0 / 9.7 ps
-   clock slew, top / tile                  34.9 / 32.9 ps   54.5 / 26.9 ps
-   power at TT, workload, whole top        77.77 mW         76.76 mW
-   power of one tile                       4.62 mW          4.60 mW
-   cell area of the top                    4,430.6 um2      4,326.6 um2
-   cell area of the tile                   3,792.2 um2      3,768 um2
-   utilization of the tile, final          60.3%            60.2%
-   static IR drop, tile + top              2.02%            1.95%
-   cells added by the top's layout         9,170            9,063
-   ======================================  ===============  ===============
+   ======================================  ===============  ===============  ===============
+   Figure                                  Run 20           Run 19           Release 1.2
+   ======================================  ===============  ===============  ===============
+   dac_clk skew through the hierarchy, SS  39.4 ps          55.3 ps          97.4 ps
+   dac_clk skew through the hierarchy, FF  31.1 ps          36.0 ps          -
+   port register skew, top / tile          25.1 / 5.5 ps    27.4 / 5.5 ps    27.0 / 9.7 ps
+   clock slew, top / tile                  39.1 / 32.9 ps   34.9 / 32.9 ps   54.5 / 26.9 ps
+   power at TT, workload, whole top        77.07 mW         77.77 mW         76.76 mW
+   power of one tile                       4.62 mW          4.62 mW          4.60 mW
+   cell area of the top                    4,309.4 um2      4,430.6 um2      4,326.6 um2
+   cell area of the tile                   3,792.2 um2      3,792.2 um2      3,768 um2
+   utilization of the tile, final          60.3%            60.3%            60.2%
+   static IR drop, tile + top              1.99%            2.02%            1.95%
+   cells added by the top's layout         8,095            9,170            9,063
+   ======================================  ===============  ===============  ===============
 
-The top's power splits as below (``make power-split`` on run 19's sign-off).
-The top's own cells take 15.38 mW against 14.55 mW in release 1.2, most of
-the difference in the clock tree.
+The top's power splits as below (``make power-split`` on run 20's sign-off).
+The top's own cells take 14.68 mW against 15.38 mW in run 19 and 14.55 mW
+in release 1.2; the clock tree alone gave back 0.68 mW of run 19's figure.
 
-.. table:: Table 4. Power of the top at TT on the workload, run 19
+.. table:: Table 5. Power of the top at TT on the workload, runs 20 and 19
 
-   ============  ======  =======
-   Group         Cells   mW
-   ============  ======  =======
-   clock tree    968     4.245
-   registers     6,363   7.173
-   repair cells  8,200   2.660
-   spare cells   840     0.076
-   other logic   11,274  1.221
-   tiles         8       36.954
-   SRAMs         4       25.437
-   total                 77.767
-   ============  ======  =======
+   ============  ======  =======  ======  =======
+   Group         Cells   mW       Cells   mW
+                 run 20  run 20   run 19  run 19
+   ============  ======  =======  ======  =======
+   clock tree    619     3.568    968     4.245
+   registers     6,363   7.149    6,363   7.173
+   repair cells  7,474   2.668    8,200   2.660
+   spare cells   840     0.076    840     0.076
+   other logic   11,275  1.220    11,274  1.221
+   tiles         8       36.954   8       36.954
+   SRAMs         4       25.437   4       25.437
+   total                 77.072           77.767
+   ============  ======  =======  ======  =======
 
 Spare cells
 ===========
 
 The figures below come from ``check-spares-tile`` and ``check-spares-top``
-on the final layouts of run 19.
+on the final layouts of run 20, and the spare flops' clocks from the top's
+tree step log.
 
-.. table:: Table 5. Spare cells of release 2.0
+.. table:: Table 6. Spare cells of release 2.0, run 20
 
    ==========================  ==============  ==============
    Figure                      Tile            Top
@@ -173,24 +264,31 @@ on the final layouts of run 19.
    groups                      32              56
    cells                       480             840
    area                        53.2 um2        93.1 um2
-   share of standard cells     1.40%           2.10%
+   share of standard cells     1.40%           2.16%
    largest reach, any type     10.7 um         19.1 um
    type with the largest       AND2x2, BUFx2,  XNOR2x2
    reach                       INVx2, XOR2x2
    spare flops                 32              56
    on a neighbour's leaf       32              37
-   on a branch of their own    0               19 (channels)
+   built into the tree         0               19 (channels)
+   on a leaf of spares only    0               14, on 9 leaves
    ==========================  ==============  ==============
 
-Every spare input is on its group's tie-low net, every output but the
-tie-low cells' is open, and every spare flop is clocked from dac_clk. No
-spare is on a chain, and the chains hold 241 to 242 flops in the tile and
-242 to 244 at the top.
+The last row was counted from run 20's routed netlist of the top: 9 leaf
+buffers clock nothing but 14 channel spare flops, and the other 5 spare
+flops built into the tree share a leaf with registers.
+
+The top's share is 2.16% against run 19's 2.10%, because the top's
+standard cells shrank by 121 um2 while the spares stayed. Every spare input
+is on its group's tie-low net, every output but the tie-low cells' is
+open, and every spare flop is clocked from dac_clk. No spare is on a chain,
+and the chains hold 241 to 242 flops in the tile and 242 to 244 at the
+top.
 
 Pictures
 ========
 
-The pictures show the routed tile and top of run 19 with a white cross on
+The pictures show the routed tile and top of run 20 with a white cross on
 each group of spare cells (``make runs-pictures``).
 
 .. image:: pictures/dem_tile.png
@@ -204,7 +302,9 @@ Not checked
 
 * No metal-only ECO was run on the spares, so the ECO method's new steps
   (design review, Table 5, R1 to R4 and R7) are untried.
-* The census was not attempted again after the leaf change of trial 7.
+* The probes of Table 2 were single runs of the tree step; the tree
+  builder's result changes much with small changes of its input, so their
+  order may not hold on another placement.
 * What the sign-off does not judge on this kit: there is no LVS deck, DRC
   runs on a drawn share of the windows (36 of 72 in the tile), there are no
   antenna rules, and equivalence is compared with the test controls at 0.

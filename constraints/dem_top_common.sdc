@@ -186,7 +186,7 @@ if {$sdc_mode ne "shift"} {
     # AHB access fields, hclk to dac_clk
     set access_launch  [get_cells {u_ahb.xaddr_q* u_ahb.xwrite_q* u_ahb.xwdata_q*}]
     set access_capture [get_cells {u_xing.addr_q* u_xing.write_q* u_xing.wdata_q*}]
-    # The fields are held while the request is high and taken two dac_clk
+    # The fields change only as the request rises and are taken two dac_clk
     # edges after it is seen, so one dac_clk period is enough.
     set_max_delay -ignore_clock_latency 833 -from $access_launch -to $access_capture
     # Hold is not checked across asynchronous clocks

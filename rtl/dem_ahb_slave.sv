@@ -46,6 +46,9 @@ module dem_ahb_slave (
   logic        hreadyout_q;
   logic        hresp_q;
   logic [31:0] hrdata_q;
+  logic [15:0] haddr_q;
+  logic        hwrite_q;
+  logic        raise;
   logic        xreq_q;
   logic [15:0] xaddr_q;
   logic        xwrite_q;
@@ -67,6 +70,9 @@ module dem_ahb_slave (
   assign access     = hsel && hready && hreadyout_q && (htrans == HTRANS_NONSEQ || htrans == HTRANS_SEQ);
   assign bad_format = (hsize != 3'b010) || (haddr[1:0] != 2'b00);
 
+  // The request rises while the acknowledge is seen low
+  assign raise = hresetn && (state == WAIT_ACK_LOW) && !ack_seen;
+
   // --------------------------------------------------------------------------
   // Transfer control
   // --------------------------------------------------------------------------
@@ -77,19 +83,15 @@ module dem_ahb_slave (
       hreadyout_q <= 1'b1;
       hresp_q     <= 1'b0;
       hrdata_q    <= 32'h0;
+      haddr_q     <= 16'h0;
+      hwrite_q    <= 1'b0;
       xreq_q      <= 1'b0;
-      xaddr_q     <= 16'h0;
-      xwrite_q    <= 1'b0;
-      xwdata_q    <= 32'h0;
     end else begin
       case (state)
         WAIT_ACK_LOW: begin
-          // hwdata is valid from the first data-phase cycle and the master
-          // holds it while hreadyout is low.
-          if (!ack_seen) begin
-            state    <= REQUEST;
-            xreq_q   <= 1'b1;
-            xwdata_q <= hwdata;
+          if (raise) begin
+            state  <= REQUEST;
+            xreq_q <= 1'b1;
           end
         end
 
@@ -119,8 +121,8 @@ module dem_ahb_slave (
           hresp_q <= 1'b0;
           if (access) begin
             hreadyout_q <= 1'b0;
-            xaddr_q     <= haddr;
-            xwrite_q    <= hwrite;
+            haddr_q     <= haddr;
+            hwrite_q    <= hwrite;
             if (bad_format) begin
               state   <= ERROR_FIRST;
               hresp_q <= 1'b1;
@@ -132,6 +134,23 @@ module dem_ahb_slave (
           end
         end
       endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Access fields of the crossing
+  // --------------------------------------------------------------------------
+  // The fields change only as the request rises, and hresetn leaves them as
+  // they are: after the request falls, the dac_clk half may still take them
+  // until its synchronizer shows the request low, and the next rise waits
+  // for the acknowledge to be seen low. The address phase is held in
+  // haddr_q and hwrite_q until then. hwdata is valid from the first
+  // data-phase cycle and the master holds it while hreadyout is low.
+  always_ff @(posedge hclk) begin
+    if (raise) begin
+      xaddr_q  <= haddr_q;
+      xwrite_q <= hwrite_q;
+      xwdata_q <= hwdata;
     end
   end
 

@@ -171,7 +171,7 @@ reason = "four-phase request, hclk to dac_clk, through u_xing.u_req_sync"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb.xaddr_q", "u_ahb.xwrite_q", "u_ahb.xwdata_q"]
-reason = "access fields held while the request is high, taken when u_xing sees the synchronized request"
+reason = "access fields loaded only as the request rises and kept through hresetn, taken when u_xing sees the synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -63,8 +63,8 @@ $(CHECKS_DIR)/views/dem_top_3_place.v $(CHECKS_DIR)/views/dem_top_3_place.spef &
 	  $(TIMER_CMD) tests/placement_views.tcl > $(@D)/dem_top.log 2>&1 \
 	  || { tail -5 $(@D)/dem_top.log; exit 2; }
 
-.PHONY: own-checks own-checks-negative check-scan check-reset check-flat-timing \
-        check-skew check-utilization check-slvt check-chains check-ir-drop \
+.PHONY: own-checks own-checks-negative check-scan check-reset check-xing check-xing-negative \
+        check-flat-timing check-skew check-utilization check-slvt check-chains check-ir-drop \
         check-latency check-mbist check-band check-pins check-handoff-sdc handoff-sdc-level \
         repair-census repair-census-negative repair-census-bound-negative \
         power-split power-split-negative check-spares
@@ -99,6 +99,44 @@ check-reset:
 	printf '%s\n' $(RTL_SOURCES) $(RTL_MODELS) tests/reset_x_tb.sv > $(RESET_DIR)/files.f
 	SIM_RUN='$(SIM_RUN)' python3 tests/run_sim.py "RESET X" rtl $(RESET_DIR)/files.f reset_x_tb \
 	  $(RESET_DIR)/sim.log "RESET X SIM PASS" "RESET X SIM FAIL"
+
+# ============================================================================
+# AHB crossing against hresetn
+# ============================================================================
+# Both halves of the crossing and a register file model, with a transport
+# delay on each crossing wire, over 100 hclk phases. Each bad input is the
+# slave with one patch of tests/cases, and is caught only when the bench
+# ends with its FAIL verdict (run_sim.py exit 1). A patch that no longer
+# applies, or a run without a verdict, fails the negative check.
+#   ahb_fields_cleared        release 2.0's slave, whose hresetn clears the
+#                             access fields while u_xing may still take them
+#   ahb_fields_address_phase  fields kept through hresetn but loaded in the
+#                             address phase, which a request slower than its
+#                             bound can still see
+XING_DIR       = $(CHECKS_DIR)/xing
+XING_SOURCES   = $(CHECK_RTL_DIR)/dem_sync2.sv $(CHECK_RTL_DIR)/dem_ahb_xing.sv
+XING_BAD_CASES = ahb_fields_cleared ahb_fields_address_phase
+xing_sim       = SIM_RUN='$(SIM_RUN)' python3 tests/run_sim.py "AHB XING" rtl $(1)/files.f ahb_xing_tb \
+                 $(1)/sim.log "AHB XING SIM PASS" "AHB XING SIM FAIL"
+
+check-xing:
+	mkdir -p $(XING_DIR)
+	printf '%s\n' $(XING_SOURCES) $(CHECK_RTL_DIR)/dem_ahb_slave.sv tests/ahb_xing_tb.sv > $(XING_DIR)/files.f
+	$(call xing_sim,$(XING_DIR))
+
+# patch refuses to write through the build link, so the copy goes by stdout
+check-xing-negative:
+	@missed=0; for case in $(XING_BAD_CASES); do \
+	  work=$(XING_DIR)/$$case; rm -rf $$work && mkdir -p $$work; \
+	  if ! patch --quiet --reject-file=- -o - $(CHECK_RTL_DIR)/dem_ahb_slave.sv \
+	         tests/cases/$$case.patch > $$work/dem_ahb_slave.sv; then \
+	    echo "NOT CAUGHT: $$case (the patch does not apply)"; missed=1; continue; fi; \
+	  printf '%s\n' $(XING_SOURCES) $$work/dem_ahb_slave.sv tests/ahb_xing_tb.sv > $$work/files.f; \
+	  status=0; $(call xing_sim,$$work) > $$work/verdict.log || status=$$?; \
+	  if [ $$status -eq 1 ] && grep -qx 'AHB XING SIM FAIL' $$work/sim.log; then \
+	    echo "caught: $$case ($$(grep -c '^MISS' $$work/sim.log) MISS lines)"; \
+	  else echo "NOT CAUGHT: $$case (exit $$status)"; missed=1; fi; \
+	done; exit $$missed
 
 # ============================================================================
 # Flat timing and clock skew
@@ -369,7 +407,7 @@ power-split-negative:
 # Every check runs even when an earlier one fails, and the summary lists
 # the failures. check-pins compares the routed pins with the committed pin
 # order (the tile's from run 12, the top's from the release 1.1 flow).
-OWN_CHECKS = check-scan-tile check-scan-top check-reset check-flat-timing check-skew \
+OWN_CHECKS = check-scan-tile check-scan-top check-reset check-xing check-flat-timing check-skew \
              check-utilization-tile check-utilization-top check-slvt check-chains \
              check-ir-drop check-latency check-mbist check-band check-pins repair-census \
              check-handoff-sdc check-spares-tile check-spares-top check-survivors
@@ -415,6 +453,10 @@ own-checks-negative: $(TILE_NETLIST) $(TOP_NETLIST)
 	$(call expect_miss,SIM_RUN='$(SIM_RUN)' python3 tests/run_sim.py "RESET X" rtl \
 	  $(NEGATIVE_DIR)/reset/files.f reset_x_tb $(NEGATIVE_DIR)/reset/sim.log \
 	  "RESET X SIM PASS" "RESET X SIM FAIL",reset-removed)
+
+	@echo "== AHB crossing, slaves that change the access fields early"
+	status=0; $(MAKE) --no-print-directory check-xing-negative > $(NEGATIVE_DIR)/xing.log 2>&1 || status=$$?; \
+	cat $(NEGATIVE_DIR)/xing.log; [ $$status -eq 0 ] || echo xing-bad-slaves >> $(NEGATIVE_DIR)/missed
 
 	@echo "== flat timing, dac_clk at 300 ps"
 	python3 tests/bad_inputs.py slow-clock constraints $(NEGATIVE_DIR)/constraints

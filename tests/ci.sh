@@ -91,6 +91,12 @@ JOBS=$TILE_JOBS run_step function-tile signoff_step signoff/dem_tile.toml $CI_DI
 function_tile=$!
 
 # ----------------------------------------------------------------------------
+# AHB crossing against hresetn, and the slaves that it must refuse
+# ----------------------------------------------------------------------------
+step xing make --no-print-directory check-xing
+step xing-bad-inputs make --no-print-directory check-xing-negative
+
+# ----------------------------------------------------------------------------
 # Tile through global placement
 # ----------------------------------------------------------------------------
 TILE_RESULTS=build/dem_tile/results/asap7/dem_tile/base

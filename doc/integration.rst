@@ -292,8 +292,9 @@ power-up sequence that needs no further thought is as follows.
    cycles, and ``hresetn`` must be driven from hclk.
 2. Release ``hresetn`` on an hclk edge and ``trst_n`` at any time.
 3. Release ``dac_rst_n``. The logic leaves reset four dac_clk cycles after
-   the first high sample, and AHB accesses until then get ERROR. Software
-   can poll ``ID`` until it reads back with OKAY.
+   the first high sample, and every AHB access that the crossing takes
+   during the reset gets ERROR. Software can poll ``ID`` until it reads back
+   with OKAY.
 4. Configure ``GAIN``, ``CAPTURE_PERIOD`` and ``DRAIN_COUNT``. Captures begin
    after the quiet period given in the Carmel-DEM specification, section 3.2.
 
@@ -310,9 +311,9 @@ Reset          Effect while asserted                     First access after rele
 =============  ========================================  ==============================================
 ``dac_rst_n``  ``sel_data`` all zero, ``sel_capture``    The sample word sampled at edge 4 is the first
                0, samples and feedback ignored, every    processed and leaves in cycle 12. An AHB access
-               AHB access gets ERROR, a BIST run is      whose address phase ends at or after edge 4 is
-               aborted. SRAM contents are kept.          performed. No capture is issued for D x 32 + 16
-                                                         cycles (784 at D = 24).
+               AHB access that the crossing takes        whose address phase ends at or after edge 4 is
+               during the reset gets ERROR, a BIST run   performed. No capture is issued for D x 32 + 16
+               is aborted. SRAM contents are kept.       cycles (784 at D = 24).
 ``hresetn``    the AHB slave answers OKAY with zero      An access in the first hclk cycle with
                data and records nothing. The dac_clk     ``hresetn`` high is recorded and completed with
                logic runs on with its configuration.     its own result.
@@ -387,9 +388,11 @@ Capture-IR loads 0001, and ``jtag_tdo`` changes on the falling edge of
 ``tck``. With ``dac_clk`` and ``tck`` running and ``test_mode`` and
 ``scan_en`` at 0, a run goes as follows.
 
-1. Shift ``BIST_CTRL`` into the IR and a 1 into its DR. The run starts when
-   the synchronized run bit rises, and the BIST then owns the four SRAM
-   ports.
+1. Captures must be disabled (``CONTROL.capture_enable`` = 0) for a BIST
+   run, since the held drain writes accumulators that wrap after 256
+   full-scale residuals. Shift ``BIST_CTRL`` into the IR and a 1 into its
+   DR. The run starts when the synchronized run bit rises, and the BIST then
+   owns the four SRAM ports.
 2. Wait at least 2,600 dac_clk cycles.
 3. Shift ``BIST_STATUS`` into the IR and read its DR. Every SRAM passes
    when done is 1 and fail[3:0] is 0.

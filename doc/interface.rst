@@ -9,7 +9,8 @@ Carmel-DEM takes one 112-bit sample word per dac_clk cycle, without
 back-pressure, and returns one 656-bit selection word per cycle to the
 analog core. Feedback from the observation ADC arrives at most once in 32
 cycles. Software reaches the registers and the correlation sums over a
-32-bit AHB-Lite slave, and memory BIST over an IEEE 1149.1 TAP.
+32-bit AHB-Lite slave, and memory BIST over an IEEE 1149.1 TAP. ``hclk``
+may run at any frequency up to 400 MHz, at any phase to ``dac_clk``.
 
 Cycle n of a clock is the cycle that ends at its rising edge n. A port value
 "in cycle n" is present during that cycle and is sampled at edge n. D is the
@@ -144,7 +145,8 @@ at the ports, with P_eff = max(``CAPTURE_PERIOD``, 32).
   and starts at 0 after reset, so the first capture of an index carries 1.
 * After the dac_clk reset is released at edge 4 (specification, section
   3.1), words at the port before cycle 4 + D x 32 + 16 (788 at D = 24) are
-  never captured.
+  never captured. The first capture after the reset is due at once,
+  whatever ``CAPTURE_PERIOD`` holds.
 
 A tag is busy from its capture until the tiles have read its snapshot entry
 for its residual, or until it retires.
@@ -160,7 +162,8 @@ hold, and dropped otherwise:
 * tag i is outstanding (captured, not retired and not yet answered),
 * ``fb_tag[5]`` equals the current generation of index i,
 * R <= D x 32 (768 at D = 24), and
-* at least 32 cycles have passed since the previous accepted ``fb_valid``.
+* at least 32 cycles have passed since the previous accepted ``fb_valid``,
+  if one was accepted since the dac_clk reset.
 
 A feedback with R = D x 32 + 1 or later is dropped, because its tag has
 retired, unless its index has been captured again since with the same
@@ -173,9 +176,11 @@ spacing. ``fb_data`` is read in the cycle of ``fb_valid`` only.
 
 For each accepted feedback every tile receives the residual of its phase,
 computed with the formula of the specification, section 4, from the stored
-sample code and the ``GAIN`` value held when the computation starts. Each
-tile's accumulator k then adds the residual if cell k was selected in the
-captured word, and subtracts it otherwise.
+sample code and the ``GAIN`` value held in cycle f + 1, for a feedback at
+the port in cycle f, the same for all eight phases. Each tile's accumulator
+k then adds the residual if cell k was selected in the captured word, and
+subtracts it otherwise. A feedback at the port in cycle f reaches the
+accumulators at edge f + 16.
 
 After every N accepted feedbacks (N = ``DRAIN_COUNT`` clamped to 16..128)
 all four engines drain their two tiles into their SRAMs. SRAM r holds phase
@@ -183,6 +188,15 @@ all four engines drain their two tiles into their SRAMs. SRAM r holds phase
 {phase bit, cell}, where cell 0..62 is an MSB cell and 63..77 a mid cell.
 A drain adds each partial sum to its word with 32-bit saturation, or writes
 it when the restart flag is set. ``DRAINS`` counts completed drains.
+
+A drain starts at edge S, at which it takes and clears the restart flag:
+S = f + 2 for the N-th accepted feedback, S = B + 1 when it waited for
+``bist_sel`` to fall at edge B, or the edge at which ``DRAINS`` counts the
+drain it waited for. Engine r clears cell c of tile 2r at edge S + 4 + 2c or
+S + 5 + 2c, and of tile 2r + 1 at S + 160 + 2c or S + 161 + 2c, two edges
+later for every window read it served before. ``DRAINS`` counts the drain at
+S + 321 or S + 322, two edges later for every window read that the busiest
+engine served.
 
 
 5 Registers
@@ -216,6 +230,11 @@ Address        Name                Access  After reset   Contents
 0x1000-0x1FFF  SRAM window         RO                    haddr[11:10] SRAM r, haddr[9:2] word {phase bit, cell[6:0]}
 =============  ==================  ======  ============  ==========================================================
 
+``STATUS`` bits 12:8 count a tag from edge c0 - 6, where c0 is its
+``sel_capture`` cycle, to edge f + 16 after its accepted feedback at the
+port in cycle f, or to edge c0 + D x 32 + 2 when it retires. ``CAPTURES``
+counts a capture at edge c0 - 1.
+
 ``CONTROL.restart`` reads back the restart flag. Writing 1 sets the flag and
 writing 0 has no effect. The flag is set by the dac_clk reset, so
 ``CONTROL`` reads 0x0000_0007 and ``STATUS`` reads 0x0000_0002 (bit 1)
@@ -245,8 +264,11 @@ write to ``ID``, ``STATUS``, a counter or the window   register file
 write to ``FB_ROUND_TRIP``                             register file
 address outside the map                                register file
 window read while ``bist_sel`` is 1                    register file
-any access while the dac_clk logic is in reset         dac_clk half of crossing
+access taken during a dac_clk reset (section 6)        dac_clk half of crossing
 =====================================================  ========================
+
+The hclk half gives the two-cycle ERROR response in the first two
+data-phase cycles, with no wait state.
 
 5.3 Feedback observation
 ------------------------
@@ -326,12 +348,22 @@ From the first hclk edge at which ``hresetn`` is sampled low, and for as
 long as it stays low, the slave drives ``ahb_hreadyout`` = 1,
 ``ahb_hresp`` = 0 and ``ahb_hrdata`` = 0, and records nothing.
 
-The request crossing carries one access at a time. The hclk half raises
-its request only while it sees the acknowledge low, which also holds after
-its own reset. The dac_clk half discards a result whose request has fallen,
-and holds the acknowledge and read data until the request falls. Neither
-the acknowledge nor the read data is cleared by ``dac_rst_n``. These rules
-give the outcomes of section 8.
+The request crossing carries one access at a time. The dac_clk half
+discards a result whose request has fallen, and holds the acknowledge and
+read data until the request falls. Neither the acknowledge nor the read
+data is cleared by ``dac_rst_n``.
+
+The hclk half raises the request at the edge that ends the first data-phase
+cycle, or later, at the first edge at which it sees the previous
+acknowledge low, which also holds after its own reset. The dac_clk half
+takes it at the third dac_clk edge after it rises. If the dac_clk flops take
+their reset values at that edge or the next (from edge a + 3 to edge 3 of
+the release), the access gets ERROR and has no effect. Otherwise it is
+performed at the next edge, so an access recorded late in a reset can
+complete with OKAY after it. A window read still waiting for its SRAM word
+when the flops take their reset values gets ERROR as well. A register write
+acts at that next edge, and a change of ``dem_enable`` reaches the
+randomizer one edge later. These rules give the outcomes of section 8.
 
 
 7 TAP
@@ -354,6 +386,8 @@ any other    ``BYPASS``       1 bit   captures 0
 
 The run bit is cleared by ``trst_n`` and in Test-Logic-Reset, which aborts a
 BIST run. Done and fail reach the TAP through two-flop synchronizers on tck.
+``bist_sel`` follows a change of the run bit within four dac_clk cycles, and
+done rises 2,564 dac_clk cycles after ``bist_sel``.
 
 A BIST run goes as follows:
 
@@ -392,11 +426,16 @@ bench must accept both.
    * - Drain due while ``bist_sel`` is 1
      - The drain waits and the feedback count goes on. It starts when
        ``bist_sel`` falls, and since the flag is set then, it writes every
-       word instead of adding.
+       word instead of adding. Captures must be disabled
+       (``CONTROL.capture_enable`` = 0) for a BIST run, since the held drain
+       writes accumulators that wrap after 256 full-scale residuals.
    * - BIST started while a drain runs
-     - The drain's remaining writes are lost and the March test overwrites
-       the SRAMs. Sums are defined again from the first drain after
-       ``bist_sel`` falls.
+     - The drain runs to its end. Its remaining cells are read out and
+       cleared in the tiles, the writes that come while ``bist_sel`` is 1
+       are lost, and it is counted in ``DRAINS``. A drain that starts at or before the edge at which
+       ``bist_sel`` rises is cut short, and one due after it waits. The
+       March test overwrites the SRAMs. Sums are defined again from the
+       first drain after ``bist_sel`` falls.
    * - Feedback against the retire timer of its tag
      - Accepted at R = D x 32, dropped and counted at R = D x 32 + 1,
        which sets ``STALE`` (section 5.3). If the index has been captured
@@ -419,25 +458,24 @@ bench must accept both.
      - The residual uses the value held at the start of its computation for
        all eight phases. Whether that is the old or the new value depends
        on the crossing (free).
-   * - ``CONTROL.restart`` written, or a BIST ending, in the cycle a drain
-       starts
+   * - ``CONTROL.restart`` written, or a BIST ending, at the edge S at
+       which a drain starts (section 4.3)
      - The flag stays set, so that drain and the next one both write.
    * - ``DRAIN_COUNT`` written below the current count
      - A drain starts as soon as it is allowed.
    * - ``CONTROL.dem_enable`` changed with samples in flight
-     - Up to three samples in the randomizer see a mix of the two modes. The
+     - The change reaches the randomizer at the edge that section 6 gives.
+       Up to three samples in the randomizer see a mix of the two modes. The
        popcounts stay correct.
    * - Counter read while it increments
      - The value before or after the increment (free).
    * - Register write against ``dac_rst_n``
-     - Either OKAY, with the write performed before the reset, or ERROR,
-       with no effect (free). After the reset the register holds its reset
-       value in both cases.
+     - OKAY with the write performed, or ERROR with no effect, as section 6
+       gives. A write performed before the reset is cleared by it, and one
+       performed after it holds.
    * - ``dac_rst_n`` asserted during an AHB read, at any phase
-     - OKAY with the true value, or ERROR (free). A read never completes
-       with OKAY and other data. An access whose address phase ends at least
-       4 dac_clk cycles after ``dac_rst_n`` is first sampled low, and before
-       it is first sampled high, always gets ERROR.
+     - OKAY with the true value, or ERROR, as section 6 gives. A read never
+       completes with OKAY and other data.
    * - ``hresetn`` asserted during a pending access
      - The access ends without a response. A write in flight is either
        performed or not (free), and a read has no effect. The first access

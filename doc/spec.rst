@@ -159,9 +159,10 @@ gives what each one does.
 Reset            Clears                                                          Seen from outside
 ===============  ==============================================================  =============================================================
 ``dac_rst_n``    tiles, LFSRs (reloaded from their seeds), snapshot queues,      ``sel_data`` is all zero, ``sel_capture`` is 0, samples and
-                 accumulators, engines, capture scheduler, residual unit,        feedback are ignored, every AHB access gets ERROR. The SRAM
-                 registers (back to their reset values), MBIST. Sets the         words are kept. No capture is issued for D x 32 + 16 cycles
-                 restart flag.                                                   after the release.
+                 accumulators, engines, capture scheduler, residual unit,        feedback are ignored, every AHB access that the crossing
+                 registers (back to their reset values), MBIST. Sets the         takes during the reset gets ERROR. The SRAM words are kept.
+                 restart flag.                                                   No capture is issued for D x 32 + 16 cycles after the
+                                                                                 release.
 ``hresetn``      AHB slave and its half of the crossing                          the AHB port records no access, dac_clk logic runs on with its
                                                                                  configuration, an access in flight is abandoned
 ``trst_n``       TAP, instruction register, BIST run bit                         a running BIST is aborted and the SRAMs return to the function
@@ -223,9 +224,10 @@ at full scale (c = 16383, obs = 16382) r = 0 with the reset gain.
 
 An accumulator receives at most 128 residuals between drains at the largest
 drain count, plus the feedbacks that arrive during one drain (at most 10),
-and 138 x 32768 is below 2^23, so it cannot wrap in normal operation. A
-drain writes sat32(word + sext32(psum)) into the SRAM word, or sext32(psum)
-when the restart flag applies (section 6.5).
+and 138 x 32768 is below 2^23, so it cannot wrap in normal operation, with
+captures disabled during a BIST run. A drain writes
+sat32(word + sext32(psum)) into the SRAM word, or sext32(psum) when the
+restart flag applies (section 6.5).
 
 
 5 Tile

@@ -298,7 +298,7 @@ power-up sequence that needs no further thought is as follows.
 4. Configure ``GAIN``, ``CAPTURE_PERIOD`` and ``DRAIN_COUNT``. Captures begin
    after the quiet period given in the Carmel-DEM specification, section 3.2.
 
-Because every flop outside the TAP has a synchronous reset, ``dac_clk`` and
+Because the resets outside the TAP are synchronous, ``dac_clk`` and
 ``hclk`` must run while their resets are low.
 
 Each reset can be asserted alone while the other domains run. The table

@@ -478,7 +478,7 @@ bench must accept both.
        completes with OKAY and other data.
    * - ``hresetn`` asserted during a pending access
      - The access ends without a response. A write in flight is either
-       performed or not (free), and a read has no effect. The first access
+       performed as sent or not at all (free), and a read has no effect. The first access
        after the release completes with its own result, never with the
        acknowledge of the old one.
    * - Access in the first hclk cycle after ``hresetn`` rises

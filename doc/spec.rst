@@ -126,9 +126,12 @@ during shift and capture.
 3.1 Reset structure
 -------------------
 
-Every flop outside the TAP has a synchronous reset, because no ASAP7 scan
-flop has an asynchronous one. A reset is therefore asserted and released on
-a clock edge, and its clock must run while it is asserted.
+No flop outside the TAP has an asynchronous reset, because no ASAP7 scan
+flop has one. A reset is therefore asserted and released on a clock edge,
+and its clock must run while it is asserted. The flops of the AHB crossing
+take no reset value (section 6.6): the access fields of the hclk half keep
+their value through ``hresetn``, and ``dac_rst_n`` clears no flop of the
+dac_clk half.
 
 ``dac_rst_n`` enters a two-flop synchronizer of plain flops
 (``dem_reset_sync`` in ``u_reset``). A low input loads 0 into both flops at
@@ -163,7 +166,7 @@ Reset            Clears                                                         
                  registers (back to their reset values), MBIST. Sets the         takes during the reset gets ERROR. The SRAM words are kept.
                  restart flag.                                                   No capture is issued for D x 32 + 16 cycles after the
                                                                                  release.
-``hresetn``      AHB slave and its half of the crossing                          the AHB port records no access, dac_clk logic runs on with its
+``hresetn``      AHB slave and its half of the crossing, but the access fields   the AHB port records no access, dac_clk logic runs on with its
                                                                                  configuration, an access in flight is abandoned
 ``trst_n``       TAP, instruction register, BIST run bit                         a running BIST is aborted and the SRAMs return to the function
 ===============  ==============================================================  =============================================================
@@ -505,8 +508,12 @@ register file (``u_regs``) through a one-cycle ``acc_valid``, and the
 register file answers with one ``acc_done`` for each ``acc_valid``. The
 request and acknowledge follow a four-phase handshake.
 
-* The hclk half raises the request only while it sees the acknowledge low,
-  and holds address and data stable while the request is high.
+* The hclk half raises the request only while it sees the acknowledge low.
+  It loads address, direction and write data into the access fields at the
+  edge at which the request rises, and at no other edge, and ``hresetn``
+  leaves them as they are. The fields therefore stay stable while the
+  request is high and until the dac_clk half can no longer take it, since
+  the next rise waits for the acknowledge to be seen low.
 * The dac_clk half sets the acknowledge when the result is back and the
   request is still high, and holds the read data until the request falls.
   If the request falls first, the result is discarded and no acknowledge is

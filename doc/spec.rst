@@ -40,7 +40,9 @@ from a report, a review finding or a failing test, named in its commit
 message and in the run record that follows it. Release 2.0 adds the
 feedback observation registers (sections 6.3 and 6.6) to the top's RTL,
 where release 1.2 had added them to the routed top by an ECO
-(section 14.7). The tile's RTL is unchanged.
+(section 14.7). Release 2.1 changes how the AHB slave holds the access
+fields of the crossing (section 6.6), after a test of the crossing with
+wire delays against ``hresetn`` failed. The tile's RTL is unchanged.
 
 The shared parameters are held in the package ``dem_pkg``. Every unit is
 written for any queue depth D from 8 to 24, and the rules of this document
@@ -85,7 +87,7 @@ crossing is the AHB request path. Every crossing is listed below.
 Signals                                    Direction         Scheme
 =========================================  ================  ==================================================
 ``xreq``                                   hclk to dac_clk   two-flop synchronizer (``dem_sync2``)
-``xaddr``, ``xwrite``, ``xwdata``          hclk to dac_clk   qualified by the synchronized request, held stable while it is high
+``xaddr``, ``xwrite``, ``xwdata``          hclk to dac_clk   qualified by the synchronized request, loaded as it rises (6.6)
 ``xack``                                   dac_clk to hclk   two-flop synchronizer, reset value 1
 ``xrdata``, ``xerr``                       dac_clk to hclk   qualified by the synchronized acknowledge, held until the request falls
 BIST run bit                               tck to dac_clk    two-flop synchronizer in ``u_mbist``
@@ -611,8 +613,9 @@ top's own logic        26      6,284         241 or 242
 
 Every chain of the design therefore holds 241 or 242 flops. The feedback
 observation registers of release 2.0 (section 6.6) add 47 flops to the
-top's logic, which then holds 6,331, so its chains are planned at 243 or
-244 flops, still within 4 of the tile's. Spare flops (section 13) are on
+top's logic, and the address phase registers of the AHB slave in release
+2.1 (section 6.6) add 17 more, so the top's logic holds 6,348 and its
+chains hold 244 or 245 flops, still within 4 of the tile's. Spare flops (section 13) are on
 no chain. The top's scan
 ports are 8 x 19 + 26 = 178 bits wide. Tile chain k of tile t uses port bit
 t x 19 + k, and the top passes it straight from ``scan_in`` to the tile and
@@ -1054,7 +1057,8 @@ cells added to the synthesized netlist (taps, fill and decap aside), with
 the spare cells as a step of their own outside the bound. Release 1.1 set
 the first column and missed its census and power goals after three
 attempts. Release 2.0 takes release 1.2's figures as the base, since its
-synthesized netlist now holds the 728 cells of the ECO's cones.
+synthesized netlist now holds the 728 cells of the ECO's cones. Release 2.1
+keeps release 2.0's goals.
 
 .. table:: Goals of the top's layout
 
@@ -1354,13 +1358,16 @@ when a list or a layout is missing. It runs for both levels
 14 ECO method
 =============
 
-A change to a routed level is made as an ECO on its routed database. The
+A change to a routed level is made either by a new run of the level from
+its changed sources or as an ECO on its routed database. In an ECO, the
 RTL, scripts and configurations of the level stay as they are, so that the
 build still makes that database. An RTL or bench change is kept as a patch
 in ``eco/``, which the build applies to a copy of the sources, and the ECO
 is signed off with its own configuration: the level's locked limits, a
 ``[frozen]`` table that compares it with the database it starts from, and
-its own goals.
+its own goals. Release 2.1 changed the AHB slave by a new run of the top
+with release 2.0's flow, because no ECO script yet meets the rules of
+section 14.5.
 
 An ECO is either functional or metal-only. A functional ECO places new
 cells in free sites and routes them (sections 14.1 to 14.3). A metal-only

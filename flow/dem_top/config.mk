@@ -143,8 +143,15 @@ export SCAN_CHAIN_FILE    = $(RESULTS_DIR)/dem_top.chains
 # 26,314 at 80 um (558 tree cells in 432 leaves, 450 hold buffers), 26,538
 # at 100 um and 26,321 at 120 um. Trial 9 built the top at 80 um: 600 clock
 # tree and 680 hold cells in the census, against 949 and 1,401 in run 19.
-export CTS_ARGS               = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_buffer BUFx6f_ASAP7_75t_L -sink_clustering_max_diameter $(TOP_LEAF_DIAMETER) -max_skew 30 $(CTS_TOOL_ARGS)
+# The builder keeps back 54 to 58 ps of the skew limit for what cells,
+# legalizing and routing add (CTS-0911), so TOP_MAX_SKEW leaves room above
+# that. At 30 ps the reserve took up the whole limit: on run 21's placement
+# the tree took 670 cells at a mean arrival of 483 ps at SS, and the census
+# 755 tree and 1,198 hold cells. At 62 ps, the limit that the builder names,
+# the same placement took 633 cells at 421 ps, 710 and 838 (trial 10).
+export CTS_ARGS               = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_buffer BUFx6f_ASAP7_75t_L -sink_clustering_max_diameter $(TOP_LEAF_DIAMETER) -max_skew $(TOP_MAX_SKEW) $(CTS_TOOL_ARGS)
 export TOP_LEAF_DIAMETER      = 80
+export TOP_MAX_SKEW           = 62
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_INPUT_CLOCK_LEAD   = 20
 export TOP_OUTPUT_CLOCK_LAG   = 15

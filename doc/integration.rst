@@ -14,22 +14,25 @@ JTAG port. The block contains eight copies of the hard tile ``dem_tile``
 and four ``fakeram7_256x32`` macros. The function is given in the Carmel-DEM
 specification and the ports in the Carmel-DEM interface document.
 
-Figures in these notes name the run that made them. Run 21 is the
-sign-off of release 2.1 (commit ``9e828c4``), and the hand-off that
-``make signoff HANDOFF_RUN=run21`` wrote from its layouts is the one handed
-off. Its sign-off passed on both levels, also with ``--release``, and
-every own check of the project passed except the repair census (section
-13). Release 2.1 changes only the RTL of
-the AHB slave, whose access fields now load as the request rises and keep
-their value through ``hresetn``, and the layout of the top. The tile is the
-layout of release 2.0, which run 21 rebuilt unchanged. Release 2.0 (run 20,
-commit ``5f2a20e``) holds the feedback observation registers of release
-1.2 in the RTL (section 14) and adds spare cells to both levels
-(section 12). The pins, pin order, outlines, power grid and bumps of
-release 2.1 are those of release 1.2. Run 15 is the sign-off of release
-1.1 (commit ``2d28259``), run 13 that of release 1.0 (commit ``644c748``),
-and run 14 the set of trial layouts of the top that led to release 1.1.
-Figures of these earlier runs are named where they still stand.
+Figures in these notes name the run that made them. Run 22 is the sign-off
+of release 2.1 (commit ``75ea13f``), and the hand-off that
+``make signoff HANDOFF_RUN=run22`` wrote from its layouts is the one handed
+off. Its sign-off passed on both levels, also with ``--release``, and every
+own check of the project passed. Run 21 (commit ``9e828c4``) was the first
+release run of 2.1 and missed only the repair census. Commit ``75ea13f``
+then raised the skew limit of the top's clock tree from 30 to 62 ps and
+changed nothing else, and the census of run 22 passes (section 13). Release
+2.1 changes only the RTL of the AHB slave, whose access fields now load as
+the request rises and keep their value through ``hresetn``, and the layout
+of the top. The tile is the layout of release 2.0, which runs 21 and 22
+rebuilt unchanged. Release 2.0 (run 20, commit ``5f2a20e``) holds the
+feedback observation registers of release 1.2 in the RTL (section 14) and
+adds spare cells to both levels (section 12). The pins, pin order,
+outlines, power grid and bumps of release 2.1 are those of release 1.2. Run
+15 is the sign-off of release 1.1 (commit ``2d28259``), run 13 that of
+release 1.0 (commit ``644c748``), and run 14 the set of trial layouts of
+the top that led to release 1.1. Figures of these earlier runs are named
+where they still stand.
 
 
 2 Hand-off views
@@ -88,7 +91,7 @@ constraints derate by 10% early and late at every corner. Every arc of the
 top's views that passes an SRAM is therefore an estimate, and so are the
 SRAM power and the top's power figure. Sign-off counts each SRAM at its
 Liberty power plus the 3 mW that the configuration states for it (6.36 mW
-each, 25.44 mW for the four in run 21). The tile's views do not
+each, 25.44 mW for the four in run 22). The tile's views do not
 depend on the SRAM.
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level
@@ -250,14 +253,14 @@ west edge and its tree reaches the strips, the SRAMs and each tile's clock
 pin. ``hclk`` and ``tck`` enter on the south edge. The clock trees do not
 change between modes, so the insertion delays below hold in func, shift,
 capture and bist alike. They are the mean clock arrival at the port
-registers of each clock, from the sign-off clocks check of run 21.
+registers of each clock, from the sign-off clocks check of run 22.
 
 =========  =========  =========  =========  ==========================
 Clock      SS (ps)    TT (ps)    FF (ps)    Port registers
 =========  =========  =========  =========  ==========================
-dac_clk    469.8      351.6      284.3      945, within 19.3 ps
-hclk       510.8      372.2      290.6      90, within 1.0 ps
-tck        163.5      119.3      94.3       8, within 4.3 ps
+dac_clk    426.8      317.9      256.8      945, within 20.8 ps
+hclk       470.4      342.7      267.5      90, within 1.1 ps
+tck        162.0      121.1      98.5       8, within 4.1 ps
 =========  =========  =========  =========  ==========================
 
 The dac_clk port registers are clocked off the mean on purpose. The 248
@@ -265,11 +268,11 @@ input registers are built 20 ps ahead of the tree at SS and the 663 output
 registers 15 ps behind it, and the tree builder scales these offsets with
 the corner (Carmel-DEM specification, section 10). The port budgets still
 count from the mean arrival in the table above. The specification's limit
-for a port register is 41.65 ps from that mean, and in run 21 every one
-lay within 19.3 ps of it.
+for a port register is 41.65 ps from that mean, and in run 22 every one
+lay within 20.8 ps of it.
 
 The tile's own insertion at its 219 port registers was 226.2 ps at SS,
-164.6 ps at TT and 130.0 ps at FF in the tile's clocks check of run 21.
+164.6 ps at TT and 130.0 ps at FF in the tile's clocks check of run 22.
 ``hclk`` has a delay chain at its root, which brings it close to the late
 ``dac_clk`` tree, because shift mode clocks the two together (section 7.1).
 
@@ -282,7 +285,7 @@ for every phase. The 8 cycles are one top input register, the six stages
 T1 to T6 of the tile and one top output register, and the specification
 allows 9. The path is the same for all eight phases, so the latency is
 equal across phases. The bench's workload measured 8 cycles with a spread
-of 0 between phases in the sign-off of run 21, and the own latency check
+of 0 between phases in the sign-off of run 22, and the own latency check
 of the same run found the same.
 
 
@@ -356,7 +359,7 @@ bist       0              0            1.2 GHz   400 MHz   50 MHz    memory BIST
 The block has 178 scan chains. Bits 19t to 19t + 18 of ``scan_in`` and
 ``scan_out`` serve the 19 chains of tile t, and bits 152 to 177 the 26
 chains of the top's own logic. Every chain holds 241 to 245 flops, 241 to
-242 in the tile and 244 to 245 at the top (check-chains, run 21). The scan
+242 in the tile and 244 to 245 at the top (check-chains, run 22). The scan
 chain file of the top's hand-off lists every chain with its ports and
 length, and every cell in shift order with lockup latches marked and the
 inversions before it, since each scan flop shifts out its inverted output.
@@ -422,18 +425,18 @@ supplies at exactly these points.
 
 The limit on static IR drop is 3% per rail at 1.25 times peak power, or
 2.4% at peak power. The drops of the two levels add, so the limit is
-shared as below, with the figures of run 21.
+shared as below, with the figures of run 22.
 
 ==============  ========  =========================
-Level           Share     Drop at peak, run 21
+Level           Share     Drop at peak, run 22
 ==============  ========  =========================
 tile            0.5%      0.26%
-top             1.9%      1.66%
-tile and top    2.4%      1.92% (2.40% at x 1.25)
+top             1.9%      1.65%
+tile and top    2.4%      1.91% (2.39% at x 1.25)
 ==============  ========  =========================
 
-Peak power in the workload at TT was 4.62 mW for one tile and 77.22 mW for
-the block (run 21), with each SRAM taken at its Liberty power plus 3 mW
+Peak power in the workload at TT was 4.62 mW for one tile and 76.87 mW for
+the block (run 22), with each SRAM taken at its Liberty power plus 3 mW
 (25.44 mW for the four).
 
 
@@ -496,7 +499,7 @@ The block relies on the following from its surroundings.
 From release 2.0 on, the tile and the top carry groups of spare cells, so
 that a later fix can be made in metal and vias alone. The plan is in the
 Carmel-DEM specification, section 13, and the figures of this section are
-those of the routed layouts of run 21 (check-spares-tile and
+those of the routed layouts of run 22 (check-spares-tile and
 check-spares-top).
 
 12.1 Groups
@@ -527,8 +530,8 @@ top    35      525    7 along the centre of each of the five horizontal channels
                       34.1 um apart over the array width
 =====  ======  =====  ==================================================================
 
-The top holds 56 groups and 93.1 um2 of spares, 2.10% of its standard cell
-area, and each tile 53.2 um2, 1.40% of its own. In run 21 every standard
+The top holds 56 groups and 93.1 um2 of spares, 2.13% of its standard cell
+area, and each tile 53.2 um2, 1.40% of its own. In run 22 every standard
 cell lay within 10.7 um of a spare of each type in the tile and within
 19.1 um at the top. The top has no spare in the vertical channel between
 the tile columns, nor over the tiles.
@@ -549,7 +552,7 @@ The spare flops are clocked by ``dac_clk``. Each spare flop that has a
 register within 20 um whose clock comes from ``dac_clk`` sits on that
 register's leaf, joined once the tree was built, so both arrive together.
 The others, 21 in the horizontal channels of the top, were built into the
-tree from its root and are balanced with the other sinks. In run 21, 35 of
+tree from its root and are balanced with the other sinks. In run 22, 35 of
 the top's 56 spare flops and all 32 of the tile's sit on a neighbour's
 leaf, and 13 of the channel spare flops sit on 10 leaves that clock only
 spares. In the tile most spare flops share a gated leaf with the
@@ -613,23 +616,27 @@ top's GDS is then merged again with the new tile.
 13 Known weak points
 ====================
 
-The points below are open at release 2.1 (run 21).
+The points below are open at release 2.1 (run 22).
 
-* The repair census fails. The top's layout added 9,097 cells against the
-  bound of 9,063, where run 20 of release 2.0 added 8,095. The clock tree
-  took 722 buffers and 33 delay cells (600 and 19 in run 20), hold repair
-  1,198 cells, 568 of them on the top's scan hops (680 and 268), and setup
-  repair 2,576 cells (2,200).
 * Hold at FF is thin at the top, though met everywhere by sign-off. It is
-  +1.9 ps in func, shift and capture, at a write data input of an SRAM
-  (``u_engine_3`` to ``u_sram_3``), which rests on the SRAM's typical view
-  (section 2.1), and +2.4 ps in bist, on a scan step from a store entry of
-  the capture scheduler. The tile has +12.9 ps. Timed flat, the two levels
-  together have +3.2 ps (check-flat-timing).
-* The block draws 77.22 mW at TT in the workload, 0.58 mW below the
+  +2.9 ps in every mode, on a scan step between two store entries of the
+  capture scheduler (``u_sched.g_store``). The tile has +12.9 ps. Timed
+  flat, the two levels together have +3.1 ps (check-flat-timing).
+* The block draws 76.87 mW at TT in the workload, 0.93 mW below the
   specification's goal of 77.8 mW. Trials of the same flow spread by about
   0.2 mW at the top and 0.2 mW a tile.
-* The top's spares take 2.10% of its standard cell area, a little over
+* The repair census moves by hundreds of cells with small changes to the
+  top's input. Run 22 added 8,683 cells, 380 below the bound of 9,063. The
+  clock tree took 685 buffers and 25 delay cells, hold repair 838 cells,
+  456 of them on the top's scan hops, and setup repair 2,551 cells. Run 21
+  added 9,097 cells with the clock tree's skew limit at 30 ps and missed
+  the bound.
+* With the top's hand-off constraints, an open timer (OpenROAD) reads the
+  hold slack at SS as -0.7 ps on ``fb_data[108]`` and 0.0 ps on
+  ``fb_data[111]`` (check-handoff-sdc, run 22). Sign-off reads 15 to 16 ps
+  more hold at SS on the ``fb_data`` inputs and passes. The cause of the
+  difference was not found.
+* The top's spares take 2.13% of its standard cell area, a little over
   the 1 to 2% that the Carmel-DEM specification, section 13.2, plans.
 * Ten leaf buffers of the top clock nothing but spare flops, 13 of those
   built into the tree in the channels (section 12.2).
@@ -642,7 +649,7 @@ The points below are open at release 2.1 (run 21).
   23, 26 and 94 and top 6, 96 and 100. Beside the locked bench, directed
   benches kill tile 17 and top 6 and 100, and a sequential proof of the
   correlation bank shows tile 23, 26 and 94 and top 96 equivalent
-  (``make check-survivors``, run 21).
+  (``make check-survivors``, run 22).
 * Five of the 20,580 compare points of the sign-off's rtl check at the top
   (``u_sched.busy_count``) rest on 20,000 random cycles and are not proved.
 * No metal-only fix has been made with the spares yet, so the steps of

@@ -2,16 +2,18 @@
 Carmel-DEM release note 2.1
 ===========================
 
-Release 2.1 of Carmel-DEM is commit ``9e828c4``. It mends the AHB
+Release 2.1 of Carmel-DEM is commit ``75ea13f``. It mends the AHB
 crossing against ``hresetn`` and builds the top again from its sources;
-the tile is release 2.0's layout. It was signed off in run 21, recorded in
-the run log as "Run 21: release 2.1, AHB access fields": one ``make
-signoff HANDOFF_RUN=run21`` from a clean checkout with an empty build
-folder, then ``signoff run --release`` on the tile and on the top. Both
-levels ended in SIGNOFF PASS, and every own check passed but the census of
-cells that the top's layout adds, which missed its bound by 34 cells.
-Release 2.0 (``5f2a20e``) and the releases before it are rebuilt by the
-same command from a checkout of their commits.
+the tile is release 2.0's layout. It was signed off in run 22, recorded in
+the run log as "Runs 21 and 22: release 2.1, AHB access fields": one
+``make signoff HANDOFF_RUN=run22`` from a clean checkout with an empty
+build folder, then ``signoff run --release`` on the tile and on the top.
+Both levels ended in SIGNOFF PASS, and every own check passed. An earlier
+release run, run 21 at ``9e828c4``, had missed only the census of cells
+that the top's layout adds (9,097 against 9,063); the top's clock tree was
+changed for it (section 3). Release 2.0 (``5f2a20e``) and the releases
+before it are rebuilt by the same command from a checkout of their
+commits.
 
 1 RTL change
 ============
@@ -46,10 +48,21 @@ held by the BIST can wrap an accumulator. The interface also gives the
 edges of residuals, drains, busy tags, register writes and BIST, the hclk
 range and the ERROR response of the hclk half.
 
-3 Figures
+3 Flow change
+=============
+
+The top's clock tree is built with a skew limit of 62 ps instead of 30.
+The tree builder keeps back 54 to 58 ps of the limit for what cells,
+legalizing and routing add, and at 30 ps that reserve took up the whole
+limit. On run 21's placement the tree then took 755 cells in the census
+and arrived at a mean of 483 ps at SS, and hold repair took 1,198 cells.
+At 62 ps the same placement took 710 tree cells at 421 ps and 838 hold
+cells, and the census came to 8,683.
+
+4 Figures
 =========
 
-The table compares release 2.0 (run 20) with release 2.1 (run 21), each
+The table compares release 2.0 (run 20) with release 2.1 (run 22), each
 from its sign-off run and own checks.
 
 .. table:: Table 1. Release 2.0 and release 2.1
@@ -58,38 +71,40 @@ from its sign-off run and own checks.
    Figure                           Release 2.0    Release 2.1
    ===============================  =============  =============
    sign-off, tile / top             PASS / PASS    PASS / PASS
-   setup at SS, top, every mode     +66.2 ps       +49.6 ps
+   setup at SS, top, every mode     +66.2 ps       +38.4 ps
    but shift
-   hold at FF, top, every mode      +2.0 ps        +1.9 ps
+   hold at FF, top, every mode      +2.0 ps        +2.9 ps
    setup at SS / hold at FF, tile   +30.6 / +12.9  +30.6 / +12.9
-   flat setup / hold                +26.1 / +3.1   +21.4 / +3.2
-   dac_clk skew, flat, SS           39.4 ps        44.4 ps
-   cell area, top                   4,309.4 um2    4,422.2 um2
-   power at TT, workload            77.07 mW       77.22 mW
-   static IR drop, tile + top       1.99%          1.92%
-   cells added by the top's layout  8,095          9,097
+   flat setup / hold                +26.1 / +3.1   +26.1 / +3.1
+   dac_clk skew, flat, SS           39.4 ps        50.7 ps
+   cell area, top                   4,309.4 um2    4,365.2 um2
+   power at TT, workload            77.07 mW       76.87 mW
+   static IR drop, tile + top       1.99%          1.91%
+   cells added by the top's layout  8,095          8,683
    scan chains, top                 242 to 244     244 to 245
-   spare share, top                 2.16%          2.10%
+   spare share, top                 2.16%          2.13%
    mutants, all / control, top      96.7 / 90%     96.7 / 90%
    ===============================  =============  =============
 
-The top's goals of cell area (4,503.1 um2) and power (77.8 mW) are met.
-The census bound of 9,063 cells is missed by 34.
+The goals of release 2.1, those of release 2.0, are met: cell area
+4,365.2 against 4,503.1 um2, power 76.87 against 77.8 mW, and 8,683 cells
+added by the top's layout against the bound of 9,063.
 
-4 Weak points
+5 Weak points
 =============
 
-* The census missed its bound. After the change of the AHB slave, global
-  placement arranged the west strip otherwise, and the dac_clk tree took
-  755 cells against 619 and arrived 45 ps later at every sink, which cost
-  more hold cells on the data inputs and the top's scan hops (1,198
-  against 680). Release 2.0's commit built again gives its 8,095 cells.
-* The power goal is met by 0.58 mW, and the tree builder's result changes
-  much with small changes of its input.
-* Hold at FF is +1.9 ps at the top, on a write data bit of engine 3 into
-  SRAM 3, and +3.2 ps flat.
-* The top's spare share is 2.10%, a little above the planned 1 to 2%, and
-  10 leaf buffers clock nothing but 13 spare flops of the channels.
+* The census moves by hundreds of cells with small changes of the top's
+  input. After the change of one module, global placement arranged the
+  west strip otherwise and run 21 missed the bound; the skew limit was
+  tried at one value on one placement.
+* The power goal is met by 0.93 mW.
+* Hold at FF is +2.9 ps at the top, on a scan step between two store
+  entries of the scheduler, and +3.1 ps flat.
+* An open timer reads -0.7 ps of hold at SS on ``fb_data[108]`` with the
+  top's hand-off constraints, where sign-off reads 15 to 16 ps more on the
+  ``fb_data`` inputs; the cause was not found.
+* The top's spare share is 2.13%, a little above the planned 1 to 2%,
+  and 10 leaf buffers clock nothing but 13 spare flops of the channels.
 * The spares have not been used by an ECO yet, and the ECO method's rules
   for later runs (specification, section 14.5) are untried.
 * The crossing bench resolves each synchronizer at the first edge, without

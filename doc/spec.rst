@@ -880,6 +880,15 @@ levels, and the top's scan hops took 919 hold buffers. With the span of
 80 um the same placement gave 432 leaves and 558 tree cells, and the top's
 scan hops took 268 hold buffers (release 2.0, trial 9 and run 20).
 
+The top's tree is built with a skew limit of 62 ps. The tree builder keeps
+back 54 to 58 ps of its limit for what cells, legalizing and routing add,
+and at a limit of 30 ps that reserve took up the whole limit. On the first
+placement of release 2.1 (run 21) the tree then arrived at a mean of 483 ps
+at SS and took 755 cells, and the census counted 1,198 hold cells; at
+62 ps it arrived at 421 ps with 710 cells and 838 hold cells (release 2.1,
+trial 10). The flat skew of dac_clk was 50.7 ps in run 22, within the
+limit below.
+
 The tile's own insertion delay comes from its timing view, and the top's
 tree delivers the tile pins that much earlier, so tile flops and top flops
 are clocked together. The tile as built (run 8) has the insertion delays

@@ -53,6 +53,8 @@ produce the figure.
    20    5f2a20e   top    sign-off     +66.2     0         +2.0      -         0      4,309        release_2_0.rst
    21    9e828c4   tile   sign-off     +30.6     0         +12.9     -         0      3,792        release_2_1.rst
    21    9e828c4   top    sign-off     +49.6     0         +1.9      -         0      4,422        release_2_1.rst
+   22    75ea13f   tile   sign-off     +30.6     0         +12.9     -         0      3,792        release_2_1.rst
+   22    75ea13f   top    sign-off     +38.4     0         +2.9      -         0      4,365        release_2_1.rst
    ====  ========  =====  ===========  ========  ========  ========  ========  =====  ===========  ==========================
 
 Run 16 is the set of trials of release 1.2's functional ECO of the top
@@ -105,8 +107,13 @@ signoff`` of commit ``5f2a20e`` that ended in SIGNOFF PASS on both levels
 with every own check passed, followed by ``signoff run --release`` on each
 level. ``signoff.csv`` now holds run 20's figures.
 
-Run 21 is the release run of 2.1: a clean ``make signoff`` of commit
-``9e828c4``, whose AHB slave loads the access fields as the request rises,
-that ended in SIGNOFF PASS on both levels with every own check passed but
-the census (9,097 cells against 9,063), followed by ``signoff run
---release`` on each level. ``signoff.csv`` now holds run 21's figures.
+Run 21 is the first release run of 2.1: a clean ``make signoff`` of
+commit ``9e828c4``, whose AHB slave loads the access fields as the request
+rises, that ended in SIGNOFF PASS on both levels with every own check
+passed but the census (9,097 cells against 9,063), followed by ``signoff
+run --release`` on each level. Trial 10, after run 21, raised the skew
+limit of the top's clock tree and is in table 6 of ``release_2_1.rst``.
+Run 22 is the release run of 2.1: a clean ``make signoff`` of commit
+``75ea13f`` that ended in SIGNOFF PASS on both levels with every own check
+passed, followed by ``signoff run --release`` on each level.
+``signoff.csv`` now holds run 22's figures.

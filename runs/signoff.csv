@@ -19,16 +19,16 @@ dem_top,bench_feedback_interval_cycles,32
 dem_top,bench_latency_cycles,8
 dem_top,bench_latency_spread_cycles,0
 dem_top,bench_sample_words_per_kcycle,1000
-dem_top,cell_area_um2,4422.22
+dem_top,cell_area_um2,4365.24
 dem_top,core_area_um2,74630.2
 dem_top,die_area_um2,75815.1
 dem_top,excepted_endpoints,706
 dem_top,exceptions,21
-dem_top,hold_slack_ns,0.001867
+dem_top,hold_slack_ns,0.002945
 dem_top,max_delays_ns,10.833
 dem_top,period_ns,0.833
-dem_top,power_mw,77.2233
-dem_top,setup_slack_ns,0.049568
+dem_top,power_mw,76.8726
+dem_top,setup_slack_ns,0.038372
 dem_top,synth_cells,17774
 dem_top,timed_endpoints,57580
-dem_top,wire_length_um,388184
+dem_top,wire_length_um,384376

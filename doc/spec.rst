@@ -1374,9 +1374,8 @@ build still makes that database. An RTL or bench change is kept as a patch
 in ``eco/``, which the build applies to a copy of the sources, and the ECO
 is signed off with its own configuration: the level's locked limits, a
 ``[frozen]`` table that compares it with the database it starts from, and
-its own goals. Release 2.1 changed the AHB slave by a new run of the top
-with release 2.0's flow, because no ECO script yet meets the rules of
-section 14.5.
+its own goals. Release 2.1 changed the AHB slave by a new run of the top,
+because no ECO script yet meets the rules of section 14.5.
 
 An ECO is either functional or metal-only. A functional ECO places new
 cells in free sites and routes them (sections 14.1 to 14.3). A metal-only

@@ -41,8 +41,7 @@ message and in the run record that follows it. Release 2.0 adds the
 feedback observation registers (sections 6.3 and 6.6) to the top's RTL,
 where release 1.2 had added them to the routed top by an ECO
 (section 14.7). Release 2.1 changes how the AHB slave holds the access
-fields of the crossing (section 6.6), after a test of the crossing with
-wire delays against ``hresetn`` failed. The tile's RTL is unchanged.
+fields of the crossing (section 6.6). The tile's RTL is unchanged.
 
 The shared parameters are held in the package ``dem_pkg``. Every unit is
 written for any queue depth D from 8 to 24, and the rules of this document
@@ -130,10 +129,10 @@ during shift and capture.
 
 No flop outside the TAP has an asynchronous reset, because no ASAP7 scan
 flop has one. A reset is therefore asserted and released on a clock edge,
-and its clock must run while it is asserted. The flops of the AHB crossing
-take no reset value (section 6.6): the access fields of the hclk half keep
-their value through ``hresetn``, and ``dac_rst_n`` clears no flop of the
-dac_clk half.
+and its clock must run while it is asserted. The access fields of the hclk
+half of the AHB crossing take no reset value and keep their value through
+``hresetn``, and ``dac_rst_n`` clears only the pending-access flag of the
+dac_clk half (section 6.6).
 
 ``dac_rst_n`` enters a two-flop synchronizer of plain flops
 (``dem_reset_sync`` in ``u_reset``). A low input loads 0 into both flops at
@@ -520,9 +519,10 @@ request and acknowledge follow a four-phase handshake.
   request is still high, and holds the read data until the request falls.
   If the request falls first, the result is discarded and no acknowledge is
   given.
-* No flop of the dac_clk half is reset by ``dac_rst_n``. Only a low request
-  clears the acknowledge. While the dac_clk logic is in reset, the dac_clk
-  half answers a new request at once with an error.
+* ``dac_rst_n`` clears only the pending-access flag of the dac_clk half, and
+  no handshake flop. Only a low request clears the acknowledge. While the
+  dac_clk logic is in reset, the dac_clk half answers a new request at once
+  with an error.
 * The acknowledge synchronizer of the hclk half resets to 1, so after
   ``hresetn`` the slave waits until it sees the acknowledge low before it
   raises a new request.

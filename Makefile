@@ -4,7 +4,7 @@
 
 LEVEL      ?= dem_tile
 PLATFORM    = asap7
-NUM_CORES  ?= 4
+NUM_CORES  ?= 8
 FLOW_HOME  ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -55,7 +55,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan global-place place cts global-route route final \
         eco views write-views picture check clean ci handoff handoff-files handoff-level standalone-sdcs \
-        pin-order-docs signoff runs-pictures
+        pin-order-docs signoff runs-pictures run-name
 all: final views
 
 # ----------------------------------------------------------------------------
@@ -262,12 +262,25 @@ equiv: $(RESULTS)/$(EQUIV_STAGE).net.v
 # constraints and then on the shift mode's, where dac_clk and hclk come from
 # one tester clock and the crossing registers are timed against each other. handoff-files then fills
 # build/handoff/LEVEL from the finished levels, and fails when a file of
-# the list is missing. Every hand-off names its run: HANDOFF_RUN=NAME.
+# the list is missing. Every hand-off names its run, which goes into its
+# manifests and pin order files: HANDOFF_RUN=NAME on the command line, or by
+# default the commit of the checkout as git describe gives it, with -dirty
+# when tracked files differ from it. The name is taken once and passed to
+# every sub-make, so that files written later in the run don't change it.
+# Outside a git checkout there is no default, and the run must be named.
 HANDOFF_DIR   = build/handoff
-HANDOFF_RUN  ?=
+ifeq ($(origin HANDOFF_RUN),undefined)
+HANDOFF_RUN  := $(shell git describe --always --dirty --abbrev=7 2>/dev/null)
+endif
+export HANDOFF_RUN
 LEVEL_HANDOFF = $(HANDOFF_DIR)/$(LEVEL)
 run_named     = @if [ -z "$(strip $(HANDOFF_RUN))" ]; then \
-                  echo "$(1): name the run on the command line, HANDOFF_RUN=NAME"; exit 1; fi
+                  echo "$(1): no run name: name the run, HANDOFF_RUN=NAME (outside a git checkout there is no default)"; exit 1; fi
+
+# The name that a hand-off of this checkout takes
+run-name:
+	$(call run_named,run-name)
+	@echo '$(HANDOFF_RUN)'
 
 handoff:
 	$(call run_named,handoff)

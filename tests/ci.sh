@@ -14,6 +14,8 @@ CORES=$(nproc)
 TOP_JOBS=${CI_TOP_JOBS:-$(( CORES > 8 ? CORES - 4 : 4 ))}
 TILE_JOBS=${CI_TILE_JOBS:-4}
 JOBS=${CI_JOBS:-4}
+# The layout steps keep four threads beside the function steps.
+export NUM_CORES=${CI_NUM_CORES:-4}
 passed=0
 failed=0
 missed=()
@@ -89,6 +91,20 @@ function_top=$!
 JOBS=$TILE_JOBS run_step function-tile signoff_step signoff/dem_tile.toml $CI_DIR/function_tile \
   --only lock,design,bench,coverage,mutants &
 function_tile=$!
+
+# ----------------------------------------------------------------------------
+# Name of a hand-off run
+# ----------------------------------------------------------------------------
+# make signoff, handoff and pin-order-docs need no name on the command line
+# in a git checkout: the run takes the commit's. An empty name is refused.
+run_name_default() {
+  local name
+  name=$(make --no-print-directory -s run-name) || return 1
+  echo "run name: $name"
+  [ -n "$name" ] && [ "$name" = "$(git describe --always --dirty --abbrev=7)" ]
+}
+step run-name run_name_default
+step_fails run-name-empty make --no-print-directory -s run-name HANDOFF_RUN=
 
 # ----------------------------------------------------------------------------
 # AHB crossing against hresetn, and the slaves that it must refuse

@@ -16,8 +16,8 @@ specification and the ports in the Carmel-DEM interface document.
 
 Figures in these notes name the run that made them. Run 22 is the sign-off
 of release 2.1 (commit ``75ea13f``), and the hand-off that
-``make signoff HANDOFF_RUN=run22`` wrote from its layouts is the one handed
-off. Its sign-off passed on both levels, also with ``--release``, and every
+``make signoff HANDOFF_RUN=run22 NUM_CORES=8`` wrote from its layouts is
+the one handed off. Its sign-off passed on both levels, also with ``--release``, and every
 own check of the project passed. Run 21 (commit ``9e828c4``) was the first
 release run of 2.1 and missed only the repair census. Commit ``75ea13f``
 then raised the skew limit of the top's clock tree from 30 to 62 ps and
@@ -38,8 +38,9 @@ where they still stand.
 2 Hand-off views
 ================
 
-``make handoff HANDOFF_RUN=NAME`` builds both levels and fills one folder
-for each level under ``build/handoff``. The tile's folder is what the top
+``make handoff`` builds both levels and fills one folder for each level
+under ``build/handoff``. Its manifests and pin order files name the run:
+``HANDOFF_RUN=NAME`` when given, and otherwise the commit of the checkout. The tile's folder is what the top
 is built from, and the top's folder is what the chip is built from. Each
 folder holds the files below, where LEVEL is ``dem_tile`` or ``dem_top``.
 

@@ -6,8 +6,8 @@ Release 2.1 of Carmel-DEM is commit ``75ea13f``. It mends the AHB
 crossing against ``hresetn`` and builds the top again from its sources;
 the tile is release 2.0's layout. It was signed off in run 22, recorded in
 the run log as "Runs 21 and 22: release 2.1, AHB access fields": one
-``make signoff HANDOFF_RUN=run22`` from a clean checkout with an empty
-build folder, then ``signoff run --release`` on the tile and on the top.
+``make signoff HANDOFF_RUN=run22 NUM_CORES=8`` from a clean checkout with
+an empty build folder, then ``signoff run --release`` on the tile and on the top.
 Both levels ended in SIGNOFF PASS, and every own check passed. An earlier
 release run, run 21 at ``9e828c4``, had missed only the census of cells
 that the top's layout adds (9,097 against 9,063); the top's clock tree was

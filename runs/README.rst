@@ -55,6 +55,8 @@ produce the figure.
    21    9e828c4   top    sign-off     +49.6     0         +1.9      -         0      4,422        release_2_1.rst
    22    75ea13f   tile   sign-off     +30.6     0         +12.9     -         0      3,792        release_2_1.rst
    22    75ea13f   top    sign-off     +38.4     0         +2.9      -         0      4,365        release_2_1.rst
+   23    515315d   tile   sign-off     +30.6     0         +12.9     -         0      3,792        run_23.rst
+   23    515315d   top    sign-off     +38.4     0         +2.9      -         0      4,365        run_23.rst
    ====  ========  =====  ===========  ========  ========  ========  ========  =====  ===========  ==========================
 
 Run 16 is the set of trials of release 1.2's functional ECO of the top
@@ -117,3 +119,9 @@ Run 22 is the release run of 2.1: a clean ``make signoff`` of commit
 ``75ea13f`` that ended in SIGNOFF PASS on both levels with every own check
 passed, followed by ``signoff run --release`` on each level.
 ``signoff.csv`` now holds run 22's figures.
+
+Run 23 is a clean ``make signoff`` of commit ``515315d`` with nothing on
+the command line, the first since a hand-off takes the commit's name when
+none is given (``run_23.rst``). It ended in SIGNOFF PASS on both levels
+with every own check passed, and its ``--record`` wrote ``signoff.csv``
+byte for byte as run 22 had.
